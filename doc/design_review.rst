@@ -1,0 +1,174 @@
+=======================
+Hoorn-TAG design review
+=======================
+
+The plan was reviewed by working concrete cases through it and recomputing its
+budgets. Each row below gives a fault with its failing case, its severity, the
+fix now in the specification or the reason for none, and the run or check that
+covers it. Rows R1 to R9 come from the review of the plan before design work.
+Rows S1 to S5 come from a second review of the reset and register scheme, whose
+decisions replace part of the fix for R5. No target was relaxed.
+
+
+1  Findings
+===========
+
+The findings and their fixes are listed below. Runs are named by their bench
+plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With 4 credits a bank, held 5 cycles by a hit and 6 by a miss (5.3 on
+       average at 70% hits), a bank issues at most 0.755 lookups a cycle, 3.02
+       for four perfectly balanced banks. Hashed traffic is uneven, so the
+       workload falls below 3.0.
+     - serious
+     - 8 credits and an 8-entry miss buffer a bank, whose entries hold the
+       victim tag rather than the ID, and bank queues that take four writes a
+       cycle. The loop is derived in plan.rst, sections 2.4 and 2.5.
+     - ``+test=workload`` (``lookups_per_cycle`` at 70% to 75% hits),
+       ``+test=hot_bank``
+   * - R2
+     - Pin and pending were read in B0 in the stage table but in B1 in the text.
+       Lookup A (ID X, set S) misses in cycle 6, B goes to another set, and C
+       (ID X) reads the flags in B0 before A's write and corrects only for B. C
+       then answers hit without pending while the fill is outstanding, or
+       allocates A's way again.
+     - serious
+     - Pin and pending are read and registered in B1 and corrected in B2 for the
+       previous update and for a fill-done or clear of the same cycle (plan.rst,
+       section 2.3).
+     - ``model/bank_pipeline.m`` (``make model``), ``+test=abc_sequence``
+   * - R3
+     - ``rsp_ready[0]`` is held low while lane 0's reorder buffer holds a hit on
+       (bank 1, set 9, way 3). The end clears the pins, a miss of the next
+       minibatch evicts way 3, and lane 0 then delivers a slot that belongs to
+       another ID.
+     - serious
+     - The end also waits until every response of the minibatch has transferred
+       (interface.rst, section 2.7).
+     - ``+test=held_response``, ``model/protocol.m``
+   * - R4
+     - After a core reset the loader still returns fill-dones for records taken
+       before it. A count of outstanding fills wraps and holds every later
+       minibatch open, and a stale fill-done clears the pending bit of a way
+       allocated after the walk, so hits report the slot filled before it is.
+     - serious
+     - A fill-done whose slot is not pending, or whose way is not below
+       ``WAYS``, is dropped and counted. No fill is outstanding when no pending
+       bit is set. A core reset clears ``ENABLE``, and the loader drops this
+       channel's outstanding misses before software sets it (integration.rst,
+       section 2).
+     - ``+test=fill_errors`` (slot not pending, repeated fill-done, fill-dones
+       after the walk)
+   * - R5
+     - ``rst_core_n`` falls 0.2 ns before an edge while ``req_valid[0]`` and
+       ``req_ready[0]`` are high. ``req_ready`` comes from a synchronous-reset
+       flop and stays high through that edge, so the sampler sees a transfer
+       that the reset discards. Gated pin, pending and reorder flops do not reset
+       while their clock gates are closed, so random pending bits can hold the
+       first minibatch open.
+     - serious
+     - A close flag takes every ready and valid output low one cycle before the
+       logic resets. Every clock gate is enabled during reset. The partitions
+       take the reset through one port register, and the minimum lengths count
+       every stage (interface.rst, section 5.2). The asynchronous assertion of
+       the first synchronizer stage in this fix was superseded by the
+       synchronous assertion of S4.
+     - ``+test=resets`` (each reset in each cycle of a transfer and of a register
+       access, from a random start), four-state simulation after reset
+   * - R6
+     - The top balanced its own flops to the partition clock pins within 50 ps,
+       but partition flops arrive 150 to 250 ps after the pins, a spread of about
+       200 ps against the limit of 100 ps.
+     - serious
+     - The partition closes to 200 ps +/- 20 ps of insertion at SS, stated in its
+       timing view with its FF value, and the top balances its flops to the pin
+       arrival plus that figure. Skew splits 50 ps top, 40 ps partition and 10 ps
+       window, and insertion is at most 520 ps (plan.rst, section 5.3).
+     - flat timing script (insertion and skew over every flop of both levels, at
+       SS and FF)
+   * - R7
+     - Four upright macros (33.6 um) along the 78 um edge away from the spine
+       need 134 um, and rotated, their M4 pins face the wrong way. The 52% start
+       was met only by leaving the macros out: (2,310 + 1,124) / 7,644 = 45%.
+     - serious
+     - A row along the partition's outer long edge with 14 um alleys, or two
+       columns of two, judged at placement. The core is sized at 52% with the
+       macros counted (plan.rst, sections 6.1 and 6.5).
+     - ``scripts/check_floorplan.py`` (utilization, macro orientation, pin
+       sides, keep-outs), the placed partition's picture
+   * - R8
+     - With frozen partitions the height stays, so a die of 282 / 176 = 1.60
+       becomes 254 / 176 = 1.44 in the narrow revision, where every target must
+       still hold.
+     - serious
+     - The wide die is about 1.68:1 and the narrow one about 1.51:1, both within
+       6% of 1.6:1 (plan.rst, section 6.2).
+     - ``scripts/check_floorplan.py`` on both revisions
+   * - R9
+     - Reorder buffers of 32 entries, eight-deep queues and miss buffers take
+       about 4,500 scan flops, near the top's whole area share at 0.11 um2 a
+       cell.
+     - minor
+     - 16 reorder entries a lane unless the workload run shows reorder stalls.
+       The top's area is planned at 0.2 um2 a cell. The count is corrected,
+       never padded or cut.
+     - cell count at first synthesis (runs/)
+   * - S1
+     - The end waits for responses only. The gather engine reads slot (bank 2,
+       set 40, way 1) of minibatch N some cycles after its response. Meanwhile
+       the minibatch ends, a miss of minibatch N+1 evicts way 1 and the loader
+       refills it, so the gather engine reads another node's feature.
+     - serious
+     - None in the block, which cannot see the gather engine's reads. An
+       interface rule settles it. The sampler sends no request of minibatch N+1
+       until the gather engine has read every slot of minibatch N
+       (interface.rst, section 2.7, and integration.rst, section 3).
+     - the bench's sampler and gather models keep the rule (``+test=workload``),
+       ``model/protocol.m`` fails when the rule is broken
+   * - S2
+     - A fabric reset arrives while the core performs a write to ``CTRL``. The
+       reset clears the held address and write data under the core, which then
+       writes 0 to ``CTRL`` and clears ``ENABLE`` and ``LANE_EN``.
+     - serious
+     - The held address, write flag and write data, and the held read data and
+       error flag, have no reset and load only when request and acknowledge are
+       both low. Only request, acknowledge and state are reset (interface.rst,
+       section 5.4).
+     - ``+test=resets`` (fabric reset in each cycle of a register access)
+   * - S3
+     - An AHB-Lite write whose address phase falls in a fabric reset, or whose
+       data phase the reset cuts, is answered OKAY when the bridge leaves reset,
+       although no write reached the core.
+     - serious
+     - An address-phase tracker without reset follows the bus in every cycle
+       with ``ahb_hready`` high. When the bridge leaves reset with a data phase
+       pending, it answers that phase with the two-cycle ERROR, and
+       ``ahb_hreadyout`` is released together with the bridge logic.
+     - ``+test=resets``, ``+test=registers``
+   * - S4
+     - With an asynchronous first stage, ``rst_core_n`` falling in mid-cycle
+       takes ``req_ready``, ``rsp_valid``, ``miss_valid`` and ``fill_ready`` low
+       between edges, inside the neighbours' setup windows, so a neighbour can
+       see a transfer that the block did not take.
+     - serious
+     - Both resets are synchronized on assertion as well as on release, and the
+       close flag is a flop, so ports change only at clock edges (interface.rst,
+       section 5.1).
+     - ``+test=resets``, four-state simulation after reset, crossing check
+   * - S5
+     - A lane that has no request in a minibatch never transfers ``req_last``, so
+       the minibatch never ends and every lane waits.
+     - serious
+     - The ``LANE_DONE`` register finishes a lane as if its last request had
+       transferred (interface.rst, section 3.4).
+     - ``+test=registers``

@@ -1,0 +1,639 @@
+=======================
+Hoorn-TAG specification
+=======================
+
+Hoorn-TAG is the feature-cache tag and reindex block of one cache channel of the
+GNN training accelerator. It maps the global node IDs streamed by the minibatch
+sampler to slots of the channel's feature cache and lists the misses for the
+feature loader. The chip carries eight copies, one per cache channel. The block
+is closed in ASAP7 at 900 MHz as a top level, ``hoorn_tag``, which holds four
+copies of one hardened partition, ``tag_bank``, and four miss-list macros. A
+second top revision, ``hoorn_tag_narrow``, is built from the frozen netlist and
+partition databases in an outline 10% narrower.
+
+
+1  Function
+===========
+
+1.1  Operation
+--------------
+
+The sampler sends node IDs on four request lanes, and each lane receives one
+response per request, in request order. The block hashes an ID to one of 512
+sets, four banks of 128, and compares its tag with the tags of the set's
+``WAYS`` ways. A hit returns the way's slot. A miss allocates a way, returns its
+slot with the pending flag set, and emits a miss record holding the new ID, the
+slot and the evicted ID. The feature loader fetches the feature into the slot and
+answers with a fill-done, which clears the pending flag.
+
+Every way that a minibatch touches is pinned until the minibatch ends, so that no
+slot handed out in a minibatch changes owner while the gather engine may still
+read it. A set whose ways are all pinned or pending answers with a bypass, and
+the gather engine then fetches that feature itself. Invalidation of one ID or of
+every set is requested through the AHB-Lite registers.
+
+``WAYS`` is 8 in this design. The RTL accepts values from 6 to 8, and the slot
+keeps its 3-bit way field for every value. The behaviour at the ports and
+registers is specified in interface.rst, and the rules for the surrounding system
+in integration.rst.
+
+1.2  Targets
+------------
+
+The specification's targets are listed below. Every one of them holds for both
+top revisions.
+
+====================  ==========================================================
+Target                Value
+====================  ==========================================================
+Core clock            ``clk_core``, 900 MHz (1.111 ns)
+Fabric clock          ``clk_fabric``, 400 MHz (2.5 ns), asynchronous, AHB-Lite only
+Scan shift            100 MHz (10 ns) on both clocks
+Corners               SS, 0.63 V, 100 C with 5% OCV, hold also at FF
+Uncertainty           setup 35 ps, hold 8 ps
+External delays       requests 450 ps, responses 560 ps, miss stream and
+                      fill-done 500 ps, AHB-Lite 1.0 ns
+Clock tree            core insertion at most 595 ps from the corner pin, skew at
+                      most 100 ps over every flop, partitions included
+Vt mix                SLVT at most 25% of cells
+Partition             at most 1.4:1, 52% starting utilization, M1 to M6
+Top                   about 1.6:1, channels at most 15 um (9 um in the narrow
+                      revision), signals up to M7, M8 and M9 for power
+Static IR drop        at most 3% per rail, counting 1.5 mW per macro
+Throughput            3.0 lookups per cycle on hashed IDs at 70% hits or more
+Latency               at most 10 cycles from request to response without
+                      contention
+Size                  about 99,000 placed cells and 20 SRAM macros
+====================  ==========================================================
+
+1.3  Hash and slot
+------------------
+
+The tag of an ID is its upper 23 bits. The hash folds the tag onto the lower nine
+bits by XOR, and the folded index gives the bank and the set.
+
+.. code-block:: text
+
+   tag         = ID[31:9]
+   fold9(tag)  = tag[8:0] ^ tag[17:9] ^ {4'b0000, tag[22:18]}
+   index       = ID[8:0] ^ fold9(tag)
+   bank        = index[1:0]
+   set         = index[8:2]
+   slot        = {bank[1:0], set[6:0], way[2:0]}
+
+The inverse follows because ``fold9`` depends on the tag alone and XOR with the
+same value undoes itself. With ``{set, bank} = index``, the expression
+``{set, bank} ^ fold9(tag)`` equals ``ID[8:0] ^ fold9(tag) ^ fold9(tag)``, which
+is ``ID[8:0]``.
+
+.. code-block:: text
+
+   ID[31:9]    = tag
+   ID[8:0]     = {set, bank} ^ fold9(tag)
+
+The map from ID to the pair (tag, index) is therefore one to one. A way stores
+only the tag, because the set and bank are given by its position, and the evicted
+ID of a miss record is rebuilt exactly from the victim's tag, set and bank. Two
+IDs in one set never share a tag, so the tag compare inside a set is exact. IDs
+that share a tag take 512 different indices, so a run of 512 adjacent node IDs
+covers every set once.
+
+The following example shows one ID through the hash and back.
+
+==================================  ===============
+Quantity                            Value
+==================================  ===============
+ID                                  ``0x1234_5678``
+tag = ID[31:9]                      ``0x091A2B``
+tag[8:0], tag[17:9], tag[22:18]     ``0x02B``, ``0x08D``, ``0x02``
+fold9(tag)                          ``0x0A4``
+ID[8:0]                             ``0x078``
+index                               ``0x0DC``
+bank, set                           0, 55
+slot for way 3                      ``0x1BB``
+{set, bank} ^ fold9(tag)            ``0x078``, so the ID is ``0x1234_5678``
+==================================  ===============
+
+
+2  Units and pipeline
+=====================
+
+2.1  Units
+----------
+
+The top's units and the modules that implement them are listed below. Every
+module is one file of the same name under ``rtl/``.
+
+======================  =======================  ===================================
+Unit                    Modules                  Work
+======================  =======================  ===================================
+Lane intake             ``lane_intake``,         lane registers, hash, same-cycle
+                        ``id_hash``              duplicate merge, reorder entry,
+                                                 admission to the bank queues,
+                                                 injection of invalidation operations
+Crossbar, bank queues   ``bank_queue``           8 entries a bank, up to four writes
+                                                 a cycle, issue with a credit
+Miss buffers            ``miss_buffer``          8 entries and 8 credits a bank
+Tag banks               ``tag_bank``             hardened partition, placed four times
+Reorder buffers         ``reorder_buffer``       16 entries a lane, response register
+Miss list               ``miss_list``            256 records, two writes and one read
+                                                 a cycle, miss stream port
+Fill-done router        ``fill_router``          fill-done port, bank select
+Minibatch control       ``minibatch_ctrl``       lane-finished flags, minibatch end
+Invalidation            ``inval_seq``            ID and all-set invalidation
+Register bridge         ``ahb_bridge``,          AHB-Lite slave on ``clk_fabric``,
+                        ``reg_block``            registers and counters on
+                                                 ``clk_core``
+Resets                  ``reset_sync``,          one synchronizer a domain
+                        ``sync_2ff``
+Wrappers                ``sram_128x64``,         every macro and clock gate
+                        ``clock_gate``
+======================  =======================  ===================================
+
+2.2  Lookup pipeline
+--------------------
+
+The stages of an uncontended lookup are given below. Cycle 0 is the cycle at
+whose closing edge the request transfers at its port.
+
+=====  ==========  ==============================================================
+Cycle  Unit        Work
+=====  ==========  ==============================================================
+0      Port        transfer into the lane register
+1      Intake      hash, duplicate merge, reorder entry, queue admission
+2      Crossbar    write into the bank queue (an empty queue passes the operation
+                   on to its issue register)
+3      Queue       issue register drives the partition's operation port
+4      Bank B0     partition port register, tag RAM read address
+5      Bank B1     row read and registered, pin and pending bits read and
+                   registered, forwarding select
+6      Bank B2     hit compare, victim choice, row and flag update, result
+                   registered at the partition port
+7      Return      result written into the reorder buffer and the miss buffer
+8      Reorder     in-order select into the response register
+9      Port        ``rsp_valid`` high
+=====  ==========  ==============================================================
+
+The response is first sampled at the edge that closes cycle 9, nine edges after
+the transfer edge. The latency is therefore 9 cycles against the limit of 10,
+which leaves one cycle of margin.
+
+2.3  Bank pipeline
+------------------
+
+Each bank is a fixed-latency pipeline that never stalls. Stage B2 completes in
+one cycle after the registered tag data, because the next lookup to the same set
+may need the row just written. Every update that a read already issued cannot
+see is forwarded into B2 from a history of updates, each held with its set
+index. The tag RAM write is registered after B2, so the history is three updates
+deep, and the forwarding select is computed in B1. A RAM read of a row in the
+cycle in which that row is written is never used.
+
+Pin and pending bits live in flops. They are read in B1, and the value
+registered for B2 is corrected for the update of the operation ahead and for a
+fill-done or minibatch clear written at the end of the B1 cycle. A pending way
+is always pinned, because both bits are set together at allocation and cleared
+together at the minibatch end.
+
+2.4  Credit loop
+----------------
+
+A lookup may produce a miss record, so the top issues an operation to a bank
+only while that bank's miss buffer has a free credit. A credit is taken at issue
+(cycle 3). For a hit it returns when the result reaches the top and can be used
+again in cycle 8, so it is held for 5 cycles. For a miss it returns one cycle
+later, when the record moves from the miss buffer into the miss list, so it is
+held for 6 cycles.
+
+At 70% hits the mean hold is 0.7 x 5 + 0.3 x 6 = 5.3 cycles. A bank then issues
+at most min(1, 8 / 5.3) = min(1, 1.51) lookups a cycle, so 8 credits never stop
+a bank that has work. With every lookup a miss the bound is 8 / 6 = 1.33, and the
+two spare credits cover a record that waits for one of the two miss-list write
+ports. Counted from the issue decision one cycle earlier, the holds are 6 and 7
+cycles, and 8 credits still give 8 / 7 = 1.14. With 4 credits a bank would be
+held to 4 / 5.3 = 0.755 lookups a cycle, 3.02 for four perfectly balanced banks
+(design review R1). The four banks together accept at most 4.0 lookups a cycle.
+
+2.5  Throughput under hashed traffic
+------------------------------------
+
+The hash spreads IDs evenly over the banks, so at 3.0 lookups a cycle each lane
+sends a request to a given bank with probability 0.75 / 4 = 0.1875 a cycle. The
+arrivals at one bank are binomial (4, 0.1875) a cycle, with a mean of 0.75, and
+the bank serves one a cycle. The steady state of the queue length
+``Q' = max(Q - 1, 0) + A``, taken without a depth limit, has a mean of 1.6
+entries, ``P(Q >= 8) = 0.6%`` and ``P(Q >= 4) = 10.4%``. An 8-entry queue
+therefore stops its lanes in under 1% of cycles at the required rate, where a
+4-entry queue would stop them in about 10%.
+
+The miss stream carries one record a cycle, so the lookup rate is at most
+1 / (1 - h) at hit rate h. This is 3.33 at 70% hits and 4.0 at 75%, so at 70%
+hits the miss stream is the binding limit, 11% above the target. At 3.0 lookups
+and 70% hits the banks produce 0.9 records a cycle, well within the miss list's
+two write ports. Merged
+lanes reduce the lookups that reach the banks and count in full towards
+``lookups_per_cycle``.
+
+2.6  Buffer depths
+------------------
+
+The depths that follow from the loops above are listed below.
+
+================  ==========  ===================================================
+Buffer            Depth       Reason
+================  ==========  ===================================================
+Bank queue        8 a bank    Full in 0.6% of cycles at 3.0 lookups a cycle
+                              (section 2.5).
+Miss buffer       8 a bank    One entry per credit (section 2.4). An entry holds
+                              the new tag, set, way, victim tag, victim-valid and
+                              minibatch number, and IDs are rebuilt at the miss
+                              list.
+Reorder buffer    16 a lane   An entry is held from cycle 1 to cycle 8 unloaded.
+                              At 0.75 requests a cycle a lane needs
+                              0.75 x (9 + 8) = 13 entries even behind a full
+                              queue. 32 entries only if the workload run shows
+                              reorder stalls (design review R9).
+Miss list         256         The specification's size. It absorbs 256 / 0.9 =
+                              284 cycles of a stalled miss stream at 3.0 lookups
+                              and 70% hits before credits run out.
+================  ==========  ===================================================
+
+
+3  Memories
+===========
+
+There are 20 macros, all ``fakeregfile_128x64``: 1R1W, 128 rows of 64 bits with a
+bit write mask, 8.36 by 33.6 um, signal and supply pins on M4 along the west long
+edge in R0. Every macro sits behind the ``sram_128x64`` wrapper, and read data
+is valid in the cycle after the read address. The project's own behavioural model
+(``rtl/models/fakeregfile_128x64.v``) has the LEF's pins. The macro's Liberty is
+typical only, so every figure that rests on it is an estimate.
+
+Each bank holds its 128 sets in four macros, two ways to a row, all read at the
+same row in B1. The fields of one way are given below.
+
+=========  ========  ======================================================
+Bits       Field     Content
+=========  ========  ======================================================
+22:0       tag       ID[31:9]
+23         valid     way holds an ID
+24         ref       reference bit for the not-recently-used choice
+25         parity    XOR of bits 23:0, so bits 25 and 23:0 have even parity
+31:26      zero      written as zero, not read
+=========  ========  ======================================================
+
+Way w lies in macro w / 2 at bits 32 (w mod 2) + 31 down to 32 (w mod 2). A way
+whose parity fails is treated as invalid and reported. After a reset each bank
+writes all 128 rows to zero, which is a correct invalid way, one row a cycle.
+
+The miss list uses the other four macros as two pairs. Even entries lie in one
+pair and odd entries in the other, and an 80-bit record spans the two macros of
+a pair. The list takes up to two writes and one read a cycle.
+
+
+4  Clocks, resets and modes
+===========================
+
+4.1  Clocks
+-----------
+
+The block has two clocks, given below. They are asynchronous to each other.
+
+==============  ===========  ========  ==============================================
+Clock           Functional   Shift     Domain
+==============  ===========  ========  ==============================================
+``clk_core``    1.111 ns     10 ns     datapath, registers, counters, partitions
+``clk_fabric``  2.5 ns       10 ns     AHB-Lite bridge only
+==============  ===========  ========  ==============================================
+
+``clk_core`` enters at the southwest corner of the die. Every signal between the
+clocks crosses at one of the points below, and each crossing is bounded to at
+most 1.111 ns with its hold check removed.
+
+====================================  ===========  ===========================
+Signal                                To           Scheme
+====================================  ===========  ===========================
+``rst_core_n``                        core         ``reset_sync``
+``rst_fabric_n``                      fabric       ``reset_sync``
+request level of the bridge           core         ``sync_2ff``
+held address, write flag, write data  core         stable while request is high
+acknowledge level                     fabric       ``sync_2ff``
+held read data and error flag         fabric       stable while acknowledge is
+                                                   high
+core busy level                       fabric       ``sync_2ff``
+====================================  ===========  ===========================
+
+4.2  Resets
+-----------
+
+``rst_core_n`` and ``rst_fabric_n`` are active low. Each domain has one
+``reset_sync``, whose two synchronizer stages take the pin on assertion and on
+release, so no port changes between clock edges. A third flop, ``close``, takes
+every valid and ready output of the domain low from the cycle after the
+synchronized reset, and the domain's logic reset follows one cycle later. On
+release the logic leaves reset one cycle before the ports open. Every other flop
+has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous
+one. Every clock gate is enabled during reset, so that gated flops reset too.
+
+The partitions take the core reset through a top flop and one port register of
+their own. After a core reset each bank writes its 128 rows invalid, and the core
+ports stay closed until that walk ends. The reset timeline, the minimum reset
+lengths and the behaviour of each domain's reset are specified in interface.rst,
+section 5.
+
+4.3  Modes
+----------
+
+The two modes are given below.
+
+=============  ============================  ====================================
+Setting        ``func``                      ``shift``
+=============  ============================  ====================================
+Clocks         both at speed                 both at 10 ns
+``scan_en``    0                             1
+``test_mode``  0                             1
+Clock gates    follow their enables          open
+Resets         through the synchronizers     synchronizers bypassed, pins held
+                                             high
+=============  ============================  ====================================
+
+4.4  Clock gates
+----------------
+
+Clock gates are coarse, so that gated branches stay few and balanced. Each bank
+has about eight gates for its pin array and eight for its pending array, and each
+reorder lane has one. Every gate is an ``ICGx1_ASAP7_75t_R`` behind the
+``clock_gate`` wrapper, with its test enable on ``test_mode``.
+
+
+5  Hierarchy and budgets
+========================
+
+5.1  Levels
+-----------
+
+``tag_bank`` is one design placed four times as ``u_bank0`` to ``u_bank3``,
+where bank k serves hash bank k, with its own abstract and timing views. Every
+partition port is the D or Q of a flop with at most one buffer, so the top owns
+the wires between the levels. The partition's constraints give every data port
+an external delay of 70% of the period (778 ps), counted from the mean clock
+arrival at its registers. The partition keeps the other 333 ps, uncertainty
+included, for a port flop and one buffer, and the top keeps the rest of the
+cycle for its flop and the wire. The partition closes hold with 6 ps of extra
+margin, because hold inside a block reads 4 to 6 ps worse in flat timing than in
+the block alone.
+
+5.2  Budget split
+-----------------
+
+The targets are shared between the levels as given below.
+
+=====================  ==========  ==========================  ==========================
+Target                 Limit       Top                         Partition
+=====================  ==========  ==========================  ==========================
+Core insertion at SS   595 ps      at most 300 ps to each      200 ps +/- 20 ps, stated
+                                   partition clock pin         in its timing view with
+                                                               its FF value
+Skew over every flop   100 ps      50 ps between its own       40 ps inside, plus 10 ps
+                                   flops and the partitions'   for the insertion window
+                                   flops
+Static IR drop         3%          2%                          1%
+Cells                  99,000      15,000 of its own           21,000 each
+SLVT share             25%         25%                         25%
+Routing layers         M1 to M9    signals to M7, M8 and M9    M1 to M6, supply out on
+                                   power only                  M6 straps
+=====================  ==========  ==========================  ==========================
+
+5.3  Clock insertion and skew
+-----------------------------
+
+The top delivers ``clk_core`` to each partition clock pin within 300 ps at SS.
+The partition closes to an insertion of 200 ps +/- 20 ps from its pin, so a
+partition flop sees at most 300 + 220 = 520 ps against the limit of 595 ps, a
+margin of 75 ps. The top balances its own flops to the partition pin arrival plus
+the insertion stated in the partition's view, about 500 ps.
+
+The skew limit of 100 ps over every flop of both levels splits into 50 ps for the
+top, which is the spread between its own flops and the partition pin arrival plus
+the stated insertion, 40 ps for the spread inside a partition, and 10 ps for the
+difference between the stated insertion and its value in each placed copy, whose
+pin slew and load differ. The top balances to the stated insertion at SS and at
+FF. Balancing only to the partition pins would leave the partition flops 150 to
+250 ps late, a spread of about 200 ps (design review R6). The flat timing script
+measures insertion and skew over every flop of both levels at SS and FF.
+
+5.4  IR drop
+------------
+
+Drops add across the levels, because a partition's grid hangs from the top's
+straps. Of the 3% per rail, the top takes 2% up to its connections to the
+partitions' M6 straps and the partition takes 1% below them. At 0.63 V these are
+12.6 mV and 6.3 mV. Each macro is counted at 1.5 mW, 6 mW for the four macros of
+a partition and 6 mW for the miss list.
+
+5.5  Port budgets
+-----------------
+
+The external delay of each top interface is both its input and its output
+budget. The time left inside the block is the period less the external delay and
+the setup uncertainty, as listed below.
+
+===================  ===========  ============  ===========  =========================
+Interface            Clock        External      Inside       Port registers placed
+===================  ===========  ============  ===========  =========================
+Request lanes        clk_core     450 ps        626 ps       intake, at the west
+                                                             channel's mouth
+Response lanes       clk_core     560 ps        516 ps       under the north pins
+Miss stream          clk_core     500 ps        576 ps       at the east channel's
+                                                             mouth
+Fill-done            clk_core     500 ps        576 ps       at the east channel's
+                                                             mouth
+AHB-Lite             clk_fabric   1.0 ns        1,465 ps     above the south pins
+Scan (shift)         both         3.0 ns        6,965 ps     chain ends
+===================  ===========  ============  ===========  =========================
+
+Budgets count from the mean clock arrival at the port registers, so the
+registers of each interface sit on one branch of the tree.
+
+5.6  Scan chains
+----------------
+
+There are 25 chains. ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` serve the four
+chains of ``u_bank{k}``, bits 23:16 the top's eight core-domain chains and bit 24
+its fabric-domain chain. No chain mixes clocks, so no lockup latch is needed. No
+chain ends on the first stage of a synchronizer. Chain lengths follow from the
+flop counts in section 6.1, and the longest chain is below about 1,000 flops, 10
+us a load at 100 MHz.
+
+
+6  Floorplan
+============
+
+6.1  Sizes
+----------
+
+The table below holds every size that the floorplan is built from. The later
+sections name its symbols only, so that the figures change in this one place.
+
+.. table:: Sizes (from the cell estimates; recomputed at first synthesis)
+
+   =============================  ======  ==================================  ============  ============
+   Item                           Symbol  Basis                               Wide          Narrow
+   =============================  ======  ==================================  ============  ============
+   Partition cells                N_p     estimate                            21,000        frozen
+   Top cells of its own           N_t     estimate                            15,000        same netlist
+   Partition cell area            A_p     N_p x 0.13 um2                      2,730 um2     frozen
+   Top cell area                  A_t     N_t x 0.20 um2, mostly flops        3,000 um2     3,000 um2
+   Macro area                     A_m     8.36 x 33.6 um                      281 um2       281 um2
+   Partition core                 W_p,    (A_p + 4 A_m) / 0.52 = 7,410 um2,   98 x 75 um    frozen
+                                  H_p     taken as 98 x 75 (52.4%)
+   Partition aspect                       W_p / H_p, at most 1.4              1.31          frozen
+   Macro row                              4 x (8.36 + 14) um of W_p           89 um         frozen
+   Edge margin                    M       partition edge to die edge          2 um          2 um
+   Channel                        C       at most 15 um wide, 9 um narrow     9 um          9 um
+   Spine width                    S       chosen                              86 um         57 um
+   Die width                      D_w     2 M + 2 W_p + S                     286 um        257 um
+   Die height                     D_h     M + 2 H_p + 2 C                     170 um        170 um
+   Die aspect                             D_w / D_h, about 1.6                1.68          1.51
+   East strip given up                    10% of the wide D_w                 none          29 um
+   Spine utilization                      (A_t + 4 A_m) / (S x D_h)           28%           43%
+   Response and AHB pin span              x from M + W_p to M + W_p + S       100 to 157    100 to 157
+                                          of the narrow revision              um            um
+   85% line                               0.85 D_w                            243 um        218 um
+   West and east pin sites                C / 0.096 on M4 + C / 0.128 on M6   163           163
+   Flops in a partition           F_p     estimate                            3,550         frozen
+   Flops of the top, core         F_c     estimate                            6,400         same netlist
+   Flops of the top, fabric       F_f     estimate                            100           same netlist
+   Chain lengths                          F_p / 4, F_c / 8, F_f               890, 800,     same
+                                                                              100
+   =============================  ======  ==================================  ============  ============
+
+6.2  Derivation
+---------------
+
+Utilization counts the macros, so the partition core is
+(A_p + 4 A_m) / 0.52, which is taken as W_p by H_p with the long edge W_p
+horizontal. W_p must hold the macro row of section 6.5, and W_p / H_p stays below
+1.4. Vertically the die holds a margin M at the north edge, two partitions, the
+channel C between them and the south channel C under them. Horizontally it holds
+two margins, two partitions and the spine S.
+
+The narrow revision keeps the partitions and the height and gives up 10% of the
+width from the spine. The wide spine is therefore wider than the wide revision
+needs, so that the narrow one still holds the top's cells and macros. Both die
+aspects lie within 6% of 1.6:1, where a wide die at 1.6:1 would fall to 1.44:1
+when narrowed (design review R8). Four upright macros on the partition's long
+edge fit W_p, where they would not fit its short edge (design review R7).
+
+6.3  Top placement
+------------------
+
+The four partitions sit at the corners of the die, with the spine of top logic
+between the west pair and the east pair. Every partition faces its ports and its
+clock pin to the spine, as given below. The last column gives the lower-left
+corner of each placed partition.
+
+===========  ==========  ===========  =============================
+Instance     Corner      Orientation  Lower-left corner (x, y)
+===========  ==========  ===========  =============================
+``u_bank0``  northwest   R0           (M, 2 C + H_p)
+``u_bank1``  northeast   MY           (M + W_p + S, 2 C + H_p)
+``u_bank2``  southwest   MX           (M, C)
+``u_bank3``  southeast   R180         (M + W_p + S, C)
+===========  ==========  ===========  =============================
+
+A channel C separates the north and south partition on each side, at
+y = C + H_p, and a channel C runs along the south edge under both south
+partitions. The west channel carries the request lanes from their pins at its
+mouth into the spine, and the east channel carries the miss stream and fill-done
+to pins at its mouth. Every other partition edge lies M from the die edge.
+
+The spine holds, from north to south, the reorder buffers and response registers
+under the response pins, the intake and bank queues at mid height facing the
+four partitions' ports, the miss list beside the east channel, and the bridge and
+registers above the AHB-Lite pins. The four miss-list macros stand upright at the
+east side of the spine beside the east channel, with their pins facing west into
+the spine (R0 or MX) and an alley of 14 um on the pin side. Whether they form one
+column of four or two columns of two is chosen at placement for each revision.
+
+6.4  Clock distribution
+-----------------------
+
+In the partition's own frame the clock pin lies at the south end of its east
+edge, so after orientation the four partition clock pins lie at the same distance
+from the point (M + W_p + S / 2, C + H_p + C / 2) in the middle of the spine at
+the channels' height. The clock trunk runs from the ``clk_core`` pin at the
+southwest corner along the south channel to the middle of the spine, turns north
+to that point and branches to the four partition pins and to the spine's own
+tree. The trunk uses buffers placed by script and double width and spacing on M6
+and M7. In the narrow revision the branch point moves west by half the strip, and
+the trunk is buffered again to the same budget.
+
+6.5  Partition floorplan
+------------------------
+
+In the partition's own frame (``u_bank0``, R0) the long edges are horizontal, the
+north edge is the die's outer edge and the east edge faces the spine. The four
+macros stand upright in a row along the north edge, each mirrored (MY) so that
+its pins face east, with an alley of at least 14 um beside each pin edge so that
+its rows get taps. The row takes the length given in section 6.1, a little less
+than W_p. The logic fills the alleys and the band between the row and the south
+edge, and every signal port and the clock pin sit on the east edge. Two columns
+of two macros at the west end are the alternative, judged at placement.
+
+6.6  Pins
+---------
+
+Pins are placed from the committed pin table ``flow/pins/hoorn_tag.pins``. The
+request lanes lie on the west edge at the mouth of the west channel, and the miss
+stream and fill-done on the east edge at the mouth of the east channel, at a
+pitch of 64 nm alternating between M4 and M6. A mouth of width C offers the pin
+sites given in section 6.1, at two tracks a pin, against 140 request pins and 96
+miss and fill-done pins.
+
+Responses lie on the north edge and AHB-Lite on the south edge, both on M5 inside
+the pin span of section 6.1. That span lies inside the narrow spine and west of
+the 85% line of both revisions, so those pins keep their coordinates.
+``clk_core`` lies on the south edge at the southwest corner, and the resets and
+scan pins lie on the south edge under the south channel, just west of the spine.
+
+6.7  Narrow revision
+--------------------
+
+The narrow revision is built from the frozen RTL, synthesized netlist and
+partition databases. The east partitions and the east edge move west by the
+strip, and the east pins move with the edge in the same order and spacing. West,
+north and south pins keep their coordinates. The top is placed, buffered and
+routed again within the narrower spine, with channels of 9 um at most. Top cells
+that still fit are legalized from their wide-revision positions under a
+displacement limit, the method of the Ripple-DP API (section "API functions").
+Global placement of the top inflates cells in congested regions, as in the
+AMF-Placer placement flow (section "The AMF-Placer Workflow").
+
+
+7  Power
+========
+
+The partition's grid has M1 rails and M5 and M6 straps. M5 straps over the macros
+join their M4 supply stripes. The top adds M7 straps that join the partitions' M6
+straps and reach the miss-list macros, and an M8 and M9 mesh. The supply sources
+are bump positions on M9, one per rail every 50 um, each given to the drop
+analysis as points on the straps under a 16 um pad.
+
+The macros take 20 x 1.5 = 30 mW. The logic power is taken from the activity of
+the workload run (measured: see runs/).
+
+
+8  Verification
+===============
+
+The message protocol between lanes, banks and the feature loader, and the bank
+pipeline with its forwarding history, are model-checked in Murphi by ``make
+model`` at the smallest size at which requests collide (model sizes and what they
+leave out: see runs/). Each counterexample is repeated as a testbench run.
+
+The top testbench is self-checking against a reference model and tests the
+partitions where they stand. Its workload run prints ``FIGURE
+lookups_per_cycle`` and ``FIGURE hit_pct``, and a separate run prints ``FIGURE
+unloaded_latency_cycles``. The figures are defined in interface.rst, section 7,
+and the results are recorded in runs/ (measured: see runs/).

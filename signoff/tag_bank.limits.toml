@@ -1,0 +1,26 @@
+# Hoorn-TAG tag bank partition: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 42000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_128x64 = 1.5
+
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
