@@ -1,0 +1,129 @@
+# ============================================================================
+# flow.mk  Synthesis, floorplan and placement stages by level
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+YOSYS     ?= yosys
+OPENROAD  ?= openroad
+
+export FLOW_HOME BUILD THREADS
+
+# Every folder flow/NAME with a setup.tcl is a level
+LEVELS := $(patsubst flow/%/setup.tcl,%,$(wildcard flow/*/setup.tcl))
+
+.PHONY: synth floorplan gpl place ci-flow asap7-libs
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-gpl $(level)-place)
+
+synth:     $(LEVELS:%=%-synth)
+floorplan: $(LEVELS:%=%-floorplan)
+gpl:       $(LEVELS:%=%-gpl)
+place:     $(LEVELS:%=%-place)
+
+# The partition through global placement, with the stage checks fatal
+ci-flow: tag_bank-gpl
+
+# ----------------------------------------------------------------------------
+# Unpacked Liberty
+# ----------------------------------------------------------------------------
+
+LIB_SOURCE := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIB_PACKED := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,\
+                $(wildcard $(LIB_SOURCE)/asap7sc7p5t_*_$(vt)_$(corner)_nldm_*.lib.gz)))
+LIB_COPIES := $(patsubst $(LIB_SOURCE)/%.gz,$(BUILD)/asap7/%,$(LIB_PACKED))
+
+asap7-libs: $(LIB_COPIES)
+
+$(BUILD)/asap7/%.lib: $(LIB_SOURCE)/%.lib.gz
+	@mkdir -p $(@D)
+	@gunzip -c $< > $@.partial && mv $@.partial $@
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+# A stage reruns when the hash of these files, the thread count, the tool
+# versions or the level's own settings changes. Dates are not looked at. A
+# level adds files that its stages read, such as another level's abstract,
+# in NAME_SYNTH_INPUTS and NAME_STAGE_INPUTS, and variables that steer its
+# scripts, as NAME=VALUE words, in NAME_SETTINGS.
+COMMON       := flow/common/platform.tcl flow/common/openroad.tcl
+SYNTH_INPUTS  = $(wildcard rtl/*.v) flow/common/platform.tcl flow/common/synth.tcl \
+                flow/$(1)/setup.tcl $($(1)_SYNTH_INPUTS)
+FLOOR_INPUTS  = $(BUILD)/$(1)/synth.v $(COMMON) flow/common/floorplan.tcl flow/common/image.tcl \
+                flow/common/modes.tcl \
+                flow/common/pins.tcl flow/common/scan_swap.tcl flow/common/checks.tcl \
+                $(wildcard flow/$(1)/*.tcl) flow/pins/$(1).pins \
+                $(wildcard constraints/$(1).*.sdc) $($(1)_STAGE_INPUTS)
+GPL_INPUTS    = $(BUILD)/$(1)/floorplan.odb $(COMMON) flow/common/gpl.tcl \
+                flow/common/checks.tcl flow/$(1)/setup.tcl \
+                $(wildcard constraints/$(1).*.sdc) $($(1)_STAGE_INPUTS)
+PLACE_INPUTS  = $(BUILD)/$(1)/gpl.odb $(COMMON) flow/common/place.tcl \
+                flow/common/checks.tcl flow/common/image.tcl flow/$(1)/setup.tcl \
+                $(wildcard constraints/$(1).*.sdc) $($(1)_STAGE_INPUTS)
+
+TOOL_VERSIONS = $(shell $(YOSYS) -V) $(shell $(OPENROAD) -version 2>/dev/null)
+
+# ----------------------------------------------------------------------------
+# Stage runner
+# ----------------------------------------------------------------------------
+
+# $(call run_stage,LEVEL,STAGE,OUTPUT,INPUTS,COMMAND)
+# The stamp is removed before the tool starts and written only on success,
+# so a failed or interrupted stage always runs again. A constraint that
+# matches nothing fails the stage.
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	@for file in $(4); do \
+	    [ -f $$file ] || { echo "$(1)-$(2): missing input $$file"; exit 1; }; \
+	done; \
+	stamp=$(BUILD)/$(1)/$(2).sha; \
+	log=$(BUILD)/$(1)/logs/$(2).log; \
+	sum=$$( (sha256sum $(sort $(4)); echo "THREADS=$(THREADS) $($(1)_SETTINGS)"; \
+	           echo "$(TOOL_VERSIONS)") \
+	        | sha256sum | cut -c1-64); \
+	if [ -f $(3) ] && [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$sum" ]; then \
+	    echo "$(1)-$(2): up to date"; \
+	else \
+	    rm -f $$stamp; \
+	    echo "$(1)-$(2): running, log $$log"; \
+	    start=$$(date +%s); \
+	    (export LEVEL=$(1); $(5)) > $$log 2>&1; status=$$?; \
+	    if grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*not found' $$log; then \
+	        echo "$(1)-$(2): a constraint matches nothing"; status=1; \
+	    fi; \
+	    if [ $$status -ne 0 ]; then \
+	        tail -n 25 $$log; echo "$(1)-$(2): FAILED"; exit 1; \
+	    fi; \
+	    echo "$$sum" > $$stamp; \
+	    echo "$(1)-$(2): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+OPENROAD_RUN = $(OPENROAD) -no_splash -threads $(THREADS) -exit
+
+# Pictures come from the GUI drawn off screen, with no display needed
+OPENROAD_IMAGE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/common/image.tcl
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# A level's own make fragment (flow/NAME/*.mk) adds its targets and inputs
+include $(wildcard flow/*/*.mk)
+
+$(LEVELS:%=%-synth): %-synth: asap7-libs
+	$(call run_stage,$*,synth,$(BUILD)/$*/synth.v,$(call SYNTH_INPUTS,$*),\
+	    $(YOSYS) -c flow/common/synth.tcl)
+
+$(LEVELS:%=%-floorplan): %-floorplan: %-synth
+	$(call run_stage,$*,floorplan,$(BUILD)/$*/floorplan.odb,$(call FLOOR_INPUTS,$*),\
+	    export STAGE=floorplan && $(OPENROAD_RUN) flow/common/floorplan.tcl && \
+	    $(OPENROAD_RUN) flow/common/modes.tcl && $(OPENROAD_IMAGE))
+
+$(LEVELS:%=%-gpl): %-gpl: %-floorplan
+	$(call run_stage,$*,gpl,$(BUILD)/$*/gpl.odb,$(call GPL_INPUTS,$*),\
+	    $(OPENROAD_RUN) flow/common/gpl.tcl)
+
+$(LEVELS:%=%-place): %-place: %-gpl
+	$(call run_stage,$*,place,$(BUILD)/$*/place.odb,$(call PLACE_INPUTS,$*),\
+	    $(OPENROAD_RUN) flow/common/place.tcl && STAGE=place $(OPENROAD_IMAGE))
