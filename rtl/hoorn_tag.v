@@ -209,6 +209,7 @@ module hoorn_tag (
   wire [15:0]  rob_tail;
   wire [3:0]   rob_alloc;
   wire [15:0]  queue_count;
+  wire [3:0]   credit_ok;
   wire         inject_request;
   wire [3:0]   inject_mask;
   wire [1:0]   inject_kind;
@@ -233,6 +234,7 @@ module hoorn_tag (
     .rob_tail       (rob_tail),
     .rob_alloc      (rob_alloc),
     .queue_count    (queue_count),
+    .queue_credit   (credit_ok),
     .inject_request (inject_request),
     .inject_mask    (inject_mask),
     .inject_kind    (inject_kind),
@@ -278,7 +280,6 @@ module hoorn_tag (
   generate
     for (k = 0; k < 4; k = k + 1) begin : g_bank
       wire issue;
-      wire credit_ok;
 
       bank_queue #(
         .BANK (k)
@@ -288,7 +289,7 @@ module hoorn_tag (
         .slot_valid (slot_valid),
         .slot_bank  (slot_bank),
         .slot_op    (slot_op),
-        .credit_ok  (credit_ok),
+        .credit_ok  (credit_ok[k]),
         .issue      (issue),
         .count      (queue_count[4*k+3:4*k]),
         .op_valid   (op_valid[k]),
@@ -302,7 +303,7 @@ module hoorn_tag (
         .clk              (clk_core),
         .reset            (core_reset),
         .issue            (issue),
-        .credit_ok        (credit_ok),
+        .credit_ok        (credit_ok[k]),
         .res_valid        (res_valid[k]),
         .res_alloc        (res_alloc[k]),
         .res_set          (res_set[7*k+6:7*k]),

@@ -19,8 +19,9 @@ module lane_intake (
   input  wire [15:0]  rob_tail,
   output wire [3:0]   rob_alloc,
 
-  // bank queue fill, 4 bits a bank
+  // bank queue fill, 4 bits a bank, and issue credit
   input  wire [15:0]  queue_count,
+  input  wire [3:0]   queue_credit,
 
   // invalidation injection
   input  wire         inject_request,
@@ -141,33 +142,57 @@ module lane_intake (
   // Queue admission
   // ------------------------------------------------------------------------
 
-  // Room counts the intake slots still on their way into each queue.
+  // Room counts the intake slots on their way into each queue, and the
+  // entry that a bank with a credit frees by issuing this cycle. The credit
+  // is added without checking that the queue holds anything, because room
+  // above three already admits all four lanes.
   wire [15:0] room;
 
   generate
     for (i = 0; i < 4; i = i + 1) begin : g_room
       wire [2:0] in_flight;
+      wire [3:0] base;
 
       assign in_flight = {2'b00, slot_valid[0] & (slot_bank[1:0] == i)}
                        + {2'b00, slot_valid[1] & (slot_bank[3:2] == i)}
                        + {2'b00, slot_valid[2] & (slot_bank[5:4] == i)}
                        + {2'b00, slot_valid[3] & (slot_bank[7:6] == i)};
-      assign room[4*i+3:4*i] = 4'd8 - queue_count[4*i+3:4*i] - {1'b0, in_flight};
+      assign base      = 4'd8 - queue_count[4*i+3:4*i] + {3'b000, queue_credit[i]};
+      assign room[4*i+3:4*i] = base - {1'b0, in_flight};
     end
   endgenerate
 
+  // Room goes to the lanes in an order that rotates every cycle. With a
+  // fixed order the last lane falls behind and ends each minibatch alone.
+  reg  [1:0] first;
   wire [3:0] granted;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      first <= 2'd0;
+    end else begin
+      first <= first + 2'd1;
+    end
+  end
 
   generate
     for (j = 0; j < 4; j = j + 1) begin : g_admit
       wire [2:0] ahead;
       wire [3:0] bank_room;
       wire [3:0] same_bank;
+      wire [1:0] rank;
+
+      assign rank = j[1:0] - first;
 
       for (i = 0; i < 4; i = i + 1) begin : g_ahead
-        if (i < j) begin : g_lower
-          assign same_bank[i] = leader[i] & (lane_bank[2*i+1:2*i] == lane_bank[2*j+1:2*j]);
-        end else begin : g_upper
+        if (i != j) begin : g_other
+          wire [1:0] other_rank;
+          wire       ranked_first;
+
+          assign other_rank   = i[1:0] - first;
+          assign ranked_first = (other_rank < rank) & (lane_bank[2*i+1:2*i] == lane_bank[2*j+1:2*j]);
+          assign same_bank[i] = leader[i] & ranked_first;
+        end else begin : g_self
           assign same_bank[i] = 1'b0;
         end
       end
