@@ -14,6 +14,10 @@ LEVELS := $(patsubst flow/%/setup.tcl,%,$(wildcard flow/*/setup.tcl))
 .PHONY: synth floorplan gpl place ci-flow asap7-libs
 .PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-gpl $(level)-place)
 
+# A level with an abstract.tcl is hardened and gives views to the level above
+HARDENED := $(patsubst flow/%/abstract.tcl,%,$(wildcard flow/*/abstract.tcl))
+.PHONY: $(HARDENED:%=%-abstract)
+
 synth:     $(LEVELS:%=%-synth)
 floorplan: $(LEVELS:%=%-floorplan)
 gpl:       $(LEVELS:%=%-gpl)
@@ -52,7 +56,7 @@ SYNTH_INPUTS  = $(wildcard rtl/*.v) flow/common/platform.tcl flow/common/synth.t
 FLOOR_INPUTS  = $(BUILD)/$(1)/synth.v $(COMMON) flow/common/floorplan.tcl flow/common/image.tcl \
                 flow/common/modes.tcl \
                 flow/common/pins.tcl flow/common/scan_swap.tcl flow/common/checks.tcl \
-                $(wildcard flow/$(1)/*.tcl) flow/pins/$(1).pins \
+                $(filter-out flow/$(1)/abstract.tcl,$(wildcard flow/$(1)/*.tcl)) flow/pins/$(1).pins \
                 $(wildcard constraints/$(1).*.sdc) $($(1)_STAGE_INPUTS)
 GPL_INPUTS    = $(BUILD)/$(1)/floorplan.odb $(COMMON) flow/common/gpl.tcl \
                 flow/common/checks.tcl flow/$(1)/setup.tcl \
@@ -60,6 +64,9 @@ GPL_INPUTS    = $(BUILD)/$(1)/floorplan.odb $(COMMON) flow/common/gpl.tcl \
 PLACE_INPUTS  = $(BUILD)/$(1)/gpl.odb $(COMMON) flow/common/place.tcl \
                 flow/common/checks.tcl flow/common/image.tcl flow/$(1)/setup.tcl \
                 $(wildcard constraints/$(1).*.sdc) $($(1)_STAGE_INPUTS)
+
+ABSTRACT_INPUTS = $(BUILD)/$(1)/place.odb $(COMMON) flow/$(1)/abstract.tcl flow/$(1)/setup.tcl \
+                $(wildcard constraints/$(1).*.sdc)
 
 TOOL_VERSIONS = $(shell $(YOSYS) -V) $(shell $(OPENROAD) -version 2>/dev/null)
 
@@ -127,3 +134,11 @@ $(LEVELS:%=%-gpl): %-gpl: %-floorplan
 $(LEVELS:%=%-place): %-place: %-gpl
 	$(call run_stage,$*,place,$(BUILD)/$*/place.odb,$(call PLACE_INPUTS,$*),\
 	    $(OPENROAD_RUN) flow/common/place.tcl && STAGE=place $(OPENROAD_IMAGE))
+
+# Views for the level above, one openroad session a corner. They are taken
+# from the placed database until the level is routed.
+$(HARDENED:%=%-abstract): %-abstract: %-place
+	$(call run_stage,$*,abstract,$(BUILD)/$*/views/$*.lef,$(call ABSTRACT_INPUTS,$*),\
+	    for corner in SS FF TT; do \
+	        CORNER=$$corner $(OPENROAD_RUN) flow/$*/abstract.tcl || exit 1; \
+	    done)

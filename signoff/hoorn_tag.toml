@@ -45,3 +45,18 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_en and test_mode low"
+
+# ----------------------------------------------------------------------------
+# Test ports in functional mode
+# ----------------------------------------------------------------------------
+# The functional SDC times scan ports as well, so that the flow repairs the
+# shift paths together with the functional ones; the budget is the shift
+# mode's 30% of 10 ns taken at the functional period (333 ps).
+
+[[timing.port]]
+name      = ["scan_*", "test_mode"]
+modes     = ["func"]
+input_ns  = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0

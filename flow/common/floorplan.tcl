@@ -29,7 +29,11 @@ report_scan_swap $scan_result $report_dir/floorplan_scan.txt
 # Pins
 # ----------------------------------------------------------------------------
 
-set placed_pins [place_pins_from_table $pin_table]
+# A level whose pins follow its outline gives their anchors in pin_anchors
+if {![info exists pin_anchors]} {
+    set pin_anchors {}
+}
+set placed_pins [place_pins_from_table $pin_table $pin_anchors]
 report_pins $placed_pins $report_dir/floorplan_pins.txt
 
 # ----------------------------------------------------------------------------
@@ -51,6 +55,11 @@ tapcell -distance $tap_distance \
 source flow/$level/pdn.tcl
 global_connect
 pdngen
+
+# Supply feed points for the drop analysis, where the level has bumps
+if {[file exists flow/$level/bumps.tcl]} {
+    source flow/$level/bumps.tcl
+}
 
 # ----------------------------------------------------------------------------
 # Checks and reports

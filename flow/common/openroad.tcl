@@ -48,10 +48,17 @@ proc read_timing_libraries {corner} {
     }
 }
 
-# One mode's constraints, with the kit's wire estimates
+# One mode's constraints, with the kit's wire estimates. A level may hold
+# inner pins constant in the flow alone, as pairs of pin pattern and value
+# in flow_constants, with the reason beside the setting.
 proc read_constraints {mode} {
     global sdc_files platform_dir
     read_sdc [dict get $sdc_files $mode]
+    if {[info exists ::flow_constants]} {
+        foreach {pattern value} $::flow_constants {
+            set_case_analysis $value [get_pins $pattern]
+        }
+    }
     source $platform_dir/setRC.tcl
 }
 

@@ -4,8 +4,12 @@
 
 # A table line is: pin side layer position [pitch]
 # The position is in um along the side, from its south end (east and west)
-# or its west end (north and south). A bus written NAME[MSB:LSB] places its
-# highest bit at the position and steps by the pitch, which may be negative.
+# or its west end (north and south). It may also be written ANCHOR+OFFSET or
+# ANCHOR-OFFSET, where the level's floorplan gives each anchor's coordinate
+# in the dict pin_anchors. A bus written NAME[MSB:LSB] places its highest bit
+# at the position and steps by the pitch, which may be negative.
+# Each entry is {pin side layer anchor offset}, with an empty anchor for a
+# plain coordinate.
 proc read_pin_table {file} {
     set entries {}
     set channel [open $file r]
@@ -21,19 +25,27 @@ proc read_pin_table {file} {
         if {$side ni {north south east west}} {
             error "$file:$number: unknown side $side"
         }
-        if {[regexp {^(.+)\[(\d+):(\d+)\]$} $pin -> base high low]} {
+        if {[string is double -strict $position]} {
+            set anchor ""
+            set base $position
+        } elseif {[regexp {^([A-Za-z_]\w*)(?:([+-])(\d+(?:\.\d*)?))?$} $position -> anchor sign amount]} {
+            set base [expr {$amount eq "" ? 0.0 : "$sign$amount" + 0.0}]
+        } else {
+            error "$file:$number: position $position is neither a number nor ANCHOR+OFFSET"
+        }
+        if {[regexp {^(.+)\[(\d+):(\d+)\]$} $pin -> bus high low]} {
             if {$pitch eq ""} {
                 error "$file:$number: bus $pin needs a pitch"
             }
             set step [expr {$high >= $low ? -1 : 1}]
             set offset 0
             for {set bit $high} {1} {incr bit $step} {
-                lappend entries [list "$base\[$bit\]" $side $layer [expr {$position + $offset * $pitch}]]
+                lappend entries [list "$bus\[$bit\]" $side $layer $anchor [expr {$base + $offset * $pitch}]]
                 incr offset
                 if {$bit == $low} break
             }
         } else {
-            lappend entries [list $pin $side $layer $position]
+            lappend entries [list $pin $side $layer $anchor $base]
         }
     }
     close $channel
@@ -43,7 +55,7 @@ proc read_pin_table {file} {
 # Place every port of the design from the table, on the die edge and on the
 # tracks of its layer. A port missing from the table, a table pin that is no
 # port, or a pin off its edge stops the stage.
-proc place_pins_from_table {file} {
+proc place_pins_from_table {file {anchors {}}} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
     set die [$block getDieArea]
@@ -58,7 +70,14 @@ proc place_pins_from_table {file} {
     set placed {}
     set faults {}
     foreach entry $entries {
-        lassign $entry pin side layer_name position
+        lassign $entry pin side layer_name anchor position
+        if {$anchor ne ""} {
+            if {![dict exists $anchors $anchor]} {
+                lappend faults "$pin is placed from $anchor, which the floorplan does not give"
+                continue
+            }
+            set position [expr {[dict get $anchors $anchor] + $position}]
+        }
         if {![dict exists $ports $pin]} {
             lappend faults "$pin is in the table but is no port"
             continue
