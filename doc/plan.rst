@@ -475,38 +475,42 @@ us a load at 100 MHz.
 The table below holds every size that the floorplan is built from. The later
 sections name its symbols only, so that the figures change in this one place.
 
-.. table:: Sizes (from the cell estimates; recomputed at first synthesis)
+.. table:: Sizes (first synthesis, commit d604557; the plan's estimates in the Basis column)
 
    =============================  ======  ==================================  ============  ============
    Item                           Symbol  Basis                               Wide          Narrow
    =============================  ======  ==================================  ============  ============
-   Partition cells                N_p     estimate                            21,000        frozen
-   Top cells of its own           N_t     estimate                            15,000        same netlist
-   Partition cell area            A_p     N_p x 0.13 um2                      2,730 um2     frozen
-   Top cell area                  A_t     N_t x 0.20 um2, mostly flops        3,000 um2     3,000 um2
+   Partition cells                N_p     synthesized (estimate 21,000)       16,729        frozen
+   Top cells of its own           N_t     synthesized (estimate 15,000)       34,629        same netlist
+   Partition cell area            A_p     synthesized, before scan            2,237 um2     frozen
+   Top cell area                  A_t     synthesized, before scan            4,751 um2     4,751 um2
    Macro area                     A_m     8.36 x 33.6 um                      281 um2       281 um2
-   Partition core                 W_p,    (A_p + 4 A_m) / 0.52 = 7,410 um2,   98 x 75 um    frozen
-                                  H_p     taken as 98 x 75 (52.4%)
-   Partition aspect                       W_p / H_p, at most 1.4              1.31          frozen
-   Macro row                              4 x (8.36 + 14) um of W_p           89 um         frozen
+   Partition core                 W_p,    (A_p + 4 A_m) / 0.52 = 6,462 um2,   95.1 x 68.0   frozen
+                                  H_p     W_p = sqrt(1.4 x 6,462) on sites    um
+   Partition outline                      core plus 1.08 um on each side      97.3 x 70.2   frozen
+                                                                              um
+   Partition aspect                       W_p / H_p, at most 1.4              1.40          frozen
+   Macro row                              4 macros, alleys of 15.4 um         89 um         frozen
    Edge margin                    M       partition edge to die edge          2 um          2 um
-   Channel                        C       at most 15 um wide, 9 um narrow     9 um          9 um
-   Spine width                    S       chosen                              86 um         57 um
-   Die width                      D_w     2 M + 2 W_p + S                     286 um        257 um
-   Die height                     D_h     M + 2 H_p + 2 C                     170 um        170 um
-   Die aspect                             D_w / D_h, about 1.6                1.68          1.51
-   East strip given up                    10% of the wide D_w                 none          29 um
-   Spine utilization                      (A_t + 4 A_m) / (S x D_h)           28%           43%
-   Response and AHB pin span              x from M + W_p to M + W_p + S       100 to 157    100 to 157
-                                          of the narrow revision              um            um
-   85% line                               0.85 D_w                            243 um        218 um
-   West and east pin sites                C / 0.096 on M4 + C / 0.128 on M6   163           163
-   Flops in a partition           F_p     estimate                            3,550         frozen
-   Flops of the top, core         F_c     estimate                            6,400         same netlist
-   Flops of the top, fabric       F_f     estimate                            100           same netlist
-   Chain lengths                          F_p / 4, F_c / 8, F_f               890, 800,     same
-                                                                              100
+   Channel                        C       at most 15 um wide, 9 um narrow     8.9 um        8.9 um
+   Spine width                    S       chosen                              71.9 um       44.9 um
+   Die width                      D_w     2 M + 2 W_p + S                     270.5 um      243.5 um
+   Die height                     D_h     2 M + 2 H_p + 2 C and a spare row   160.7 um      160.7 um
+   Die aspect                             D_w / D_h, about 1.6                1.68          1.52
+   East strip given up                    10% of the wide D_w                 none          27.1 um
+   Spine utilization                      placed cells over free spine area   40%           about 90%
+   Flops in a partition           F_p     synthesized                         3,274         frozen
+   Flops of the top               F_c     synthesized, both domains           6,675         same netlist
+   Chain lengths                          F_p / 4, top core flops / 8,        819, 820,     same
+                                          fabric flops                        under 200
    =============================  ======  ==================================  ============  ============
+
+The top is more than twice its estimate. The four bank queues, each with four
+write ports, and the four reorder lanes take most of it, and every held bit
+costs a hold multiplexer because ASAP7 has no enable flop. The narrow spine
+cannot hold the top's cells alone, so the narrow revision also places cells in
+the channels; the wide revision already places about a quarter of its cell area
+there.
 
 6.2  Derivation
 ---------------
@@ -604,12 +608,7 @@ The narrow revision is built from the frozen RTL, synthesized netlist and
 partition databases. The east partitions and the east edge move west by the
 strip, and the east pins move with the edge in the same order and spacing. West,
 north and south pins keep their coordinates. The top is placed, buffered and
-routed again within the narrower spine, with channels of 9 um at most. Top cells
-that still fit are legalized from their wide-revision positions under a
-displacement limit, the method of the Ripple-DP API (section "API functions").
-Global placement of the top inflates cells in congested regions, as in the
-AMF-Placer placement flow (section "The AMF-Placer Workflow").
-
+routed again within the narrower spine, with channels of 9 um at most.
 
 7  Power
 ========
@@ -627,13 +626,56 @@ the workload run (measured: see runs/).
 8  Verification
 ===============
 
-The message protocol between lanes, banks and the feature loader, and the bank
-pipeline with its forwarding history, are model-checked in Murphi by ``make
-model`` at the smallest size at which requests collide (model sizes and what they
-leave out: see runs/). Each counterexample is repeated as a testbench run.
+8.1  Model check
+----------------
+
+The message protocol and the bank pipeline are checked with two Murphi models in
+model/, which ``make model`` runs with Rumur on four threads with a limit of 300
+s per run. The protocol model holds two request lanes, one bank with one set of
+two ways, three IDs, two-entry queues, the reorder buffer, the miss stream, the
+feature loader, the fill-done port, the minibatch end, the sampler and the gather
+engine. A message that its receiver does not expect is an error. The bank
+finishes queued lookups in any order, which stands for four banks. The model
+checks that a slot holds one ID, that a response names a pinned slot of its own
+ID, that no hit reports pending = 0 before the slot is filled, that the gather
+engine never reads a slot another ID owns, that each lane's responses come in
+request order, and that no state deadlocks. It passes with 7.8 million states in
+about 85 s. It leaves out the minibatch number, invalidation, resets, parity and
+the design's queue depths.
+
+The pipeline model runs the bank cycle by cycle with two sets of two ways and
+three tags: tag RAM, pin and pending flops, the RAM write registered after B2,
+the three-entry history selected in B1, and the B2 correction for the previous
+update, fill-done and minibatch clear. Each result and the state after every edge
+must equal those of an atomic reference. It passes with 2.2 million states in
+about 95 s. Invalidate-ID operations add 18.1 million states and 22 minutes and
+pass, so they are left out of ``make model``. Invalidate-set, parity, the reset
+walk and a fill-done in the same cycle as a new operation are also left out, and
+the pipeline and the reference share one operation function, so the victim rule
+itself is not checked by the model.
+
+Variants that keep only two history entries, read pin and pending in B0 (design
+review R2), apply an unchecked fill-done after the previous update, or write the
+whole pin and pending vector back from B2 all fail, as do protocol variants in
+which the sampler ignores the gather engine, the end ignores held responses (R3),
+or a fill-done arrives after its minibatch ends or before its record (R4).
+model/README.rst gives each failing sequence. The checks settled these rules:
+
+- The B1 forwarding select uses flops only, and the newest history entry wins.
+- A fill-done is judged on the pending flops of its own cycle. The operation in
+  B2 that cycle does not see it, and a fill-done for the way that B2 allocates in
+  the same cycle is dropped.
+- B2 sets single pin and pending bits and never writes a set's vector back.
+- The gather engine waits for a pending slot by slot and ID, because a pending
+  response can reach it before the loader has taken the miss record.
+- The loader sends exactly one fill-done for each miss record. A repeat after its
+  minibatch has ended cannot be told from a valid one.
+
+8.2  Testbench
+--------------
 
 The top testbench is self-checking against a reference model and tests the
 partitions where they stand. Its workload run prints ``FIGURE
 lookups_per_cycle`` and ``FIGURE hit_pct``, and a separate run prints ``FIGURE
-unloaded_latency_cycles``. The figures are defined in interface.rst, section 7,
-and the results are recorded in runs/ (measured: see runs/).
+unloaded_latency_cycles``. The figures are defined in interface.rst, section 7.
+The measured values are in runs/runs.rst.

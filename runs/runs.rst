@@ -1,0 +1,15 @@
+====
+Runs
+====
+
+Every run that decided something is listed below, newest last. Timing is at SS;
+placement figures use ideal clocks and estimated parasitics. Overflow and DRC
+counts come from global and detailed routing, which no run has reached yet.
+
+=========  =========  ===========  =========  =========  ========  ========  =====  =================  ===============================
+Date       Level      Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Area               Record
+=========  =========  ===========  =========  =========  ========  ========  =====  =================  ===============================
+Dec 23     tag_bank   place        +37.6      0          +19       n/a       n/a    97.3 x 70.2 um     tag_bank_place_1.rst
+Dec 23     hoorn_tag  place        +13.3      0          +23.9     n/a       n/a    270.5 x 160.7 um   hoorn_tag_place_1.rst
+Dec 23     hoorn_tag  bench        n/a        n/a        n/a       n/a       n/a    n/a                bench_throughput_1.rst
+=========  =========  ===========  =========  =========  ========  ========  =====  =================  ===============================
