@@ -67,7 +67,8 @@
       "+test=registers",
       "+test=duplicates",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=every_slot"
     ]
   },
   "macros": [

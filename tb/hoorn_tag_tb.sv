@@ -25,6 +25,10 @@ module hoorn_tag_tb;
   localparam int WALK_OPEN_LIMIT      = 150;
   localparam int LATENCY_LIMIT        = 10;
 
+  // The walk ends at the 136th core edge after the first one that samples the
+  // released pin, so the core ports must still be closed at that edge.
+  localparam int CORE_OPEN_EDGE       = 137;
+
   localparam bit [11:0] REG_CTRL          = 12'h000;
   localparam bit [11:0] REG_STATUS        = 12'h004;
   localparam bit [11:0] REG_LANE_DONE     = 12'h008;
@@ -232,6 +236,10 @@ module hoorn_tag_tb;
   bit [11:0] held_fills[$];
   longint   expected_drops = 0;
   bit       keep_fills_on_reset = 1'b0;
+  longint   fill_xfer_cycle = -1;
+
+  // one ID for every slot of every set
+  bit [31:0] slot_ids[ALL_SETS][MAX_WAYS];
 
   // configuration as last written
   int       enable_state  = 0;
@@ -422,6 +430,7 @@ module hoorn_tag_tb;
       fail("bench fill port out of step");
     if (!fill_cur.bogus)
       model.fill_sent(fill_cur.slot, cycle);
+    fill_xfer_cycle = cycle;
   endfunction
 
   function void core_flush();
@@ -470,7 +479,7 @@ module hoorn_tag_tb;
     end else begin
       core_low_edges  = 0;
       core_since_rise = core_since_rise + 1;
-      if (core_since_rise >= WALK_CYCLES)
+      if (core_since_rise >= CORE_OPEN_EDGE)
         core_closed = 1'b0;
     end
 
@@ -962,8 +971,11 @@ module hoorn_tag_tb;
       end
       reads++;
       if (reads > timeout_reads) begin
-        fail($sformatf("minibatch %0d never ended (STATUS %08h)", target - 1, status));
-        break;
+        // Everything after a lost end is noise, so the run stops here.
+        fail($sformatf("minibatch %0d never ended (STATUS %08h, pending any %0b)", target - 1, status, status[12]));
+        $display("minibatch end missing, run stopped");
+        $display("BENCH FAIL");
+        $finish;
       end
     end
   endtask
@@ -1829,6 +1841,57 @@ module hoorn_tag_tb;
     wait_quiet(2000);
     finish_minibatch();
     check_counters("resets");
+
+    // core reset at each offset from the fill-done that ends a minibatch
+    for (int offset = 0; offset < 12; offset++) begin
+      bit [11:0] final_fill;
+      int        set_c;
+      bit [31:0] crowd[$];
+      loader_on = 1'b0;
+      for (int l = 0; l < 4; l++)
+        for (int k = 0; k < 3; k++)
+          send(l, rng.next(), k == 2);
+      next_stim_mb();
+      wait_quiet(2000);
+      if (held_fills.size() == 0) begin
+        fail("no miss record to hold before the minibatch end");
+        break;
+      end
+      final_fill = held_fills.pop_back();
+      release_fills();
+      loader_on = 1'b1;
+      wait_quiet(2000);
+      fill_xfer_cycle = -1;
+      push_fill(final_fill, 1'b0);
+      while (fill_xfer_cycle < 0)
+        wait_core(1);
+      while (cycle < fill_xfer_cycle + offset)
+        wait_core(1);
+      #(core_period * 0.25);
+      rst_core_n = 1'b0;
+      repeat (CORE_RESET_MIN) @(posedge clk_core);
+      #(core_period * 0.3);
+      rst_core_n = 1'b1;
+      recover_after_core_reset($sformatf("core reset %0d cycles after the last fill-done", offset));
+      wait_quiet(2000);
+      check_status($sformatf("core reset %0d cycles after the last fill-done", offset), 1'b0);
+      reg_expect(REG_MB_COUNT, 32'h0, "minibatch count after a core reset");
+
+      // the first lookups after the walk keep their pins
+      set_c = rng.range(0, ALL_SETS - 1);
+      for (int w = 0; w <= model.ways; w++) begin
+        crowd.push_back(id_in_set(set_c));
+        send(w % 4, crowd[w]);
+      end
+      wait_quiet(2000);
+      for (int w = 0; w < model.ways; w++)
+        send(w % 4, crowd[w]);
+      send(0, id_in_set(set_c));
+      wait_quiet(2000);
+      expect_rsp("new id in a set pinned after the walk", last_rsp(0), 0, 0, 1);
+      finish_minibatch();
+      check_counters($sformatf("core reset %0d cycles after the last fill-done", offset));
+    end
   endtask
 
   // ==========================================================================
@@ -2258,6 +2321,119 @@ module hoorn_tag_tb;
     check_counters("random");
   endtask
 
+
+  // ==========================================================================
+  // Test: every slot of every set
+  // ==========================================================================
+
+  function bit [31:0] new_id_in_set(int gset, int known);
+    bit [31:0] id;
+    bit        fresh;
+    do begin
+      id    = id_in_set(gset);
+      fresh = 1;
+      for (int w = 0; w < known; w++)
+        if (slot_ids[gset][w] == id)
+          fresh = 0;
+    end while (!fresh);
+    return id;
+  endfunction
+
+  // Lane n carries the sets whose index is n modulo 4, in every bank.
+  function void send_every_slot(int rotate);
+    for (int k = 0; k < model.ways; k++)
+      for (int s = 0; s < ALL_SETS; s++)
+        send(s % 4, slot_ids[s][(k + rotate * s) % model.ways]);
+  endfunction
+
+  task automatic expect_pending_any(string where, bit value);
+    bit [31:0] status;
+    reg_rd(REG_STATUS, status);
+    if (status[12] != value)
+      fail($sformatf("%s: PENDING_ANY %0b, expected %0b", where, status[12], value));
+  endtask
+
+  task automatic test_every_slot();
+    int        slots;
+    bit [31:0] extra[ALL_SETS];
+    power_up(20, 10);
+    enable_core();
+    model.strict_merge = 1'b1;
+    slots = ALL_SETS * model.ways;
+    for (int s = 0; s < ALL_SETS; s++)
+      for (int w = 0; w < model.ways; w++)
+        slot_ids[s][w] = new_id_in_set(s, w);
+
+    // allocate every way of every set with the fills held
+    loader_on = 1'b0;
+    send_every_slot(0);
+    wait_lanes_sent(20000);
+    wait_quiet(20000);
+    if (held_fills.size() != slots)
+      fail($sformatf("%0d miss records for %0d allocations", held_fills.size(), slots));
+    expect_pending_any("every slot allocated", 1'b1);
+
+    // every way still pending after the other ways of its group were written,
+    // and a new ID finds every way pinned
+    send_every_slot(1);
+    for (int s = 0; s < ALL_SETS; s++) begin
+      extra[s] = new_id_in_set(s, model.ways);
+      send(s % 4, extra[s]);
+    end
+    wait_lanes_sent(20000);
+    wait_quiet(20000);
+    expect_pending_any("every slot pending", 1'b1);
+
+    // one fill-done for every slot, then every way hits filled
+    release_fills();
+    loader_on = 1'b1;
+    wait_quiet(20000);
+    expect_pending_any("every slot filled", 1'b0);
+    send_every_slot(2);
+    for (int s = 0; s < ALL_SETS; s++)
+      send(s % 4, new_id_in_set(s, model.ways));
+    wait_lanes_sent(20000);
+    wait_quiet(20000);
+    finish_minibatch();
+    check_counters("every slot filled");
+
+    // pins cleared at the end, then 0 to 8 ways of a set pinned again and
+    // every set invalidated
+    for (int s = 0; s < ALL_SETS; s++)
+      for (int w = 0; w < s % (model.ways + 1); w++)
+        send(s % 4, slot_ids[s][w]);
+    wait_lanes_sent(20000);
+    wait_quiet(20000);
+    reg_wr(REG_INVAL_ALL, 32'h1);
+    model.inval_all();
+    wait_inval_idle();
+    send_every_slot(3);
+    for (int s = 0; s < ALL_SETS; s++)
+      send(s % 4, extra[s]);
+    wait_lanes_sent(20000);
+    wait_quiet(20000);
+    finish_minibatch();
+    check_counters("every slot after the end");
+
+    // core reset in traffic on the full cache, then every earlier ID misses
+    for (int l = 0; l < 4; l++)
+      for (int k = 0; k < 300; k++)
+        send(l, slot_ids[rng.range(0, ALL_SETS - 1)][rng.range(0, model.ways - 1)]);
+    wait_core(150 + rng.range(0, 7));
+    pulse_core_reset(CORE_RESET_MIN);
+    recover_after_core_reset("reset of a full cache");
+    send_every_slot(0);
+    for (int s = 0; s < ALL_SETS; s++)
+      send(s % 4, extra[s]);
+    wait_lanes_sent(20000);
+    wait_quiet(20000);
+    if (model.cmax.hits != 0)
+      fail($sformatf("%0d lookups hit after the walk", model.cmax.hits));
+    $display("every slot: %0d slots allocated, pending, filled and walked invalid", slots);
+    finish_minibatch();
+    check_counters("every slot after the walk");
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -2286,6 +2462,7 @@ module hoorn_tag_tb;
       "registers":     test_registers();
       "duplicates":    test_duplicates();
       "random":        test_random();
+      "every_slot":    test_every_slot();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     wait_core(20);
