@@ -104,7 +104,7 @@ plusargs.
      - A row along the partition's outer long edge with 14 um alleys, or two
        columns of two, judged at placement. The core is sized at 52% with the
        macros counted (plan.rst, sections 6.1 and 6.5).
-     - ``scripts/check_floorplan.py`` (utilization, macro orientation, pin
+     - ``scripts/check_floorplan.tcl`` (utilization, macro orientation, pin
        sides, keep-outs), the placed partition's picture
    * - R8
      - With frozen partitions the height stays, so a die of 282 / 176 = 1.60
@@ -113,7 +113,7 @@ plusargs.
      - serious
      - The wide die is about 1.68:1 and the narrow one about 1.51:1, both within
        6% of 1.6:1 (plan.rst, section 6.2).
-     - ``scripts/check_floorplan.py`` on both revisions
+     - ``scripts/check_floorplan.tcl`` on both revisions
    * - R9
      - Reorder buffers of 32 entries, eight-deep queues and miss buffers take
        about 4,500 scan flops, near the top's whole area share at 0.11 um2 a

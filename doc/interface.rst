@@ -133,8 +133,10 @@ Name                    Width  Dir  Clock     Edge   Description
 An operation presented on ``op_*`` in cycle t gives ``res_*`` in cycle t + 4,
 one result per operation and in order. The operation sees the updates of every
 operation presented before it, the previous cycle's included. It also sees every
-fill-done and minibatch clear presented in cycle t + 1 or earlier, and none
-presented later. ``fill_drop`` pulses in the second cycle after the dropped
+fill-done and minibatch clear presented in cycle t + 2 or earlier, and none
+presented later. A fill-done presented in cycle t + 2 for the way that the
+operation allocates is dropped, because that way is not pending yet.
+``pending_any`` follows the pending bits one cycle late. ``fill_drop`` pulses in the second cycle after the dropped
 fill-done is presented. After ``reset_in`` falls the bank writes its 128 rows to
 zero, one a cycle, and drops any operation presented during that walk.
 
@@ -628,7 +630,7 @@ outcome that one of the allowed orders gives.
        wrote. Outcomes equal those of performing the two one after the other.
    * - Fill-done and a lookup of the same set
      - In the bank, a lookup presented in cycle t sees a fill-done presented in
-       cycle t + 1 or earlier (section 1.3). At the ports, a hit on the filled way
+       cycle t + 2 or earlier (section 1.3). At the ports, a hit on the filled way
        reports pending = 0 if the fill-done transferred no more than 3 cycles
        after the request, and pending = 1 if it transferred after the response.
        Between these either value is correct. The fill-done never changes a

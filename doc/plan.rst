@@ -662,9 +662,11 @@ or a fill-done arrives after its minibatch ends or before its record (R4).
 model/README.rst gives each failing sequence. The checks settled these rules:
 
 - The B1 forwarding select uses flops only, and the newest history entry wins.
-- A fill-done is judged on the pending flops of its own cycle. The operation in
-  B2 that cycle does not see it, and a fill-done for the way that B2 allocates in
-  the same cycle is dropped.
+- A fill-done is judged on the pending flops of its own cycle, and a fill-done
+  for the way that B2 allocates in the same cycle is dropped. The model lets the
+  operation in B2 miss a fill-done of its own cycle. The RTL applies that
+  fill-done ahead of B2 (interface.rst, section 1.3). Both orders equal an
+  atomic sequence; the partition bench checks the RTL's.
 - B2 sets single pin and pending bits and never writes a set's vector back.
 - The gather engine waits for a pending slot by slot and ID, because a pending
   response can reach it before the loader has taken the miss record.

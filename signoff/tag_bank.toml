@@ -59,3 +59,13 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_en and test_mode low"
+
+# ----------------------------------------------------------------------------
+# Partition testbench
+# ----------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "tag_bank_tb"
+files    = ["tb/tag_bank_tb.sv"]
+plusargs = ["+test=reset", "+test=reset_sweep", "+test=clear_sweep", "+test=directed",
+            "+test=random +seed=1", "+test=random +seed=2", "+test=random_reset +seed=3"]
