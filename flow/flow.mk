@@ -51,12 +51,17 @@ $(BUILD)/asap7/%.lib: $(LIB_SOURCE)/%.lib.gz
 # in NAME_SYNTH_INPUTS and NAME_STAGE_INPUTS, and variables that steer its
 # scripts, as NAME=VALUE words, in NAME_SETTINGS.
 COMMON       := flow/common/platform.tcl flow/common/openroad.tcl
+
+# A level's files for the stages after placement, which the floorplan
+# never reads
+LATE_LEVEL_FILES := abstract.tcl clock.tcl
+
 SYNTH_INPUTS  = $(wildcard rtl/*.v) flow/common/platform.tcl flow/common/synth.tcl \
                 flow/$(1)/setup.tcl $($(1)_SYNTH_INPUTS)
 FLOOR_INPUTS  = $(BUILD)/$(1)/synth.v $(COMMON) flow/common/floorplan.tcl flow/common/image.tcl \
                 flow/common/modes.tcl \
                 flow/common/pins.tcl flow/common/scan_swap.tcl flow/common/checks.tcl \
-                $(filter-out flow/$(1)/abstract.tcl,$(wildcard flow/$(1)/*.tcl)) flow/pins/$(1).pins \
+                $(filter-out $(LATE_LEVEL_FILES:%=flow/$(1)/%),$(wildcard flow/$(1)/*.tcl)) flow/pins/$(1).pins \
                 $(wildcard constraints/$(1).*.sdc) $($(1)_STAGE_INPUTS)
 GPL_INPUTS    = $(BUILD)/$(1)/floorplan.odb $(COMMON) flow/common/gpl.tcl \
                 flow/common/checks.tcl flow/$(1)/setup.tcl \
@@ -142,3 +147,47 @@ $(HARDENED:%=%-abstract): %-abstract: %-place
 	    for corner in SS FF TT; do \
 	        CORNER=$$corner $(OPENROAD_RUN) flow/$*/abstract.tcl || exit 1; \
 	    done)
+
+# ----------------------------------------------------------------------------
+# Stages after placement
+# ----------------------------------------------------------------------------
+
+# A level with a clock.tcl goes on from its placed database: scan chains,
+# clock tree, global and detailed routing. These stages run with
+# BACKEND_THREADS, so that a thread count given for them alone leaves the
+# stamps of the earlier stages as they are.
+CLOCKED := $(patsubst flow/%/clock.tcl,%,$(wildcard flow/*/clock.tcl))
+BACKEND_THREADS ?= $(THREADS)
+BACKEND_TARGETS := $(foreach level,$(CLOCKED),$(level)-scan $(level)-cts $(level)-grt $(level)-route)
+
+.PHONY: $(BACKEND_TARGETS)
+$(BACKEND_TARGETS): private THREADS = $(BACKEND_THREADS)
+
+LATE_COMMON  = $(COMMON) flow/common/checks.tcl flow/$(1)/setup.tcl \
+               $(wildcard constraints/$(1).*.sdc) $($(1)_STAGE_INPUTS)
+SCAN_INPUTS  = $(BUILD)/$(1)/place.odb $(call LATE_COMMON,$(1)) flow/common/scan.tcl \
+               flow/common/shift_check.tcl
+CTS_INPUTS   = $(BUILD)/$(1)/scan.odb $(call LATE_COMMON,$(1)) flow/common/corners.tcl flow/common/cts.tcl \
+               flow/$(1)/clock.tcl flow/common/stage_image.tcl
+GRT_INPUTS   = $(BUILD)/$(1)/cts.odb $(call LATE_COMMON,$(1)) flow/common/corners.tcl flow/common/grt.tcl \
+               flow/$(1)/clock.tcl flow/common/stage_image.tcl
+ROUTE_INPUTS = $(BUILD)/$(1)/grt.odb $(call LATE_COMMON,$(1)) flow/common/corners.tcl \
+               flow/common/route.tcl flow/$(1)/clock.tcl flow/common/stage_image.tcl
+
+OPENROAD_STAGE_IMAGE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/common/stage_image.tcl
+
+$(CLOCKED:%=%-scan): %-scan: %-place
+	$(call run_stage,$*,scan,$(BUILD)/$*/scan.odb,$(call SCAN_INPUTS,$*),\
+	    $(OPENROAD_RUN) flow/common/scan.tcl && STAGE=scan $(OPENROAD_RUN) flow/common/shift_check.tcl)
+
+$(CLOCKED:%=%-cts): %-cts: %-scan
+	$(call run_stage,$*,cts,$(BUILD)/$*/cts.odb,$(call CTS_INPUTS,$*),\
+	    $(OPENROAD_RUN) flow/common/cts.tcl && STAGE=cts VIEW=clock $(OPENROAD_STAGE_IMAGE))
+
+$(CLOCKED:%=%-grt): %-grt: %-cts
+	$(call run_stage,$*,grt,$(BUILD)/$*/grt.odb,$(call GRT_INPUTS,$*),\
+	    $(OPENROAD_RUN) flow/common/grt.tcl && STAGE=grt VIEW=congestion $(OPENROAD_STAGE_IMAGE))
+
+$(CLOCKED:%=%-route): %-route: %-grt
+	$(call run_stage,$*,route,$(BUILD)/$*/route.odb,$(call ROUTE_INPUTS,$*),\
+	    $(OPENROAD_RUN) flow/common/route.tcl && STAGE=route VIEW=route $(OPENROAD_STAGE_IMAGE))

@@ -1,0 +1,155 @@
+# ============================================================================
+# corners.tcl  Two-corner loading and clock reports after placement
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Loading
+# ----------------------------------------------------------------------------
+
+# SS and FF in one session, so that setup and hold are repaired together.
+# Every view of a macro is read at both corners.
+proc read_corner_libraries {corners} {
+    global cell_vts macro_masters
+    # The FF Liberty is of a later release and has arcs on a few cells that
+    # the SS one lacks (STA-1111). The message names no constraint, so it is
+    # kept out of the stage's check for patterns that match nothing.
+    suppress_message STA 1111
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [corner_libs $corner $cell_vts] {
+            read_liberty -corner $corner $lib
+        }
+        foreach master $macro_masters {
+            read_liberty -corner $corner [macro_lib $master]
+        }
+        if {[info exists ::extra_libs] && [dict exists $::extra_libs $corner]} {
+            foreach lib [dict get $::extra_libs $corner] {
+                read_liberty -corner $corner $lib
+            }
+        }
+    }
+}
+
+# A stage after the tree reads the constraints once, with the tree marked as
+# built, so that the port budgets count from the registers' mean arrival.
+# Clock wires are estimated on their own layer, since the kit's default
+# clock resistance is that of the lower layers.
+proc load_corner_stage {stage corners tree_built} {
+    global out_dir clock_wire_layer
+    read_physical_libraries
+    read_corner_libraries $corners
+    read_db $out_dir/$stage.odb
+    set ::clock_tree_built $tree_built
+    read_constraints func
+    set_wire_rc -clock -layer $clock_wire_layer
+}
+
+# ----------------------------------------------------------------------------
+# Clock arrival
+# ----------------------------------------------------------------------------
+
+# Latency of every register clock pin at each corner, in ps, as the port
+# budgets measure it (midway between early and late). Macros are apart.
+proc clock_latencies {clock {with_macros 0}} {
+    set skip [expr {$with_macros ? {} : [::clock_arrival::macros]}]
+    set all [::clock_arrival::latencies $skip]
+    set found {}
+    if {![dict exists $all $clock]} {
+        return $found
+    }
+    dict for {pin corners} [dict get $all $clock] {
+        dict for {corner seconds} $corners {
+            dict set found $corner [sta::get_full_name $pin] [sta::time_sta_ui $seconds]
+        }
+    }
+    return $found
+}
+
+# {minimum maximum mean count} of the flops' latencies at one corner
+proc latency_summary {latencies corner} {
+    set values [dict values [dict get $latencies $corner]]
+    set sum [tcl::mathop::+ {*}$values]
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+                [expr {$sum / [llength $values]}] [llength $values]]
+}
+
+proc report_clock_arrival {file clock corners} {
+    set flops [clock_latencies $clock]
+    set everything [clock_latencies $clock 1]
+    set channel [open $file w]
+    puts $channel [format "%-8s %8s %8s %8s %8s %8s" Corner Sinks "Min (ps)" "Max (ps)" "Mean (ps)" "Skew (ps)"]
+    foreach corner $corners {
+        lassign [latency_summary $flops $corner] low high mean count
+        puts $channel [format "%-8s %8d %8.1f %8.1f %8.1f %8.1f" $corner $count $low $high $mean [expr {$high - $low}]]
+    }
+    puts $channel ""
+    puts $channel "Macro clock pins"
+    foreach corner $corners {
+        dict for {pin time} [dict get $everything $corner] {
+            if {[dict exists $flops $corner $pin]} continue
+            puts $channel [format "%-8s %-36s %8.1f" $corner $pin $time]
+        }
+    }
+    close $channel
+}
+
+# ----------------------------------------------------------------------------
+# Slack by corner
+# ----------------------------------------------------------------------------
+
+proc worst_slack_at {corner kind} {
+    set paths [find_timing_paths -path_delay $kind -scenes $corner -group_path_count 1]
+    if {![llength $paths]} {
+        return "n/a"
+    }
+    return [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]]
+}
+
+# Sum of the negative slack of every endpoint at one corner
+proc negative_slack_at {corner kind} {
+    set total 0.0
+    foreach path [find_timing_paths -path_delay $kind -scenes $corner -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        set total [expr {$total + [sta::time_sta_ui [$path slack]]}]
+    }
+    return [format %.1f $total]
+}
+
+proc report_corner_slack {file corners} {
+    set channel [open $file w]
+    puts $channel [format "%-8s %12s %12s %12s %12s" Corner "WNS (ps)" "TNS (ps)" "Hold (ps)" "Hold TNS"]
+    foreach corner $corners {
+        puts $channel [format "%-8s %12s %12s %12s %12s" $corner \
+            [worst_slack_at $corner max] [negative_slack_at $corner max] \
+            [worst_slack_at $corner min] [negative_slack_at $corner min]]
+    }
+    close $channel
+}
+
+proc report_corner_paths {file corners} {
+    set channel [open $file w]
+    close $channel
+    foreach corner $corners {
+        foreach kind {max min} {
+            report_checks -path_delay $kind -scenes $corner -group_path_count 3 \
+                -fields {slew cap fanout} -digits 1 >> $file
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# Signals on the level's layers and clocks on the upper ones, with the kit's
+# tracks from the floorplan and one capacity reduction on every layer
+proc route_globally {{report ""}} {
+    global min_routing_layer max_routing_layer routing_adjustment clock_routing_layers
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+    set options {}
+    if {$report ne ""} {
+        lappend options -congestion_report_file $report
+    }
+    global_route -allow_congestion -verbose {*}$options
+}

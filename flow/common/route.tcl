@@ -1,0 +1,51 @@
+# ============================================================================
+# route.tcl  Detailed routing and timing on estimated parasitics
+# ============================================================================
+
+source flow/common/openroad.tcl
+source flow/common/checks.tcl
+source flow/common/corners.tcl
+source flow/$level/clock.tcl
+
+load_corner_stage grt $clock_corners 1
+set_dont_use $dont_use_cells
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The guides of the global stage are made again in this session, since the
+# detailed router reads them from the global router's own state.
+route_globally
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+
+# The kit has no extraction rules for OpenROAD, so timing stays on the
+# global router's estimate; sign-off extracts the routed wires itself.
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+
+set violations 0
+if {[file exists $report_dir/route_drc.rpt]} {
+    set channel [open $report_dir/route_drc.rpt]
+    foreach line [split [read $channel] \n] {
+        if {[string match "violation type*" $line]} { incr violations }
+    }
+    close $channel
+}
+set channel [open $report_dir/route_violations.txt w]
+puts $channel [format "%-32s %8d" "Router violations" $violations]
+close $channel
+
+check_macros
+check_supplies
+check_constraints $report_dir/route_check_setup.txt
+
+report_clock_arrival $report_dir/route_latency.txt $clock_port $clock_corners
+report_corner_slack $report_dir/route_slack.txt $clock_corners
+report_corner_paths $report_dir/route_paths.txt $clock_corners
+report_setup $report_dir/route_setup.txt 10
+
+write_stage route

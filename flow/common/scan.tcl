@@ -1,0 +1,263 @@
+# ============================================================================
+# scan.tcl  Scan chains stitched by location after placement
+# ============================================================================
+
+source flow/common/openroad.tcl
+source flow/common/checks.tcl
+
+load_stage place
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ----------------------------------------------------------------------------
+# Scan flops and their tie-offs
+# ----------------------------------------------------------------------------
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SI] ne "NULL" && [[$inst getMaster] findMTerm SE] ne "NULL"} {
+        lappend flops $inst
+    }
+}
+if {![llength $flops]} {
+    error "scan: no scan flops in the placed database"
+}
+
+# The swap tied SE and SI of each group of flops to one tie cell. Those
+# cells and their nets go.
+set removed_ties 0
+foreach inst [$block getInsts] {
+    if {![string match scan_tie_* [$inst getName]]} continue
+    set net [[$inst findITerm [lindex $tie_low 1]] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+    }
+    incr removed_ties
+}
+foreach flop $flops {
+    foreach pin {SE SI} {
+        if {[[$flop findITerm $pin] getNet] ne "NULL"} {
+            error "scan: [$flop getName]/$pin is still tied after the tie-offs were removed"
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Order by location
+# ----------------------------------------------------------------------------
+
+# One serpentine runs over the core in stripes of four rows, east to west in
+# the first stripe from the south, west to east in the next, and so on. It is
+# cut into equal pieces, one a chain, so each hop is to a flop nearby.
+set stripe_height [expr {4 * $row_height}]
+set core [$block getCoreArea]
+set placed {}
+foreach flop $flops {
+    set box [$flop getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set stripe [expr {int(([um $y] - [um [$core yMin]]) / $stripe_height)}]
+    set key [expr {$stripe % 2 ? $x : -$x}]
+    lappend placed [list $stripe $key [$flop getName] $flop $x $y]
+}
+set order [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 $placed]]]
+
+set flop_count  [llength $order]
+set chain_sizes {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    lappend chain_sizes [expr {($flop_count * ($chain + 1)) / $scan_chain_count
+                               - ($flop_count * $chain) / $scan_chain_count}]
+}
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# Scan ports drove nothing until now, so the placement stages gave them no
+# port buffer. The enable gets one beside its pin, as every other input has.
+# Each scan input goes straight to the first SI of its chain, a single
+# load, so that the chain is traced from the port.
+proc port_net {name} {
+    global block
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+set enable_port [$block findBTerm scan_en]
+set enable_buffer [odb::dbInst_create $block [$db findMaster $buffer_cell] scan_enable_port]
+set enable_net [odb::dbNet_create $block scan_enable_port_out]
+[$enable_buffer findITerm A] connect [port_net scan_en]
+[$enable_buffer findITerm Y] connect $enable_net
+set pin_box [$enable_port getBBox]
+$enable_buffer setLocation [expr {[$core xMax] - [[$enable_buffer getMaster] getWidth]}] \
+    [expr {max([$pin_box yMin], [$core yMin])}]
+$enable_buffer setPlacementStatus PLACED
+
+# ----------------------------------------------------------------------------
+# Enable tree
+# ----------------------------------------------------------------------------
+
+# The enable reaches every flop within the functional budget of its port.
+# Repair alone strings its buffers in series, so a tree is built here: each
+# buffer drives a run of neighbours in the serpentine, at their centre.
+proc buffer_group {driver_net loads master name} {
+    global block
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+        set box [[$load getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        $load disconnect
+        $load connect $net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    $buffer setPlacementStatus PLACED
+    return [$buffer findITerm A]
+}
+
+# Fan-out and cell of each level, from the flops up
+set scan_enable_tree {24 BUFx4_ASAP7_75t_L 12 BUFx8_ASAP7_75t_L 12 BUFx16f_ASAP7_75t_L}
+
+set loads {}
+foreach entry $order {
+    set pin [[lindex $entry 3] findITerm SE]
+    $pin connect $enable_net
+    lappend loads $pin
+}
+set tree_level 0
+foreach {fanout cell} $scan_enable_tree {
+    set inputs {}
+    for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
+        lappend inputs [buffer_group $enable_net [lrange $loads $first [expr {$first + $fanout - 1}]] \
+                            [$db findMaster $cell] scan_enable_${tree_level}_[llength $inputs]]
+    }
+    set loads $inputs
+    incr tree_level
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+
+# SDFH has only QN, so every hop inverts. A bit shifted through a chain of
+# L flops leaves scan_out inverted L times, which the shift test allows for.
+set chain_report {}
+set first 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set size [lindex $chain_sizes $chain]
+    set members [lrange $order $first [expr {$first + $size - 1}]]
+    incr first $size
+
+    set previous [port_net scan_in\[$chain\]]
+    set length 0
+    set last_x ""
+    foreach entry $members {
+        lassign $entry stripe key name flop x y
+        [$flop findITerm SI] connect $previous
+        set output [$flop findITerm QN]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block ${name}_scan]
+            $output connect $previous
+        }
+        if {$last_x ne ""} {
+            set length [expr {$length + abs($x - $last_x) + abs($y - $last_y)}]
+        }
+        set last_x $x
+        set last_y $y
+    }
+
+    # The scan output's buffer leaves the shared tie net for the last flop
+    set out_net [[$block findBTerm scan_out\[$chain\]] getNet]
+    set driver ""
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [[$driver getMaster] findMTerm A] eq "NULL"} {
+        error "scan: scan_out\[$chain\] has no port buffer"
+    }
+    set input [$driver findITerm A]
+    $input disconnect
+    $input connect $previous
+
+    lappend chain_report [list $chain $size [lindex $members 0 2] [lindex $members end 2] [um $length]]
+}
+
+# Tie cells left without a load by the scan outputs go too
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne [lindex $tie_low 0]} continue
+    set net [[$inst findITerm [lindex $tie_low 1]] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr removed_ties
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+
+# The chain ends run to the scan outputs on the east edge, and the enable
+# tree is placed before legalization, so the electrical repair follows.
+global_connect
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+
+set channel [open $report_dir/scan_chains.txt w]
+puts $channel [format "%-6s %6s %10s  %-36s %s" Chain Flops "Wire (um)" "First flop" "Last flop"]
+foreach row $chain_report {
+    lassign $row chain size head tail length
+    puts $channel [format "%-6d %6d %10.1f  %-36s %s" $chain $size $length $head $tail]
+}
+puts $channel ""
+puts $channel [format "%-36s %6d" "Scan flops" $flop_count]
+puts $channel [format "%-36s %6d" "Tie cells removed" $removed_ties]
+close $channel
+
+set channel [open $report_dir/scan_order.txt w]
+set first 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set size [lindex $chain_sizes $chain]
+    foreach entry [lrange $order $first [expr {$first + $size - 1}]] {
+        puts $channel "$chain [lindex $entry 2]"
+    }
+    incr first $size
+}
+close $channel
+
+check_macros
+check_supplies
+check_legal_placement $report_dir/scan_placement.txt
+check_constraints $report_dir/scan_check_setup.txt
+
+report_area $report_dir/scan_area.txt
+report_cells $report_dir/scan_cells.txt
+report_setup $report_dir/scan_setup.txt 10
+report_hold $report_dir/scan_hold.txt 5
+
+write_stage scan

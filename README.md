@@ -17,9 +17,11 @@ the corners and the spine of top logic between them.
 ## Status
 
 The design is **not signed off**. Both levels are placed at full size on the
-designed floorplan and meet timing at placement with ideal clocks. Clock trees,
-routing, GDS and the full `signoff run` of either level have not been run yet;
-open items are listed in `signoff/pending`. Figures below come from commit
+designed floorplan and meet timing at placement with ideal clocks. `tag_bank` is
+also scan-stitched, clock-tree built and routed with no DRC marker, at -19.9 ps
+of estimated setup slack. The top has no clock tree or routing yet, no GDS exists,
+and the full `signoff run` of either level has not been run; open items are
+listed in `signoff/pending`. Figures below come from commit
 `d604557` (RTL) built with the flow of the commit that carries this README.
 
 The table below compares the specification's targets with the measured results.
@@ -29,7 +31,11 @@ The table below compares the specification's targets with the measured results.
 | Lookups per cycle, hashed IDs | at least 3.0 | 3.364 | bench `+test=workload`, seed 1 |
 | Hit rate of that workload | at least 70% | 73.1% | bench `+test=workload` |
 | Latency, request to response | at most 10 cycles | 9 | bench `+test=latency` |
-| Setup slack at SS, tag_bank | 0 ps | +37.6 ps (placed, ideal clocks) | `make tag_bank-place`, runs/tag_bank_place_1.rst |
+| Setup slack at SS, tag_bank | 0 ps | +37.6 ps placed (ideal clocks); -19.9 ps routed (estimated parasitics) | runs/tag_bank_place_1.rst, runs/tag_bank_cts_route_1.rst |
+| Hold at FF, tag_bank | 0 ps | +8.4 ps routed (estimated parasitics) | runs/tag_bank_cts_route_1.rst |
+| Partition insertion delay at SS | 200 +/- 20 ps | 207.6 to 236.4 ps, mean 221.1 | `make tag_bank-route` |
+| Partition skew | 40 ps | 28.8 ps SS, 29.9 ps FF | `make tag_bank-route` |
+| Routing DRC, overflow, tag_bank | 0 | 0, 0 | `make tag_bank-route` |
 | Setup slack at SS, hoorn_tag | 0 ps | +13.3 ps (placed, ideal clocks) | `make hoorn_tag-place`, runs/hoorn_tag_place_1.rst |
 | Partition utilization at start | 52% | 52% before scan, 56.0% placed | runs/tag_bank_place_1.rst |
 | Partition aspect | at most 1.4:1 | 1.40:1 (core 95.1 x 68.0 um) | `make tag_bank-floorplan` |
@@ -37,9 +43,9 @@ The table below compares the specification's targets with the measured results.
 | Channels | at most 15 um (9 um narrow) | 8.9 um | `make check-floorplan-hoorn_tag` |
 | SLVT share of cells | at most 25% | 1.8% partition, 3.0% top | placement reports |
 | Mutants caught, all / control | 85% / 70% | 93% / 90% | `signoff run --only bench,mutants` |
-| Clock insertion, skew | 595 ps, 100 ps | not built yet | |
+| Clock insertion, skew over both levels | 595 ps, 100 ps | not built yet (no top clock tree) | |
 | Static IR drop | 3% (2% top, 1% partition) | not run yet | |
-| DRC, LVS, antenna | clean | not run yet | |
+| DRC, LVS (kit decks), antenna | clean | not run yet | |
 
 Figures that rest on the register-file macro's typical-only timing view, and all
 placement timing, are estimates.
@@ -68,6 +74,8 @@ The main make targets are listed below.
 | `make bench` | design and bench checks of the top through `signoff` |
 | `make model` | the Murphi models, outside CI |
 | `make LEVEL-synth`, `LEVEL-floorplan`, `LEVEL-gpl`, `LEVEL-place` | flow stages of `tag_bank` or `hoorn_tag` |
+| `make tag_bank-scan`, `-cts`, `-grt`, `-route` | partition scan stitching, clock tree and routing (`BACKEND_THREADS`) |
+| `make check-four-state`, `check-slvt-LEVEL` | four-state reset simulation, SLVT share, each with a `-selftest` |
 | `make tag_bank-abstract` | partition LEF and one Liberty view per corner |
 | `make ci-flow` | `tag_bank` through global placement with its stage checks |
 | `make check-floorplan-LEVEL`, `check-floorplan-selftest` | floorplan and scan targets |
