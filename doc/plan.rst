@@ -375,13 +375,16 @@ reorder lane has one. Every gate is an ``ICGx1_ASAP7_75t_R`` behind the
 ``tag_bank`` is one design placed four times as ``u_bank0`` to ``u_bank3``,
 where bank k serves hash bank k, with its own abstract and timing views. Every
 partition port is the D or Q of a flop with at most one buffer, so the top owns
-the wires between the levels. The partition's constraints give every data port
-an external delay of 70% of the period (778 ps), counted from the mean clock
-arrival at its registers. The partition keeps the other 333 ps, uncertainty
-included, for a port flop and one buffer, and the top keeps the rest of the
-cycle for its flop and the wire. The partition closes hold with 6 ps of extra
-margin, because hold inside a block reads 4 to 6 ps worse in flat timing than in
-the block alone.
+the wires between the levels. The partition's constraints give every port an
+external delay of 650 ps of the 1,111 ps cycle on each side, counted from the
+mean clock arrival at its registers, with minimum delays of 0 ps. That leaves
+the partition 1,111 - 650 - 35 = 426 ps for its own side at SS with 5% derate.
+A port path inside the partition needs about 150 ps: clock-to-Q of 60 to 70 ps,
+one buffer of about 30 ps, a short wire and about 30 ps of setup. The rest is
+margin against the clock tree's skew, and the top keeps 650 ps for its flop and
+the wire across the spine. In shift mode each side takes 30% of the 10 ns cycle.
+The partition closes hold with 12 ps of extra margin, because hold inside a
+block reads 4 to 6 ps worse in flat timing than in the block alone.
 
 5.2  Budget split
 -----------------

@@ -16,4 +16,5 @@ Dec 23     tag_bank   scan         +31.2      0          -5.0      n/a       n/a
 Dec 23     tag_bank   cts          +4.3       0          +10.6 FF  n/a       n/a    97.3 x 70.2 um     tag_bank_cts_route_1.rst
 Dec 23     tag_bank   grt          +1.0       0          +10.2 FF  0         n/a    97.3 x 70.2 um     tag_bank_cts_route_1.rst
 Dec 23     tag_bank   route        -19.9      -229.2     +8.4 FF   0         0      97.3 x 70.2 um     tag_bank_cts_route_1.rst
+Dec 23     both       mutants      n/a        n/a        n/a       n/a       n/a    n/a                mutants_1.rst
 =========  =========  ===========  =========  =========  ========  ========  =====  =================  ===============================
