@@ -34,4 +34,10 @@ These survivors remain and are known weaknesses of the benches:
 - ``op_valid_q`` reset value in the partition. Its only effect is the RAM read
   enable during reset and the walk, which no port shows.
 
+At a release only the design's own bench counts. For ``tag_bank`` that is the
+top bench alone, which catches 80% of all mutants (bar 85%) and 95% of control
+mutants, so a release run would fail the first bar until the partition cases
+reach the top bench or the partition gets a bench of its own as its design's
+bench.
+
 Coverage was not measured in this run.
