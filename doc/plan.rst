@@ -684,3 +684,23 @@ partitions where they stand. Its workload run prints ``FIGURE
 lookups_per_cycle`` and ``FIGURE hit_pct``, and a separate run prints ``FIGURE
 unloaded_latency_cycles``. The figures are defined in interface.rst, section 7.
 The measured values are in runs/runs.rst.
+
+8.3  Known weaknesses
+---------------------
+
+The following weaknesses are known and not yet answered:
+
+- A parity failure cannot be produced from the ports, because the tag RAM is
+  written only by the bank. The parity check and the ``PARITY_ERRORS`` counter
+  are therefore untested (runs/mutants_1.rst).
+- ``STATUS.INIT_BUSY`` cannot be read as 1, because every register access
+  during the walk is answered with ERROR.
+- The floorplan check traces scan chains through flops only. After the clock
+  tree, hold buffers stand in the chains, and the check reports them as not
+  stitched.
+- The workload run's minibatches carry 400 requests a lane. Each minibatch end
+  costs 21 to 46 cycles, set by the one-record-a-cycle miss stream and the fill
+  round trip, so shorter minibatches give a lower rate.
+- In this Icarus, ``$isunknown`` of a concatenation of known bits returns 1. The
+  top bench uses it only in Verilator runs, and the four-state check uses a
+  reduction instead.
