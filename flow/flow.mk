@@ -54,7 +54,7 @@ COMMON       := flow/common/platform.tcl flow/common/openroad.tcl
 
 # A level's files for the stages after placement, which the floorplan
 # never reads
-LATE_LEVEL_FILES := abstract.tcl clock.tcl
+LATE_LEVEL_FILES := abstract.tcl clock.tcl tree.tcl
 
 SYNTH_INPUTS  = $(wildcard rtl/*.v) flow/common/platform.tcl flow/common/synth.tcl \
                 flow/$(1)/setup.tcl $($(1)_SYNTH_INPUTS)
@@ -70,8 +70,13 @@ PLACE_INPUTS  = $(BUILD)/$(1)/gpl.odb $(COMMON) flow/common/place.tcl \
                 flow/common/checks.tcl flow/common/image.tcl flow/$(1)/setup.tcl \
                 $(wildcard constraints/$(1).*.sdc) $($(1)_STAGE_INPUTS)
 
-ABSTRACT_INPUTS = $(BUILD)/$(1)/place.odb $(COMMON) flow/$(1)/abstract.tcl flow/$(1)/setup.tcl \
-                $(wildcard constraints/$(1).*.sdc)
+# Views come from the placed database, or from ABSTRACT_STAGE=final for
+# the routed partition that the top is signed off with
+ABSTRACT_STAGE ?= place
+ABSTRACT_PARASITICS = $(if $(filter place,$(ABSTRACT_STAGE)),,$(BUILD)/$(1)/route.spef)
+ABSTRACT_INPUTS = $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb $(call ABSTRACT_PARASITICS,$(1)) $(COMMON) \
+                  flow/$(1)/abstract.tcl flow/$(1)/setup.tcl $(wildcard constraints/$(1).*.sdc)
+export ABSTRACT_STAGE
 
 TOOL_VERSIONS = $(shell $(YOSYS) -V) $(shell $(OPENROAD) -version 2>/dev/null)
 
@@ -140,9 +145,8 @@ $(LEVELS:%=%-place): %-place: %-gpl
 	$(call run_stage,$*,place,$(BUILD)/$*/place.odb,$(call PLACE_INPUTS,$*),\
 	    $(OPENROAD_RUN) flow/common/place.tcl && STAGE=place $(OPENROAD_IMAGE))
 
-# Views for the level above, one openroad session a corner. They are taken
-# from the placed database until the level is routed.
-$(HARDENED:%=%-abstract): %-abstract: %-place
+# Views for the level above, one openroad session a corner
+$(HARDENED:%=%-abstract): %-abstract: %-$(ABSTRACT_STAGE)
 	$(call run_stage,$*,abstract,$(BUILD)/$*/views/$*.lef,$(call ABSTRACT_INPUTS,$*),\
 	    for corner in SS FF TT; do \
 	        CORNER=$$corner $(OPENROAD_RUN) flow/$*/abstract.tcl || exit 1; \
@@ -158,7 +162,7 @@ $(HARDENED:%=%-abstract): %-abstract: %-place
 # stamps of the earlier stages as they are.
 CLOCKED := $(patsubst flow/%/clock.tcl,%,$(wildcard flow/*/clock.tcl))
 BACKEND_THREADS ?= $(THREADS)
-BACKEND_TARGETS := $(foreach level,$(CLOCKED),$(level)-scan $(level)-cts $(level)-grt $(level)-route)
+BACKEND_TARGETS := $(foreach level,$(CLOCKED),$(level)-scan $(level)-cts $(level)-grt $(level)-route $(level)-final)
 
 .PHONY: $(BACKEND_TARGETS)
 $(BACKEND_TARGETS): private THREADS = $(BACKEND_THREADS)
@@ -168,11 +172,14 @@ LATE_COMMON  = $(COMMON) flow/common/checks.tcl flow/$(1)/setup.tcl \
 SCAN_INPUTS  = $(BUILD)/$(1)/place.odb $(call LATE_COMMON,$(1)) flow/common/scan.tcl \
                flow/common/shift_check.tcl
 CTS_INPUTS   = $(BUILD)/$(1)/scan.odb $(call LATE_COMMON,$(1)) flow/common/corners.tcl flow/common/cts.tcl \
+               flow/common/tree.tcl $(wildcard flow/$(1)/tree.tcl) \
                flow/$(1)/clock.tcl flow/common/stage_image.tcl
 GRT_INPUTS   = $(BUILD)/$(1)/cts.odb $(call LATE_COMMON,$(1)) flow/common/corners.tcl flow/common/grt.tcl \
                flow/$(1)/clock.tcl flow/common/stage_image.tcl
 ROUTE_INPUTS = $(BUILD)/$(1)/grt.odb $(call LATE_COMMON,$(1)) flow/common/corners.tcl \
                flow/common/route.tcl flow/$(1)/clock.tcl flow/common/stage_image.tcl
+FINAL_INPUTS = $(BUILD)/$(1)/route.odb $(COMMON) flow/common/checks.tcl flow/common/final.tcl \
+               flow/$(1)/setup.tcl $($(1)_STAGE_INPUTS) $($(1)_GDS_INPUTS)
 
 OPENROAD_STAGE_IMAGE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/common/stage_image.tcl
 
@@ -191,3 +198,7 @@ $(CLOCKED:%=%-grt): %-grt: %-cts
 $(CLOCKED:%=%-route): %-route: %-grt
 	$(call run_stage,$*,route,$(BUILD)/$*/route.odb,$(call ROUTE_INPUTS,$*),\
 	    $(OPENROAD_RUN) flow/common/route.tcl && STAGE=route VIEW=route $(OPENROAD_STAGE_IMAGE))
+
+$(CLOCKED:%=%-final): %-final: %-route
+	$(call run_stage,$*,final,$(BUILD)/$*/final.gds,$(call FINAL_INPUTS,$*),\
+	    $(OPENROAD_RUN) flow/common/final.tcl)

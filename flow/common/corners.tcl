@@ -65,6 +65,64 @@ proc clock_latencies {clock {with_macros 0}} {
     return $found
 }
 
+# Arrival at the clock pin at each corner, in ps, taken at the inputs of
+# the cells on the pin's net. OpenSTA books the port's driving cell on that
+# net and not at the port, so the earliest load stands for the pin. It
+# includes the few ps of the pin's own short net.
+proc pin_arrival {clock_port} {
+    sta::worst_slack_cmd max
+    set net [[[ord::get_db_block] findBTerm $clock_port] getNet]
+    set found {}
+    foreach iterm [$net getITerms] {
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set vertex [lindex [$pin vertices] 0]
+        dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+            dict for {corner seconds} $corners {
+                set time [sta::time_sta_ui $seconds]
+                if {![dict exists $found $corner] || $time < [dict get $found $corner]} {
+                    dict set found $corner $time
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Insertion delay of every flop, counted from the arrival at the clock pin
+proc clock_insertion {clock_port} {
+    set pin [pin_arrival $clock_port]
+    set found {}
+    dict for {corner pins} [clock_latencies $clock_port] {
+        set offset [dict get $pin $corner]
+        dict for {name time} $pins {
+            dict set found $corner $name [expr {$time - $offset}]
+        }
+    }
+    return $found
+}
+
+# The insertion window and skew of the level's own tree at one corner. A
+# miss is printed and does not stop the stage.
+proc check_insertion {clock_port corner parasitics} {
+    global insertion_target insertion_window skew_limit
+    lassign [latency_summary [clock_insertion $clock_port] $corner] low high mean count
+    set low_limit  [expr {$insertion_target - $insertion_window}]
+    set high_limit [expr {$insertion_target + $insertion_window}]
+    set detail [format "%.1f to %.1f ps from the pin at %s, %s, within %.0f to %.0f ps" \
+                    $low $high $corner $parasitics $low_limit $high_limit]
+    if {$low >= $low_limit && $high <= $high_limit} {
+        check_passed insertion $detail
+    } else {
+        puts "CHECK MISS insertion: $detail"
+    }
+    set detail [format "%.1f ps at %s, %s (at most %.0f ps)" [expr {$high - $low}] $corner $parasitics $skew_limit]
+    if {$high - $low <= $skew_limit} {
+        check_passed skew $detail
+    } else {
+        puts "CHECK MISS skew: $detail"
+    }
+}
+
 # {minimum maximum mean count} of the flops' latencies at one corner
 proc latency_summary {latencies corner} {
     set values [dict values [dict get $latencies $corner]]
@@ -75,11 +133,22 @@ proc latency_summary {latencies corner} {
 
 proc report_clock_arrival {file clock corners} {
     set flops [clock_latencies $clock]
+    set inside [clock_insertion $clock]
+    set pin [pin_arrival $clock]
     set everything [clock_latencies $clock 1]
     set channel [open $file w]
-    puts $channel [format "%-8s %8s %8s %8s %8s %8s" Corner Sinks "Min (ps)" "Max (ps)" "Mean (ps)" "Skew (ps)"]
+    puts $channel "Latency of the flops from the clock edge, with the arrival at the clock pin"
+    puts $channel [format "%-8s %8s %8s %8s %8s %8s %8s" Corner Sinks "Pin (ps)" "Min (ps)" "Max (ps)" "Mean (ps)" "Skew (ps)"]
     foreach corner $corners {
         lassign [latency_summary $flops $corner] low high mean count
+        puts $channel [format "%-8s %8d %8.1f %8.1f %8.1f %8.1f %8.1f" $corner $count [dict get $pin $corner] \
+                           $low $high $mean [expr {$high - $low}]]
+    }
+    puts $channel ""
+    puts $channel "Insertion delay of the flops from the clock pin"
+    puts $channel [format "%-8s %8s %8s %8s %8s %8s" Corner Sinks "Min (ps)" "Max (ps)" "Mean (ps)" "Skew (ps)"]
+    foreach corner $corners {
+        lassign [latency_summary $inside $corner] low high mean count
         puts $channel [format "%-8s %8d %8.1f %8.1f %8.1f %8.1f" $corner $count $low $high $mean [expr {$high - $low}]]
     }
     puts $channel ""
@@ -134,6 +203,32 @@ proc report_corner_paths {file corners} {
             report_checks -path_delay $kind -scenes $corner -group_path_count 3 \
                 -fields {slew cap fanout} -digits 1 >> $file
         }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# The technology LEF gives the cut layers no resistance, and in this kit the
+# vias carry much of a net's resistance. Each cut layer takes the platform's
+# via figure first (kohm in its file, ohm in the database). The extracted
+# parasitics annotate the timer only once written and read back for each
+# corner; in the session that extracts them both corners read too fast.
+proc extract_routed {spef corners} {
+    global platform_dir
+    set channel [open $platform_dir/setRC.tcl]
+    set text [read $channel]
+    close $channel
+    set tech [ord::get_db_tech]
+    foreach {line via kohms} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} $text] {
+        [$tech findLayer $via] setResistance [expr {$kohms * 1000.0}]
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    foreach corner $corners {
+        read_spef -corner $corner $spef
     }
 }
 

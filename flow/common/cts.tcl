@@ -16,112 +16,14 @@ set clock_net [[$block findBTerm $clock_port] getNet]
 set slow [lindex $clock_corners 0]
 
 # ----------------------------------------------------------------------------
-# Macro clock pins
-# ----------------------------------------------------------------------------
-
-# The tree builder would give the register files a tree of their own, whose
-# arrival differs from the flops'. Their clock pins leave the net here and
-# are driven from the register tree once it is built.
-set macro_clock_pins {}
-foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend macro_clock_pins $iterm
-    }
-}
-foreach iterm $macro_clock_pins {
-    $iterm disconnect
-}
-
-# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 
-# Clock gates on the tree's own cell
-set gate_master [[ord::get_db] findMaster $clock_gate_cell]
-if {$gate_master eq "NULL"} {
-    error "cts: clock gate cell $clock_gate_cell is not loaded"
-}
-set gates 0
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
-        $inst swapMaster $gate_master
-        incr gates
-    }
-}
-puts "Clock gates on $clock_gate_cell: $gates"
-
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
-
-# Each macro gets a buffer of its own beside the nearest leaf buffer that
-# no clock gate feeds, on that buffer's input, so that it is clocked with
-# the leaf's flops without loading them.
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
-}
-
-proc ungated {inst} {
-    while {$inst ne ""} {
-        if {[string match ICG* [[$inst getMaster] getName]]} { return 0 }
-        set input [$inst findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
-        set inst [driver_of [$input getNet]]
-    }
-    return 1
-}
-
-set leaves {}
-foreach net [$block getNets] {
-    set driver [driver_of $net]
-    if {$driver eq "" || ![string match clkbuf* [$driver getName]]} continue
-    set flops 0
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-            incr flops
-        }
-    }
-    if {$flops && [ungated $driver]} {
-        lappend leaves $driver
-    }
-}
-if {![llength $leaves]} {
-    error "cts: no ungated leaf buffer found for the macro clock pins"
-}
-
-set macro_pins {}
-foreach iterm $macro_clock_pins {
-    dict lappend macro_pins [[$iterm getInst] getName] $iterm
-}
-dict for {macro pins} $macro_pins {
-    set box [[lindex $pins 0] getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    foreach leaf $leaves {
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    set name clkbuf_macro_[regsub -all {\W} $macro _]
-    set buffer [odb::dbInst_create $block [$best getMaster] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    foreach iterm $pins {
-        $iterm connect $net
-    }
-    lassign [$best getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "Macro clock of %s on %s, beside %s at %.1f um" $macro $name [$best getName] [um $best_distance]]
+# A level with a tree.tcl of its own builds its tree there
+if {[file exists flow/$level/tree.tcl]} {
+    source flow/$level/tree.tcl
+} else {
+    source flow/common/tree.tcl
 }
 
 set_propagated_clock [all_clocks]
@@ -184,20 +86,8 @@ report_cells $report_dir/cts_cells.txt
 report_setup $report_dir/cts_setup.txt 10
 report_path_summary $report_dir/cts_paths_summary.txt 30
 
-# The tree's own window, judged on the flops at SS
-set flops [clock_latencies $clock_port]
-lassign [latency_summary $flops $slow] low high mean count
-set low_limit  [expr {$insertion_target - $insertion_window}]
-set high_limit [expr {$insertion_target + $insertion_window}]
-if {$low >= $low_limit && $high <= $high_limit} {
-    check_passed insertion [format "%.1f to %.1f ps at %s, within %.0f to %.0f ps" $low $high $slow $low_limit $high_limit]
-} else {
-    puts [format "CHECK MISS insertion: %.1f to %.1f ps at %s, outside %.0f to %.0f ps" $low $high $slow $low_limit $high_limit]
-}
-if {$high - $low <= $skew_limit} {
-    check_passed skew [format "%.1f ps at %s (at most %.0f ps)" [expr {$high - $low}] $slow $skew_limit]
-} else {
-    puts [format "CHECK MISS skew: %.1f ps at %s (at most %.0f ps)" [expr {$high - $low}] $slow $skew_limit]
-}
+# The tree's window on estimated clock wires; route.tcl judges it again on
+# extracted ones
+check_insertion $clock_port $slow "estimated"
 
 write_stage cts

@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl  Detailed routing and timing on estimated parasitics
+# route.tcl  Detailed routing and timing on extracted parasitics
 # ============================================================================
 
 source flow/common/openroad.tcl
@@ -14,14 +14,11 @@ set_dont_use $dont_use_cells
 # Routing
 # ----------------------------------------------------------------------------
 
-# The guides of the global stage are made again in this session, since the
-# detailed router reads them from the global router's own state.
-route_globally
+# The guides of the global stage, repaired there, are kept in the database
+if {![grt::have_routes]} {
+    error "route: grt.odb holds no global routes"
+}
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
-
-# The kit has no extraction rules for OpenROAD, so timing stays on the
-# global router's estimate; sign-off extracts the routed wires itself.
-estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------
 # Checks and reports
@@ -43,9 +40,19 @@ check_macros
 check_supplies
 check_constraints $report_dir/route_check_setup.txt
 
+write_stage route
+
+# ----------------------------------------------------------------------------
+# Timing on extracted parasitics
+# ----------------------------------------------------------------------------
+
+# Extraction after the database is written, since it drops the router's
+# patches. The kit has one set of rules, so both corners take the same
+# parasitics.
+extract_routed $out_dir/route.spef $clock_corners
+
+check_insertion $clock_port [lindex $clock_corners 0] "extracted"
 report_clock_arrival $report_dir/route_latency.txt $clock_port $clock_corners
 report_corner_slack $report_dir/route_slack.txt $clock_corners
 report_corner_paths $report_dir/route_paths.txt $clock_corners
 report_setup $report_dir/route_setup.txt 10
-
-write_stage route

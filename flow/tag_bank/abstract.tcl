@@ -35,6 +35,25 @@ read_sdc [dict get $sdc_files func]
 rename set_driving_cell ""
 rename set_driving_cell_on_all set_driving_cell
 source $platform_dir/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Clock before the tree
+# ----------------------------------------------------------------------------
+
+# A view from a stage without the tree puts every flop at the clock pin,
+# about 200 ps ahead of the tree, and gives the pin the load of every clock
+# pin (800 fF). The top would then repair hold and setup across the
+# boundary that are not there, and drive a load that the tree hides. Until
+# the tree is built, the pin drives the tree's root cell alone, in this
+# session only, and the view carries the tree's target insertion as an
+# ideal latency, scaled to each corner as the built tree scales (211.7,
+# 125.6 and 155.9 ps mean at SS, FF and TT).
+set view_insertion {SS 200.0 FF 119.0 TT 147.0}
+if {$stage in {place scan}} {
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net $clock_port \
+        -buffer_name clock_view_root -net_name clock_view_root
+    set_clock_latency [dict get $view_insertion $corner] [get_clocks $clock_port]
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -7,8 +7,10 @@
 # ----------------------------------------------------------------------------
 
 set clock_corners     {SS FF}
-set hold_margin       12
-set setup_margin_cts  0
+# Flat timing reads hold inside a partition 4 to 6 ps worse than the
+# partition alone, so the partition keeps 20 ps of its own.
+set hold_margin       20
+set setup_margin_cts  10
 
 # ----------------------------------------------------------------------------
 # Tree
@@ -30,6 +32,9 @@ set clock_cluster_diameter 60
 # about 15 ps out of every gated branch and out of the delay that balances
 # the ungated flops against them.
 set clock_gate_cell   ICGx2_ASAP7_75t_L
+
+# One buffer inside the clock pin ahead of the tree, see tree.tcl
+set clock_pin_buffer  BUFx16f_ASAP7_75t_L
 
 # The top balances its own flops against a fixed insertion delay from the
 # partition's clock pin, which every flop must meet within the window
