@@ -47,6 +47,81 @@ stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_en and test_mode low"
 
 # ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "ahb_bridge"
+text   = ["default: begin"]
+reason = "the state register holds one of seven codes from reset on; code 7 is only a recovery arm that no input sequence reaches"
+
+# ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "only HTRANS[1] tells a transfer from IDLE or BUSY; SEQ is served as NONSEQ and BUSY as IDLE (doc/interface.rst, section 4.1)"
+
+# ----------------------------------------------------------------------------
+# Clock-domain and reset crossings
+# ----------------------------------------------------------------------------
+# Registers go by their names in the synthesized netlist, which takes them
+# from the nets they drive: u_bridge.u_ack_sync.d_reg is the acknowledge
+# flop of u_regs, and u_bridge.xfer_rdata and u_bridge.xfer_error are the
+# reply registers of u_regs.
+
+# Reset pins. The test_mode mux takes each pin around its synchronizer into
+# the close and reset flops; test_mode is 0 in functional mode, so these
+# paths carry nothing there.
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_fabric_n"]
+to     = ["core_close_reg", "core_reset_reg", "fabric_close_reg", "fabric_reset_reg"]
+modes  = ["func"]
+reason = "bypass of the reset synchronizers for shift mode, selected only while test_mode is 1"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_core_n", "rst_fabric_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each sampled by a two-flop synchronizer on its own clock (doc/interface.rst, section 5.1)"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode"]
+to     = ["fabric_close_reg", "fabric_reset_reg"]
+modes  = ["func"]
+reason = "test_mode is static: 0 in functional mode, 1 in shift mode, never changed while a clock runs"
+
+# Register bridge handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.req_q_reg"]
+reason = "four-phase request of the bridge into the core's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.u_ack_sync.d_reg"]
+reason = "four-phase acknowledge of the registers into the bridge's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_busy_reg"]
+reason = "core busy level into the bridge's two-flop synchronizer; the bridge answers ERROR while it is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.held_addr[*]_reg", "u_bridge.held_write_reg", "u_bridge.held_wdata[*]_reg"]
+reason = "held request, loaded only while request and acknowledge are both low and taken by the core only under its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.xfer_rdata[*]_reg", "u_bridge.xfer_error_reg"]
+reason = "held reply, loaded by the core before it raises the acknowledge and taken by the bridge only under its synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
 # Test ports in functional mode
 # ----------------------------------------------------------------------------
 # The functional SDC times scan ports as well, so that the flow repairs the

@@ -291,6 +291,12 @@ module hoorn_tag_tb;
   longint      ahb_addr_fabric = 0;
   longint      ahb_longest    = 0;
 
+  // With pipelining on, the next queued access is put on the bus during the
+  // current data phase, as an AHB-Lite master does.
+  bit          ahb_pipelined  = 1'b0;
+  bit          ahb_next_on_bus = 1'b0;
+  ahb_cmd_t    ahb_next;
+
   assign ahb_hready = ahb_dphase ? ahb_hreadyout : 1'b1;
 
   // ==========================================================================
@@ -659,10 +665,32 @@ module hoorn_tag_tb;
           if (!ahb_disturbed && fabric_cycle - ahb_addr_fabric > ahb_longest)
             ahb_longest = fabric_cycle - ahb_addr_fabric;
           ahb_results[ahb_cur.ticket] = result;
-          ahb_dphase <= 1'b0;
-          ahb_state  = 0;
+          if (ahb_next_on_bus) begin
+            // this edge also took the next address phase
+            ahb_cur         = ahb_next;
+            ahb_next_on_bus = 1'b0;
+            ahb_addr_cycle  = cycle;
+            ahb_addr_fabric = fabric_cycle;
+            ahb_hsel      <= 1'b0;
+            ahb_htrans    <= 2'b00;
+            ahb_hwdata    <= ahb_cur.wdata;
+            ahb_err_first = 1'b0;
+            ahb_disturbed = 1'b0;
+          end else begin
+            ahb_dphase <= 1'b0;
+            ahb_state  = 0;
+          end
         end else begin
           ahb_err_first = ahb_hresp;
+          if (ahb_pipelined && !ahb_next_on_bus && ahb_q.size() != 0) begin
+            ahb_next = ahb_q.pop_front();
+            ahb_hsel   <= 1'b1;
+            ahb_htrans <= ahb_next.trans;
+            ahb_haddr  <= ahb_next.addr;
+            ahb_hwrite <= ahb_next.write;
+            ahb_hsize  <= ahb_next.size;
+            ahb_next_on_bus = 1'b1;
+          end
         end
       end
     endcase
@@ -1892,11 +1920,64 @@ module hoorn_tag_tb;
       finish_minibatch();
       check_counters($sformatf("core reset %0d cycles after the last fill-done", offset));
     end
+
+    // test_mode takes both pins around their synchronizers, so each domain
+    // closes at the first edge that samples its pin low
+    wait_quiet(2000);
+    @(posedge clk_core);
+    #(core_period * 0.3);
+    test_mode  = 1'b1;
+    rst_core_n = 1'b0;
+    core_open  = 1'b0;
+    @(posedge clk_core);
+    #0.05;
+    if (fill_ready !== 1'b0)
+      fail("fill_ready high after the first core edge of a reset with test_mode set");
+    @(posedge clk_fabric);
+    #(fabric_period * 0.3);
+    rst_fabric_n = 1'b0;
+    @(posedge clk_fabric);
+    #0.05;
+    if (ahb_hreadyout !== 1'b0)
+      fail("ahb_hreadyout high after the first fabric edge of a reset with test_mode set");
+    repeat (CORE_RESET_MIN) @(posedge clk_core);
+    #(core_period * 0.3);
+    test_mode = 1'b0;
+    repeat (FABRIC_RESET_MIN) @(posedge clk_fabric);
+    fork
+      begin
+        @(posedge clk_core);
+        #(core_period * 0.3);
+        rst_core_n = 1'b1;
+      end
+      begin
+        @(posedge clk_fabric);
+        #(fabric_period * 0.3);
+        rst_fabric_n = 1'b1;
+      end
+    join
+    wait_fabric(FABRIC_RELEASE_EDGES + 1);
+    recover_after_core_reset("reset with test_mode set");
+    start_traffic(10);
+    wait_lanes_sent(2000);
+    wait_quiet(2000);
+    finish_minibatch();
+    check_counters("after a reset with test_mode set");
   endtask
 
   // ==========================================================================
   // Test: registers
   // ==========================================================================
+
+  function void pipe_access(ref int tickets[$], ref bit expect_err[$], ref bit check_read[$],
+                            ref bit [31:0] expect_data[$], input bit write, input bit [11:0] addr,
+                            input bit [2:0] size, input bit [31:0] wdata, input bit [1:0] trans,
+                            input bit err, input bit [31:0] rdata);
+    tickets.push_back(ahb_start(write, addr, size, wdata, trans));
+    expect_err.push_back(err);
+    check_read.push_back(!write && !err && trans[1]);
+    expect_data.push_back(rdata);
+  endfunction
 
   task automatic test_registers();
     bit [31:0] data;
@@ -2085,6 +2166,42 @@ module hoorn_tag_tb;
       ahb_wait_full(ticket, result);
       if (result.err || result.rdata != {16'h4854, 8'd128, 4'd4, 4'(model.ways)})
         fail($sformatf("SEQ read of CONFIG answered %08h error %0b", result.rdata, result.err));
+    end
+
+    // pipelined transfers: each address phase overlaps the previous data
+    // phase, so accesses follow OKAY and ERROR responses without a gap
+    begin
+      int          tickets[$];
+      bit          expect_err[$];
+      bit          check_read[$];
+      bit [31:0]   expect_data[$];
+      ahb_result_t result;
+      bit [31:0]   config_value;
+      config_value = {16'h4854, 8'd128, 4'd4, 4'(model.ways)};
+      ahb_pipelined = 1'b1;
+      for (int round = 0; round < 2; round++) begin
+        pipe_access(tickets, expect_err, check_read, expect_data, 1'b0, REG_CONFIG, SIZE_WORD, 0, 2'b10, 1'b0, config_value);
+        pipe_access(tickets, expect_err, check_read, expect_data, 1'b0, REG_CTRL, SIZE_WORD, 0, 2'b10, 1'b0, 32'h0000_00F1);
+        pipe_access(tickets, expect_err, check_read, expect_data, 1'b1, 12'h044, SIZE_WORD, 32'hFFFF_FFFF, 2'b11, 1'b0, 0);
+        pipe_access(tickets, expect_err, check_read, expect_data, 1'b1, REG_CTRL, SIZE_WORD, 32'h0000_00F1, 2'b10, 1'b0, 0);
+        pipe_access(tickets, expect_err, check_read, expect_data, 1'b0, REG_STATUS + 12'h2, SIZE_WORD, 0, 2'b10, 1'b1, 0);
+        pipe_access(tickets, expect_err, check_read, expect_data, 1'b0, REG_CONFIG, SIZE_WORD, 0, 2'b11, 1'b0, config_value);
+        pipe_access(tickets, expect_err, check_read, expect_data, 1'b1, REG_CTRL, 3'b001, 0, 2'b10, 1'b1, 0);
+        pipe_access(tickets, expect_err, check_read, expect_data, 1'b0, REG_CTRL, SIZE_WORD, 0, 2'b10, 1'b0, 32'h0000_00F1);
+        pipe_access(tickets, expect_err, check_read, expect_data, 1'b0, REG_CTRL, SIZE_WORD, 0, 2'b00, 1'b0, 0);
+        pipe_access(tickets, expect_err, check_read, expect_data, 1'b0, 12'h044, SIZE_WORD, 0, 2'b10, 1'b0, 0);
+        if (round == 0)
+          wait_fabric(1 + rng.range(0, 3));
+      end
+      foreach (tickets[k]) begin
+        ahb_wait_full(tickets[k], result);
+        if (result.err != expect_err[k])
+          fail($sformatf("pipelined access %0d answered error %0b, expected %0b", k, result.err, expect_err[k]));
+        else if (check_read[k] && result.rdata != expect_data[k])
+          fail($sformatf("pipelined access %0d read %08h, expected %08h", k, result.rdata, expect_data[k]));
+      end
+      ahb_pipelined = 1'b0;
+      reg_expect(REG_CTRL, 32'h0000_00F1, "CTRL after pipelined accesses");
     end
 
     // LANE_DONE with no bit set, or for a finished lane, does nothing
