@@ -3,8 +3,10 @@ Runs
 ====
 
 Every run that decided something is listed below, newest last. Timing is at SS;
-placement figures use ideal clocks and estimated parasitics. Overflow and DRC
-counts come from global and detailed routing, which no run has reached yet.
+placement figures use ideal clocks and estimated parasitics, routed figures
+before the sign-off row estimated ones too, and the sign-off row extracted
+parasitics. Overflow comes from global routing and DRC from the detailed
+router or, on the sign-off row, from the sign-off run.
 
 =========  =========  ===========  =========  =========  ========  ========  =====  =================  ===============================
 Date       Level      Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Area               Record
@@ -17,4 +19,5 @@ Dec 23     tag_bank   cts          +4.3       0          +10.6 FF  n/a       n/a
 Dec 23     tag_bank   grt          +1.0       0          +10.2 FF  0         n/a    97.3 x 70.2 um     tag_bank_cts_route_1.rst
 Dec 23     tag_bank   route        -19.9      -229.2     +8.4 FF   0         0      97.3 x 70.2 um     tag_bank_cts_route_1.rst
 Dec 23     both       mutants      n/a        n/a        n/a       n/a       n/a    n/a                mutants_1.rst
+Dec 23     tag_bank   signoff      +19.9      0          +17.2 FF  0         0      97.3 x 70.2 um     tag_bank_signoff_1.rst
 =========  =========  ===========  =========  =========  ========  ========  =====  =================  ===============================
