@@ -6,7 +6,7 @@ BUILD   ?= build
 THREADS ?= 8
 SIGNOFF ?= signoff
 
-.PHONY: all rtl bench model synth floorplan place ci signoff clean
+.PHONY: all rtl bench model synth floorplan place ci signoff signoff-tag_bank signoff-hoorn_tag clean
 
 all: place
 
@@ -26,6 +26,42 @@ include flow/flow.mk
 
 ci:
 	bash .ci/run
+
+# ----------------------------------------------------------------------------
+# Sign-off from a clean checkout
+# ----------------------------------------------------------------------------
+
+# Both levels to GDS, the partition's views from its final database, the
+# whole sign-off run of each level and the project's own checks. Every step
+# runs even when an earlier one fails, and the summary counts the failures.
+# Stage times are in each stage's "done in" line of build/signoff.log.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_STEPS := tag_bank-final hoorn_tag-final signoff-tag_bank signoff-hoorn_tag \
+                 check-flat-timing check-scan-shift-tag_bank check-scan-shift-hoorn_tag \
+                 check-four-state check-slvt-tag_bank check-slvt-hoorn_tag \
+                 check-floorplan-tag_bank check-floorplan-hoorn_tag
+
+signoff:
+	@mkdir -p $(BUILD)
+	@failed=0; start=$$(date +%s); \
+	for step in $(SIGNOFF_STEPS); do \
+	    step_start=$$(date +%s); \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step ABSTRACT_STAGE=final SLVT_STAGE=final CHECK_STAGE=final \
+	           SCAN_DB_STAGE=final; then \
+	        echo "=== $$step: pass ($$(( $$(date +%s) - step_start )) s)"; \
+	    else \
+	        echo "=== $$step: FAIL ($$(( $$(date +%s) - step_start )) s)"; failed=$$((failed + 1)); \
+	    fi; \
+	done 2>&1 | tee $(BUILD)/signoff.log; \
+	failed=$$(grep -c '^=== .*: FAIL' $(BUILD)/signoff.log); \
+	echo "make signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed in $$(( $$(date +%s) - start )) s"; \
+	[ $$failed -eq 0 ]
+
+# The whole sign-off run of one level, into build/signoff/LEVEL where the
+# top's levels check and the flat timing script look for it
+signoff-tag_bank signoff-hoorn_tag: signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
 
 clean:
 	rm -rf $(BUILD)/*

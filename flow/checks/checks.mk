@@ -1,10 +1,11 @@
 # ============================================================================
-# checks.mk  Four-state reset simulation and SLVT share checks
+# checks.mk  Reset simulation, SLVT share and flat timing checks
 # ============================================================================
 
 CHECK_DIR := $(BUILD)/checks
 
 .PHONY: check-four-state check-four-state-selftest check-slvt-selftest
+.PHONY: check-flat-timing check-flat-timing-selftest
 .PHONY: $(LEVELS:%=check-slvt-%)
 
 # ----------------------------------------------------------------------------
@@ -66,4 +67,68 @@ check-slvt-selftest:
 	    echo "check-slvt-selftest: SLVT-heavy design caught"; \
 	else \
 	    echo "check-slvt-selftest: SLVT-heavy design missed"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Flat timing of both levels
+# ----------------------------------------------------------------------------
+
+# Netlists and parasitics default to where signoff writes them. CORNER and
+# MODE in a path are replaced by each corner's and mode's name. NO_SPEF=1
+# times the netlists without parasitics while they are being brought up,
+# which always fails.
+STA                    ?= sta
+FLAT_TOP_OUT           ?= build/signoff/hoorn_tag
+FLAT_PARTITION_OUT     ?= build/signoff/tag_bank
+FLAT_TOP_NETLIST       ?= $(FLAT_TOP_OUT)/layout/final.v
+FLAT_PARTITION_NETLIST ?= $(FLAT_PARTITION_OUT)/layout/final.v
+FLAT_TOP_SPEF          ?= $(FLAT_TOP_OUT)/parasitics/CORNER.spef
+FLAT_PARTITION_SPEF    ?= $(FLAT_PARTITION_OUT)/parasitics/CORNER.spef
+FLAT_SDC               ?= constraints/hoorn_tag.MODE.sdc
+FLAT_CORNERS           ?= SS FF
+FLAT_MODES             ?= func shift
+FLAT_JOBS              ?= 2
+NO_SPEF                ?= 0
+
+# Every session runs on one thread, and FLAT_JOBS of them run at a time
+FLAT_RUN = FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) STA=$(STA) FLAT_JOBS=$(FLAT_JOBS) \
+           $(STA) -no_splash -threads 1 -exit scripts/flat_timing.tcl
+
+check-flat-timing: asap7-libs
+	@FLAT_DIR=$(CHECK_DIR)/flat_timing NO_SPEF=$(NO_SPEF) \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+	    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+	    FLAT_SDC=$(FLAT_SDC) FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_MODES="$(FLAT_MODES)" $(FLAT_RUN)
+
+# Four copies of a two-flop partition, the last clocked through four delay
+# cells: skew and the setup of its output path must fail at SS, on
+# parasitics that annotate every net of both levels. The same partition
+# with one net left out of its SPEF must fail its annotation, four times.
+FLAT_CASE := tests/cases/flat_timing
+FLAT_CASE_RUN = FLAT_TOP_NETLIST=$(FLAT_CASE)_skew_top.v FLAT_PARTITION_NETLIST=$(FLAT_CASE)_skew_bank.v \
+                FLAT_TOP_SPEF=$(FLAT_CASE)_skew_top.spef FLAT_SDC=$(FLAT_CASE)_skew.MODE.sdc NO_SPEF=0 $(FLAT_RUN)
+
+check-flat-timing-selftest: asap7-libs
+	@mkdir -p $(CHECK_DIR)
+	@log=$(CHECK_DIR)/flat_timing_skew.log; \
+	FLAT_DIR=$(CHECK_DIR)/flat_timing_skew FLAT_PARTITION_SPEF=$(FLAT_CASE)_skew_bank.spef \
+	    FLAT_CORNERS="SS FF" FLAT_MODES="func shift" $(FLAT_CASE_RUN) > $$log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL|OPEN|INFO) ' $$log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL setup func SS ' $$log \
+	        && grep -q '^FAIL skew clk_core func SS ' $$log \
+	        && grep -q '^PASS parasitics func SS 0 nets unannotated' $$log; then \
+	    echo "check-flat-timing-selftest: late partition clock caught"; \
+	else \
+	    echo "check-flat-timing-selftest: late partition clock missed"; exit 1; \
+	fi
+	@log=$(CHECK_DIR)/flat_timing_unannotated.log; \
+	FLAT_DIR=$(CHECK_DIR)/flat_timing_unannotated FLAT_PARTITION_SPEF=$(FLAT_CASE)_unannotated_bank.spef \
+	    FLAT_CORNERS=SS FLAT_MODES=func $(FLAT_CASE_RUN) > $$log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL|OPEN) ' $$log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL parasitics func SS 4 nets unannotated' $$log; then \
+	    echo "check-flat-timing-selftest: unannotated partition net caught"; \
+	else \
+	    echo "check-flat-timing-selftest: unannotated partition net missed"; exit 1; \
 	fi
