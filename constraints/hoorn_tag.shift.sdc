@@ -23,6 +23,12 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Both resets stay released while the chains shift. With test_mode high
+# they reach the reset flops around the synchronizers, and a reset pin
+# that changed during shift would clear the chains' contents.
+set_case_analysis 1 [get_ports rst_core_n]
+set_case_analysis 1 [get_ports rst_fabric_n]
+
 # ----------------------------------------------------------------------------
 # Variation
 # ----------------------------------------------------------------------------
@@ -61,13 +67,13 @@ for {set chain 0} {$chain < 24} {incr chain} {
 }
 
 set core_in    [concat [get_ports {req_valid[*] req_id[*] req_last[*] rsp_ready[*] miss_ready
-                                   fill_valid fill_slot[*] rst_core_n}] \
+                                   fill_valid fill_slot[*]}] \
                        [get_ports $core_chain_in]]
 set core_out   [concat [get_ports {req_ready[*] rsp_valid[*] rsp_slot[*] rsp_hit[*] rsp_pending[*]
                                    rsp_bypass[*] miss_valid miss_data[*] fill_ready}] \
                        [get_ports $core_chain_out]]
 set fabric_in  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*]
-                           ahb_hwdata[*] ahb_hready rst_fabric_n scan_in[24]}]
+                           ahb_hwdata[*] ahb_hready scan_in[24]}]
 set fabric_out [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[24]}]
 
 set_input_delay  {*}$core   -max 3000 $core_in

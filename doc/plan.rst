@@ -425,6 +425,14 @@ FF. Balancing only to the partition pins would leave the partition flops 150 to
 250 ps late, a spread of about 200 ps (design review R6). The flat timing script
 measures insertion and skew over every flop of both levels at SS and FF.
 
+The partition's tree starts at one ``BUFx16f`` inside its clock pin, so that
+the top drives one fixed load on each partition pin. Insertion is counted from
+the arrival at the pin, the input of that buffer, which leaves out the delay of
+the driving cell outside the partition. Routed and extracted, the partition's
+flops are reached 181.3 to 211.6 ps after the pin at SS (mean 196.9 ps) and
+110.2 to 135.8 ps at FF (mean 123.5 ps), and its timing views carry these
+delays (run tag_bank_signoff_1).
+
 5.4  IR drop
 ------------
 
@@ -612,6 +620,25 @@ partition databases. The east partitions and the east edge move west by the
 strip, and the east pins move with the edge in the same order and spacing. West,
 north and south pins keep their coordinates. The top is placed, buffered and
 routed again within the narrower spine, with channels of 9 um at most.
+
+6.8  Outlines
+-------------
+
+The outlines below follow from the sizes of section 6.1, the partition's 52%
+starting utilization with macros counted and its 1.4:1 aspect, and the top's
+aspect of about 1.6:1. They are the ones that the final databases have, and the
+die areas are the goals on ``die_area_um2`` for each level.
+
+.. table:: Outlines
+
+   ============================  ===========  ============  ============  ==========
+   Level                         Width (um)   Height (um)   Area (um2)    Aspect
+   ============================  ===========  ============  ============  ==========
+   ``tag_bank`` outline          97.254       70.200        6,827.2       1.39
+   ``tag_bank`` core             95.094       68.040        6,470.2       1.40
+   ``hoorn_tag`` wide die        270.540      160.650       43,462.3      1.68
+   ``hoorn_tag`` narrow die      243.486      160.650       39,116.0      1.52
+   ============================  ===========  ============  ============  ==========
 
 7  Power
 ========

@@ -2,7 +2,9 @@
 # hoorn_tag.toml  Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/hoorn_tag.limits.toml"
+# The supply bumps are written by flow/hoorn_tag/bumps.tcl at the floorplan
+# and committed; the rebuilt check below holds the copy to the flow's.
+include = ["signoff/hoorn_tag.limits.toml", "signoff/hoorn_tag.bumps.toml"]
 design  = "designs/hoorn_tag.json"
 
 [files]
@@ -23,6 +25,10 @@ name = "tag_bank"
 lef  = "build/tag_bank/views/tag_bank.lef"
 gds  = "build/tag_bank/final.gds"
 lib  = { slow = "build/tag_bank/views/tag_bank_slow.lib", fast = "build/tag_bank/views/tag_bank_fast.lib", typical = "build/tag_bank/views/tag_bank_typical.lib" }
+
+[[rebuilt]]
+committed = "signoff/hoorn_tag.bumps.toml"
+built     = "build/hoorn_tag/power_sources.toml"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -15,7 +15,8 @@ hoorn_tag_STAGE_INPUTS = $(BUILD)/tag_bank/views/tag_bank.lef \
                          $(BUILD)/tag_bank/views/tag_bank_fast.lib \
                          $(BUILD)/tag_bank/views/tag_bank_typical.lib \
                          flow/hoorn_tag/hoorn_tag.mk
-hoorn_tag_SETTINGS     = REVISION=$(REVISION)
+hoorn_tag_GDS_INPUTS   = $(BUILD)/tag_bank/final.gds
+hoorn_tag_SETTINGS     = REVISION=$(REVISION) ABSTRACT_STAGE=$(ABSTRACT_STAGE)
 export REVISION
 
 hoorn_tag-floorplan: tag_bank-abstract
