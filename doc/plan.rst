@@ -722,9 +722,14 @@ The following weaknesses are known and not yet answered:
   are therefore untested (runs/mutants_1.rst).
 - ``STATUS.INIT_BUSY`` cannot be read as 1, because every register access
   during the walk is answered with ERROR.
-- The floorplan check traces scan chains through flops only. After the clock
-  tree, hold buffers stand in the chains, and the check reports them as not
-  stitched.
+- The top bench alone catches 24 of 30 drawn partition mutants (80%, against
+  the release bar of 85%). The others change the partition only under an
+  operation in the cycle of a minibatch clear, in the last reset cycle or
+  during the walk, which the top never sends. The partition's own bench
+  catches them.
+- The scan shift simulation toggles both clocks on the same edges, so a chain
+  that crossed between the clocks would not be seen. The chains are stitched
+  by domain, and the chain report gives each chain's clock.
 - The workload run's minibatches carry 400 requests a lane. Each minibatch end
   costs 21 to 46 cycles, set by the one-record-a-cycle miss stream and the fill
   round trip, so shorter minibatches give a lower rate.

@@ -61,8 +61,10 @@ set memories {}
 set partitions {}
 set cell_area 0.0
 set macro_area 0.0
+# Filler cells, placed after routing, occupy no area that counts
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]]} continue
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -248,7 +250,29 @@ item pin_west_85 [expr {$ports && ![llength $eastward]}] \
 # ----------------------------------------------------------------------------
 
 # A chain starts at a scan_in port and follows each flop's output to the
-# next flop's SI.
+# next flop's SI, through the buffers and inverters that hold repair puts
+# between them.
+proc next_scan_input {net} {
+    set nets [list $net]
+    set visited {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $visited [$net getName]]} continue
+        dict set visited [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+            set master [[$iterm getInst] getMaster]
+            if {![regexp {^(BUF|INV|HB)} [$master getName]]} continue
+            foreach pin [[$iterm getInst] getITerms] {
+                if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend nets [$pin getNet] }
+            }
+        }
+    }
+    return "NULL"
+}
+
 set chains {}
 foreach bterm [$block getBTerms] {
     if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
@@ -256,20 +280,17 @@ foreach bterm [$block getBTerms] {
     set length 0
     set seen {}
     while {$net ne "NULL"} {
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] ne "SI"} continue
-            set flop [$iterm getInst]
-            if {[dict exists $seen [$flop getName]]} break
-            dict set seen [$flop getName] 1
-            incr length
-            foreach output {QN Q} {
-                set pin [$flop findITerm $output]
-                if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { set next [$pin getNet]; break }
-            }
-            break
+        set iterm [next_scan_input $net]
+        if {$iterm eq "NULL"} break
+        set flop [$iterm getInst]
+        if {[dict exists $seen [$flop getName]]} break
+        dict set seen [$flop getName] 1
+        incr length
+        set net "NULL"
+        foreach output {QN Q} {
+            set pin [$flop findITerm $output]
+            if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { set net [$pin getNet]; break }
         }
-        set net $next
     }
     if {$length} { lappend chains $length }
 }
