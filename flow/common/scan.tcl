@@ -46,30 +46,125 @@ foreach flop $flops {
 }
 
 # ----------------------------------------------------------------------------
+# Clock domains
+# ----------------------------------------------------------------------------
+
+# A level with more than one clock lists its chains in scan_chains, as
+# clock port, chain count and first scan port for each domain, so that no
+# chain mixes clocks. A flop belongs to the clock port that its clock pin
+# traces back to, through buffers, inverters and clock gates.
+set clock_sources {}
+proc clock_source {net} {
+    global clock_sources
+    set key [$net getName]
+    if {[dict exists $clock_sources $key]} {
+        return [dict get $clock_sources $key]
+    }
+    set source ""
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { set source [$bterm getName] }
+    }
+    if {$source eq ""} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} {
+            error "scan: clock net $key has no driver"
+        }
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs $iterm }
+        }
+        set clock_input [$driver findITerm CLK]
+        if {$clock_input ne "NULL" && [$clock_input getNet] ne "NULL"} {
+            set inputs [list $clock_input]
+        }
+        if {[llength $inputs] != 1} {
+            error "scan: clock net $key passes through [$driver getName], which is no buffer or clock gate"
+        }
+        set source [clock_source [[lindex $inputs 0] getNet]]
+    }
+    dict set clock_sources $key $source
+    return $source
+}
+
+if {[info exists scan_chains]} {
+    set domains $scan_chains
+    set chain_total 0
+    set listed {}
+    foreach {clock count first_port} $domains {
+        incr chain_total $count
+        lappend listed $clock
+    }
+    if {$chain_total != $scan_chain_count} {
+        error "scan: scan_chains lists $chain_total chains, scan_chain_count $scan_chain_count"
+    }
+    set domain_flops {}
+    foreach flop $flops {
+        set net [[$flop findITerm CLK] getNet]
+        if {$net eq "NULL"} {
+            error "scan: [$flop getName] has no clock"
+        }
+        dict lappend domain_flops [clock_source $net] $flop
+    }
+    foreach clock [dict keys $domain_flops] {
+        if {$clock ni $listed} {
+            error "scan: [llength [dict get $domain_flops $clock]] flops on $clock, which scan_chains does not list"
+        }
+    }
+} else {
+    set domains [list "" $scan_chain_count 0]
+    set domain_flops [dict create "" $flops]
+}
+
+# ----------------------------------------------------------------------------
 # Order by location
 # ----------------------------------------------------------------------------
 
-# One serpentine runs over the core in stripes of four rows, east to west in
-# the first stripe from the south, west to east in the next, and so on. It is
-# cut into equal pieces, one a chain, so each hop is to a flop nearby.
+# One serpentine for each domain runs over the core in stripes of four
+# rows, east to west in the first stripe from the south, west to east in the
+# next, and so on. It is cut into equal pieces, one a chain, so each hop is
+# to a flop nearby.
 set stripe_height [expr {4 * $row_height}]
 set core [$block getCoreArea]
-set placed {}
-foreach flop $flops {
-    set box [$flop getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set stripe [expr {int(([um $y] - [um [$core yMin]]) / $stripe_height)}]
-    set key [expr {$stripe % 2 ? $x : -$x}]
-    lappend placed [list $stripe $key [$flop getName] $flop $x $y]
-}
-set order [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 $placed]]]
 
-set flop_count  [llength $order]
-set chain_sizes {}
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    lappend chain_sizes [expr {($flop_count * ($chain + 1)) / $scan_chain_count
-                               - ($flop_count * $chain) / $scan_chain_count}]
+# A synchronizer's first stage must not end a chain, since the scan output
+# would then be timed from a flop that samples another clock. The last
+# flop of the chain that is no first stage moves to its end instead.
+set sync_first_stage *sync.stage1_reg
+
+set chains {}
+set flop_count 0
+foreach {clock count first_port} $domains {
+    set placed {}
+    foreach flop [dict get $domain_flops $clock] {
+        set box [$flop getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set stripe [expr {int(([um $y] - [um [$core yMin]]) / $stripe_height)}]
+        set key [expr {$stripe % 2 ? $x : -$x}]
+        lappend placed [list $stripe $key [$flop getName] $flop $x $y]
+    }
+    set order [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 $placed]]]
+    set domain_count [llength $order]
+    incr flop_count $domain_count
+
+    set first 0
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set size [expr {($domain_count * ($chain + 1)) / $count - ($domain_count * $chain) / $count}]
+        set members [lrange $order $first [expr {$first + $size - 1}]]
+        incr first $size
+        set last [expr {$size - 1}]
+        while {$last >= 0 && [string match $sync_first_stage [lindex $members $last 2]]} {
+            incr last -1
+        }
+        if {$last < 0} {
+            error "scan: chain on scan_in\[[expr {$first_port + $chain}]\] holds only synchronizer first stages"
+        }
+        set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+        lappend chains [list [expr {$first_port + $chain}] $clock $members]
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -97,8 +192,10 @@ set enable_net [odb::dbNet_create $block scan_enable_port_out]
 [$enable_buffer findITerm A] connect [port_net scan_en]
 [$enable_buffer findITerm Y] connect $enable_net
 set pin_box [$enable_port getBBox]
-$enable_buffer setLocation [expr {[$core xMax] - [[$enable_buffer getMaster] getWidth]}] \
-    [expr {max([$pin_box yMin], [$core yMin])}]
+set enable_master [$enable_buffer getMaster]
+$enable_buffer setLocation \
+    [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$enable_master getWidth])}] \
+    [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$enable_master getHeight])}]
 $enable_buffer setPlacementStatus PLACED
 
 # ----------------------------------------------------------------------------
@@ -134,10 +231,12 @@ proc buffer_group {driver_net loads master name} {
 set scan_enable_tree {24 BUFx4_ASAP7_75t_L 12 BUFx8_ASAP7_75t_L 12 BUFx16f_ASAP7_75t_L}
 
 set loads {}
-foreach entry $order {
-    set pin [[lindex $entry 3] findITerm SE]
-    $pin connect $enable_net
-    lappend loads $pin
+foreach chain $chains {
+    foreach entry [lindex $chain 2] {
+        set pin [[lindex $entry 3] findITerm SE]
+        $pin connect $enable_net
+        lappend loads $pin
+    }
 }
 set tree_level 0
 foreach {fanout cell} $scan_enable_tree {
@@ -157,11 +256,9 @@ foreach {fanout cell} $scan_enable_tree {
 # SDFH has only QN, so every hop inverts. A bit shifted through a chain of
 # L flops leaves scan_out inverted L times, which the shift test allows for.
 set chain_report {}
-set first 0
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    set size [lindex $chain_sizes $chain]
-    set members [lrange $order $first [expr {$first + $size - 1}]]
-    incr first $size
+foreach chain_entry $chains {
+    lassign $chain_entry chain clock members
+    set size [llength $members]
 
     set previous [port_net scan_in\[$chain\]]
     set length 0
@@ -195,7 +292,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     $input disconnect
     $input connect $previous
 
-    lappend chain_report [list $chain $size [lindex $members 0 2] [lindex $members end 2] [um $length]]
+    lappend chain_report [list $chain $clock $size [lindex $members 0 2] [lindex $members end 2] [um $length]]
 }
 
 # Tie cells left without a load by the scan outputs go too
@@ -213,7 +310,7 @@ foreach inst [$block getInsts] {
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
-# The chain ends run to the scan outputs on the east edge, and the enable
+# The chain ends run to the scan outputs at the edge, and the enable
 # tree is placed before legalization, so the electrical repair follows.
 global_connect
 detailed_placement
@@ -229,10 +326,13 @@ global_connect
 # ----------------------------------------------------------------------------
 
 set channel [open $report_dir/scan_chains.txt w]
-puts $channel [format "%-6s %6s %10s  %-36s %s" Chain Flops "Wire (um)" "First flop" "Last flop"]
+puts $channel [format "%-6s %-10s %6s %10s  %-36s %s" Chain Clock Flops "Wire (um)" "First flop" "Last flop"]
 foreach row $chain_report {
-    lassign $row chain size head tail length
-    puts $channel [format "%-6d %6d %10.1f  %-36s %s" $chain $size $length $head $tail]
+    lassign $row chain clock size head tail length
+    if {$clock eq ""} {
+        set clock $clock_port
+    }
+    puts $channel [format "%-6d %-10s %6d %10.1f  %-36s %s" $chain $clock $size $length $head $tail]
 }
 puts $channel ""
 puts $channel [format "%-36s %6d" "Scan flops" $flop_count]
@@ -240,13 +340,11 @@ puts $channel [format "%-36s %6d" "Tie cells removed" $removed_ties]
 close $channel
 
 set channel [open $report_dir/scan_order.txt w]
-set first 0
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    set size [lindex $chain_sizes $chain]
-    foreach entry [lrange $order $first [expr {$first + $size - 1}]] {
+foreach chain_entry $chains {
+    lassign $chain_entry chain clock members
+    foreach entry $members {
         puts $channel "$chain [lindex $entry 2]"
     }
-    incr first $size
 }
 close $channel
 

@@ -25,16 +25,19 @@ set revision         [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "
 
 set partition_views  $::env(BUILD)/tag_bank/views
 set extra_lefs       [list $partition_views/tag_bank.lef]
+set extra_gds        [list $::env(BUILD)/tag_bank/final.gds]
 set extra_libs       [dict create \
                          SS [list $partition_views/tag_bank_slow.lib] \
                          FF [list $partition_views/tag_bank_fast.lib] \
                          TT [list $partition_views/tag_bank_typical.lib]]
 
-# The partition's chains are stitched after its placement, and until then
-# its scan outputs are tied low inside and its view has no arc to them. The
-# flow holds them at 0, as the netlist does, so that the top's scan outputs
-# read as constant and not as unconstrained endpoints.
-set flow_constants   {u_bank*/scan_out[*] 0}
+# The partition's chains are stitched after its placement, so views from
+# its placed database tie its scan outputs low and have no arc to them. The
+# flow then holds them at 0, as that netlist does, so that the top's scan
+# outputs read as constant and not as unconstrained endpoints.
+if {![info exists ::env(ABSTRACT_STAGE)] || $::env(ABSTRACT_STAGE) eq "place"} {
+    set flow_constants {u_bank*/scan_out[*] 0}
+}
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -76,3 +79,7 @@ set bump_pad         16.0
 set place_density    0.45
 set setup_margin     10
 set scan_chain_count 9
+
+# Chains by clock domain: clock port, chains, first scan port. Ports 0 to
+# 15 belong to the partitions' own chains.
+set scan_chains      {clk_core 8 16 clk_fabric 1 24}
