@@ -54,7 +54,7 @@ COMMON       := flow/common/platform.tcl flow/common/openroad.tcl
 
 # A level's files for the stages after placement, which the floorplan
 # never reads
-LATE_LEVEL_FILES := abstract.tcl clock.tcl tree.tcl
+LATE_LEVEL_FILES := abstract.tcl clock.tcl tree.tcl eco.tcl
 
 SYNTH_INPUTS  = $(wildcard rtl/*.v) flow/common/platform.tcl flow/common/synth.tcl \
                 flow/$(1)/setup.tcl $($(1)_SYNTH_INPUTS)
@@ -73,7 +73,7 @@ PLACE_INPUTS  = $(BUILD)/$(1)/gpl.odb $(COMMON) flow/common/place.tcl \
 # Views come from the placed database, or from ABSTRACT_STAGE=final for
 # the routed partition that the top is signed off with
 ABSTRACT_STAGE ?= place
-ABSTRACT_PARASITICS = $(if $(filter place,$(ABSTRACT_STAGE)),,$(BUILD)/$(1)/route.spef)
+ABSTRACT_PARASITICS = $(if $(filter place,$(ABSTRACT_STAGE)),,$(BUILD)/$(1)/eco.spef)
 ABSTRACT_INPUTS = $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb $(call ABSTRACT_PARASITICS,$(1)) $(COMMON) \
                   flow/$(1)/abstract.tcl flow/$(1)/setup.tcl $(wildcard constraints/$(1).*.sdc)
 export ABSTRACT_STAGE
@@ -162,7 +162,8 @@ $(HARDENED:%=%-abstract): %-abstract: %-$(ABSTRACT_STAGE)
 # stamps of the earlier stages as they are.
 CLOCKED := $(patsubst flow/%/clock.tcl,%,$(wildcard flow/*/clock.tcl))
 BACKEND_THREADS ?= $(THREADS)
-BACKEND_TARGETS := $(foreach level,$(CLOCKED),$(level)-scan $(level)-cts $(level)-grt $(level)-route $(level)-final)
+BACKEND_TARGETS := $(foreach level,$(CLOCKED),$(level)-scan $(level)-cts $(level)-grt $(level)-route \
+                     $(level)-eco $(level)-final)
 
 .PHONY: $(BACKEND_TARGETS)
 $(BACKEND_TARGETS): private THREADS = $(BACKEND_THREADS)
@@ -177,8 +178,11 @@ CTS_INPUTS   = $(BUILD)/$(1)/scan.odb $(call LATE_COMMON,$(1)) flow/common/corne
 GRT_INPUTS   = $(BUILD)/$(1)/cts.odb $(call LATE_COMMON,$(1)) flow/common/corners.tcl flow/common/grt.tcl \
                flow/$(1)/clock.tcl flow/common/stage_image.tcl
 ROUTE_INPUTS = $(BUILD)/$(1)/grt.odb $(call LATE_COMMON,$(1)) flow/common/corners.tcl \
-               flow/common/route.tcl flow/$(1)/clock.tcl flow/common/stage_image.tcl
-FINAL_INPUTS = $(BUILD)/$(1)/route.odb $(COMMON) flow/common/checks.tcl flow/common/final.tcl \
+               flow/common/route.tcl flow/common/names.tcl flow/$(1)/clock.tcl flow/common/stage_image.tcl
+ECO_INPUTS   = $(BUILD)/$(1)/route.odb $(call LATE_COMMON,$(1)) flow/common/corners.tcl \
+               flow/common/eco.tcl flow/common/names.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/eco.tcl)
+FINAL_INPUTS = $(BUILD)/$(1)/eco.odb $(COMMON) flow/common/checks.tcl flow/common/final.tcl \
+               flow/common/names.tcl \
                flow/$(1)/setup.tcl $($(1)_STAGE_INPUTS) $($(1)_GDS_INPUTS)
 
 OPENROAD_STAGE_IMAGE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/common/stage_image.tcl
@@ -199,6 +203,10 @@ $(CLOCKED:%=%-route): %-route: %-grt
 	$(call run_stage,$*,route,$(BUILD)/$*/route.odb,$(call ROUTE_INPUTS,$*),\
 	    $(OPENROAD_RUN) flow/common/route.tcl && STAGE=route VIEW=route $(OPENROAD_STAGE_IMAGE))
 
-$(CLOCKED:%=%-final): %-final: %-route
+$(CLOCKED:%=%-eco): %-eco: %-route
+	$(call run_stage,$*,eco,$(BUILD)/$*/eco.odb,$(call ECO_INPUTS,$*),\
+	    $(OPENROAD_RUN) flow/common/eco.tcl)
+
+$(CLOCKED:%=%-final): %-final: %-eco
 	$(call run_stage,$*,final,$(BUILD)/$*/final.gds,$(call FINAL_INPUTS,$*),\
 	    $(OPENROAD_RUN) flow/common/final.tcl)

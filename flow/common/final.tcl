@@ -4,9 +4,10 @@
 
 source flow/common/openroad.tcl
 source flow/common/checks.tcl
+source flow/common/names.tcl
 
 read_physical_libraries
-read_db $out_dir/route.odb
+read_db $out_dir/eco.odb
 
 # ----------------------------------------------------------------------------
 # Filler
@@ -22,6 +23,10 @@ foreach vt $cell_vts {
 }
 filler_placement $filler_masters
 global_connect
+
+# Routing already parted net names from instance names; a later edit may
+# have added one
+separate_net_names
 
 # ----------------------------------------------------------------------------
 # Checks

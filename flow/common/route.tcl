@@ -5,6 +5,7 @@
 source flow/common/openroad.tcl
 source flow/common/checks.tcl
 source flow/common/corners.tcl
+source flow/common/names.tcl
 source flow/$level/clock.tcl
 
 load_corner_stage grt $clock_corners 1
@@ -40,6 +41,7 @@ check_macros
 check_supplies
 check_constraints $report_dir/route_check_setup.txt
 
+separate_net_names
 write_stage route
 
 # ----------------------------------------------------------------------------

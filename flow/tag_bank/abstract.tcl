@@ -31,6 +31,9 @@ proc set_driving_cell {args} {
     }
     set_driving_cell_on_all {*}[lrange $args 0 end-1] $kept
 }
+# A routed partition is timed with its built tree and its extracted wires
+set routed [expr {$stage in {eco final}}]
+set ::clock_tree_built $routed
 read_sdc [dict get $sdc_files func]
 rename set_driving_cell ""
 rename set_driving_cell_on_all set_driving_cell
@@ -54,7 +57,11 @@ if {$stage in {place scan}} {
         -buffer_name clock_view_root -net_name clock_view_root
     set_clock_latency [dict get $view_insertion $corner] [get_clocks $clock_port]
 }
-estimate_parasitics -placement
+if {$routed} {
+    read_spef $out_dir/eco.spef
+} else {
+    estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Views

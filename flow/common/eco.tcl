@@ -1,0 +1,170 @@
+# ============================================================================
+# eco.tcl  Electrical repair on the routed database
+# ============================================================================
+
+source flow/common/openroad.tcl
+source flow/common/checks.tcl
+source flow/common/corners.tcl
+source flow/common/names.tcl
+source flow/$level/clock.tcl
+
+# A level lists its repairs in its own eco.tcl; with none, the routed
+# database passes through unchanged
+set eco_repairs {}
+if {[file exists flow/$level/eco.tcl]} {
+    source flow/$level/eco.tcl
+}
+
+load_corner_stage route $clock_corners 1
+set_dont_use $dont_use_cells
+foreach corner $clock_corners {
+    read_spef -corner $corner $out_dir/route.spef
+}
+
+set block [ord::get_db_block]
+
+# Pins and places of every net before the edits, so that only the nets
+# that the edits touch are routed again
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
+    }
+    return [lsort $pins]
+}
+
+set before {}
+set existing {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before [$net getName] [net_signature $net]
+}
+foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+}
+
+report_corner_slack $report_dir/eco_slack_before.txt $clock_corners
+report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_electrical_before.txt
+
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+
+# Synthesis shares one tie cell among every constant pin of a module, and a
+# weak tie cell then drives nets across the die (6.5 ns of slew into the
+# miss list's unused write-data bits). Each load gets a tie cell of its own
+# beside it.
+if {"ties" in $eco_repairs} {
+    foreach tie [list $tie_low $tie_high] {
+        lassign $tie master pin
+        repair_tie_fanout -separation 1.0 $master/$pin
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every switching input meets a buffer first. A scan input whose chain
+# starts with a flop that hold repair left unbuffered gets one at its pin.
+foreach bterm [expr {"port_buffers" in $eco_repairs ? [$block getBTerms] : {}}] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set unbuffered 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set unbuffered 1 }
+    }
+    if {!$unbuffered} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_cell \
+        -location [list [um $x] [um $y]] -buffer_name eco_port_buffer -net_name eco_port_net
+    puts "Port buffer on [$bterm getName]"
+}
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance
+# ----------------------------------------------------------------------------
+
+if {"design" in $eco_repairs} {
+    repair_design
+}
+
+# ----------------------------------------------------------------------------
+# Legalization and routing
+# ----------------------------------------------------------------------------
+
+# Cells that were there before stay where they are, and only the new and
+# resized ones are legalized
+set added 0
+foreach inst [$block getInsts] {
+    if {[dict exists $existing [$inst getName]]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        incr added
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+global_connect
+
+set touched 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr touched
+}
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+puts "ECO: $added new cells, $touched nets routed again"
+
+if {$touched} {
+    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+}
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+
+set violations 0
+if {$touched && [file exists $report_dir/eco_drc.rpt]} {
+    set channel [open $report_dir/eco_drc.rpt]
+    foreach line [split [read $channel] \n] {
+        if {[string match "violation type*" $line]} { incr violations }
+    }
+    close $channel
+}
+set channel [open $report_dir/eco_violations.txt w]
+puts $channel [format "%-32s %8d" "New cells" $added]
+puts $channel [format "%-32s %8d" "Nets routed again" $touched]
+puts $channel [format "%-32s %8d" "Router violations" $violations]
+close $channel
+
+check_macros
+check_supplies
+check_legal_placement $report_dir/eco_placement.txt
+check_constraints $report_dir/eco_check_setup.txt
+
+separate_net_names
+write_stage eco
+
+extract_routed $out_dir/eco.spef $clock_corners
+report_clock_arrival $report_dir/eco_latency.txt $clock_port $clock_corners
+report_corner_slack $report_dir/eco_slack.txt $clock_corners
+report_corner_paths $report_dir/eco_paths.txt $clock_corners
+report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_electrical.txt
