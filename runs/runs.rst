@@ -20,4 +20,7 @@ Dec 23     tag_bank   grt          +1.0       0          +10.2 FF  0         n/a
 Dec 23     tag_bank   route        -19.9      -229.2     +8.4 FF   0         0      97.3 x 70.2 um     tag_bank_cts_route_1.rst
 Dec 23     both       mutants      n/a        n/a        n/a       n/a       n/a    n/a                mutants_1.rst
 Dec 23     tag_bank   signoff      +19.9      0          +17.2 FF  0         0      97.3 x 70.2 um     tag_bank_signoff_1.rst
+Dec 24     hoorn_tag  route        +52.8      0          +7.5 FF   0         0      270.5 x 160.7 um   hoorn_tag_route_1.rst
+Dec 24     hoorn_tag  signoff      +13.0      0          +1.4      0         0      270.5 x 160.7 um   hoorn_tag_route_1.rst
+Dec 24     both       flat         +5         0          +4        n/a       n/a    n/a                hoorn_tag_route_1.rst
 =========  =========  ===========  =========  =========  ========  ========  =====  =================  ===============================

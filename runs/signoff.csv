@@ -1,4 +1,21 @@
 name,figure,value
+hoorn_tag,bench_hit_pct,73.09
+hoorn_tag,bench_hot_bank_lookups_per_cycle,0.996
+hoorn_tag,bench_lookups_per_cycle,3.364
+hoorn_tag,bench_unloaded_latency_cycles,9
+hoorn_tag,cell_area_um2,5642.65
+hoorn_tag,core_area_um2,41651.9
+hoorn_tag,die_area_um2,43462.3
+hoorn_tag,excepted_endpoints,554
+hoorn_tag,exceptions,14
+hoorn_tag,hold_slack_ns,0.001404
+hoorn_tag,max_delays_ns,1.111
+hoorn_tag,period_ns,1.111
+hoorn_tag,power_mw,165.868
+hoorn_tag,setup_slack_ns,0.012956
+hoorn_tag,synth_cells,34629
+hoorn_tag,timed_endpoints,34815
+hoorn_tag,wire_length_um,358579
 tag_bank,bench_hit_pct,73.09
 tag_bank,bench_hot_bank_lookups_per_cycle,0.996
 tag_bank,bench_lookups_per_cycle,3.364

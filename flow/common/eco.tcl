@@ -96,6 +96,17 @@ if {"design" in $eco_repairs} {
 }
 
 # ----------------------------------------------------------------------------
+# Setup and hold
+# ----------------------------------------------------------------------------
+
+# Against the routed parasitics and the views that the level is signed off
+# with, which can differ from the ones that it was built with
+if {"timing" in $eco_repairs} {
+    repair_timing -setup -setup_margin $setup_margin_cts -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin_cts
+}
+
+# ----------------------------------------------------------------------------
 # Legalization and routing
 # ----------------------------------------------------------------------------
 
@@ -119,11 +130,50 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
+# A new cell can take the access points of the pins beside it, and the
+# detailed router then stops on a net that was not touched (DRT-1231). The
+# nets of every cell that abuts a new one are routed again too.
+set bin 5000
+set bins {}
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    if {![dict exists $existing [$inst getName]]} {
+        lappend new_cells $inst
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+}
+set neighbour_nets {}
+set gap [dbu 0.5]
+foreach inst $new_cells {
+    set box [$inst getBBox]
+    set column [expr {[$box xMin] / $bin}]
+    set row [expr {[$box yMin] / $bin}]
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            set key "[expr {$column + $dx}],[expr {$row + $dy}]"
+            if {![dict exists $bins $key]} continue
+            foreach other [dict get $bins $key] {
+                set near [$other getBBox]
+                if {[$near xMin] > [$box xMax] + $gap || [$near xMax] < [$box xMin] - $gap} continue
+                if {[$near yMin] > [$box yMax] + $gap || [$near yMax] < [$box yMin] - $gap} continue
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial]} { dict set neighbour_nets [$net getName] 1 }
+                }
+            }
+        }
+    }
+}
+
 set touched 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]
+        && ![dict exists $neighbour_nets $name]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire

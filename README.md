@@ -9,46 +9,57 @@ top level `hoorn_tag` holds four copies of the hardened partition `tag_bank`
 bank queues, reorder buffers, a 256-entry miss list in four more macros and the
 AHB-Lite registers. It is implemented in ASAP7 for 900 MHz at SS.
 
-![Placed top level, wide revision](doc/images/hoorn_tag_place.png)
+![Routed top level, wide revision](doc/images/hoorn_tag_route.png)
 
-The picture shows the placed wide top (270.5 x 160.7 um): the four partitions at
-the corners and the spine of top logic between them.
+The picture shows the routed wide top (270.5 x 160.7 um) before the ECO stage:
+the four partitions at the corners, drawn as their abstracts, and the spine and
+channels of top logic between them. The routed partition is pictured in
+doc/images/tag_bank_route.png.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at full size on the
-designed floorplan and meet timing at placement with ideal clocks. `tag_bank` is
-also scan-stitched, clock-tree built and routed with no DRC marker, at -19.9 ps
-of estimated setup slack. The top has no clock tree or routing yet, no GDS exists,
-and the full `signoff run` of either level has not been run; open items are
-listed in `signoff/pending`. Figures below come from commit
-`d604557` (RTL) built with the flow of the commit that carries this README.
+The design is **not signed off**. The RTL is frozen at commit `d604557`
+(runs/rtl_freeze.rst), and every figure below comes from it, built with the
+flow of the commit that carries this README.
 
-The table below compares the specification's targets with the measured results.
+- `tag_bank` is signed off: its whole `signoff run` gives SIGNOFF PASS
+  (runs/tag_bank_signoff_1.rst).
+- `hoorn_tag` (wide revision) is routed to GDS on the designed clock trunk. Its
+  first whole `signoff run` passed 28 checks and failed two: the static IR drop,
+  which needs a new grid or bump plan, and slew and port buffers, which the ECO
+  stage repairs (runs/hoorn_tag_route_1.rst). Flat timing over both levels
+  passes at SS and FF in both modes.
+- The narrow revision is floorplanned only.
+
+Open items stand in `signoff/pending` with their figures. The table below
+compares the specification's targets with the measured results.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Lookups per cycle, hashed IDs | at least 3.0 | 3.364 | bench `+test=workload`, seed 1 |
 | Hit rate of that workload | at least 70% | 73.1% | bench `+test=workload` |
 | Latency, request to response | at most 10 cycles | 9 | bench `+test=latency` |
-| Setup slack at SS, tag_bank | 0 ps | +37.6 ps placed (ideal clocks); -19.9 ps routed (estimated parasitics) | runs/tag_bank_place_1.rst, runs/tag_bank_cts_route_1.rst |
-| Hold at FF, tag_bank | 0 ps | +8.4 ps routed (estimated parasitics) | runs/tag_bank_cts_route_1.rst |
-| Partition insertion delay at SS | 200 +/- 20 ps | 207.6 to 236.4 ps, mean 221.1 | `make tag_bank-route` |
-| Partition skew | 40 ps | 28.8 ps SS, 29.9 ps FF | `make tag_bank-route` |
-| Routing DRC, overflow, tag_bank | 0 | 0, 0 | `make tag_bank-route` |
-| Setup slack at SS, hoorn_tag | 0 ps | +13.3 ps (placed, ideal clocks) | `make hoorn_tag-place`, runs/hoorn_tag_place_1.rst |
-| Partition utilization at start | 52% | 52% before scan, 56.0% placed | runs/tag_bank_place_1.rst |
+| Setup slack at SS, tag_bank | 0 ps | +19.9 ps | `signoff run signoff/tag_bank.toml` |
+| Hold slack, tag_bank | 0 ps | +17.2 ps (FF) | same |
+| Partition insertion from its pin, SS | 200 +/- 20 ps | 181.3 to 211.6 ps (FF 110.2 to 135.8 ps) | `make tag_bank-route`, extracted |
+| Partition skew | 40 ps | 30.3 ps | same |
+| Setup slack at SS, hoorn_tag | 0 ps | +13.0 ps | `signoff run signoff/hoorn_tag.toml`, routed layout before the ECO stage |
+| Hold slack, hoorn_tag | 0 ps | +1.4 ps | `signoff run signoff/hoorn_tag.toml`, routed layout before the ECO stage |
+| Core insertion from the corner pin, every flop of both levels | 595 ps | 358.1 to 394.8 ps at SS (mean 377.1), 19,660 flops | `make check-flat-timing` |
+| Core skew, every flop of both levels | 100 ps | 36.7 ps at SS | `make check-flat-timing` |
+| Static IR drop, tag_bank | 1% | 0.65% | `signoff run signoff/tag_bank.toml` |
+| Static IR drop, hoorn_tag with partitions | 2% (3% in all) | 4.79% VDD, 6.38% VSS (open) | `signoff run signoff/hoorn_tag.toml`, routed layout before the ECO stage |
+| DRC, LVS (kit deck and trace) | clean | 0 and clean, both levels | whole sign-off runs |
+| Partition utilization at start | 52% | 52% sized, 62.0% final | runs/tag_bank_signoff_1.rst |
 | Partition aspect | at most 1.4:1 | 1.40:1 (core 95.1 x 68.0 um) | `make tag_bank-floorplan` |
 | Top aspect | about 1.6:1 | 1.68:1 wide, 1.52:1 narrow | `make hoorn_tag-floorplan` |
 | Channels | at most 15 um (9 um narrow) | 8.9 um | `make check-floorplan-hoorn_tag` |
 | SLVT share of cells | at most 25% | 1.8% partition, 3.0% top | placement reports |
-| Mutants caught, all / control | 85% / 70% | 93% / 90% | `signoff run --only bench,mutants` |
-| Clock insertion, skew over both levels | 595 ps, 100 ps | not built yet (no top clock tree) | |
-| Static IR drop | 3% (2% top, 1% partition) | not run yet | |
-| DRC, LVS (kit decks), antenna | clean | not run yet | |
+| Coverage, lines and branches | 90% | 100%, both levels | `signoff run --only coverage` |
+| Mutants caught, all / control | 85% / 70% | 97% / 90% top, 97% / 95% partition | `signoff run --only mutants` |
 
-Figures that rest on the register-file macro's typical-only timing view, and all
-placement timing, are estimates.
+Figures that rest on the register-file macro's typical-only timing and power
+views are estimates.
 
 ## Tools
 
@@ -63,9 +74,17 @@ The test command that CI runs is
 
     bash .ci/run
 
-It runs `signoff` on both levels for lock, design, bench and mutants, takes
-`tag_bank` through global placement, runs the early sign-off of both levels and
-holds the placed partition to the floorplan targets.
+It runs `signoff` on both levels for lock, design, bench, mutants and coverage,
+takes `tag_bank` through global placement, runs the early sign-off of both
+levels, holds the placed partition to the floorplan targets and runs the
+project's own checks with their self-tests. `make signoff` rebuilds both levels
+to GDS from a clean checkout and runs the whole sign-off of each level and every
+own check; it takes about three hours on 8 threads and runs outside CI.
+
+The project's own checks stand in for the targets that `signoff` does not
+measure: flat timing with insertion and skew over every flop of both levels, a
+scan shift simulation through every chain, a four-state reset simulation, the
+SLVT share and the floorplan and scan targets.
 
 The main make targets are listed below.
 
@@ -74,9 +93,11 @@ The main make targets are listed below.
 | `make bench` | design and bench checks of the top through `signoff` |
 | `make model` | the Murphi models, outside CI |
 | `make LEVEL-synth`, `LEVEL-floorplan`, `LEVEL-gpl`, `LEVEL-place` | flow stages of `tag_bank` or `hoorn_tag` |
-| `make tag_bank-scan`, `-cts`, `-grt`, `-route` | partition scan stitching, clock tree and routing (`BACKEND_THREADS`) |
+| `make LEVEL-scan`, `-cts`, `-grt`, `-route`, `-eco`, `-final` | scan stitching, clock tree, routing, ECO repair, filler and GDS (`BACKEND_THREADS`) |
+| `make tag_bank-abstract ABSTRACT_STAGE=final` | partition LEF and one Liberty view per corner, from the final database |
+| `make signoff`, `make signoff-LEVEL` | both levels to GDS and every check, or one level's whole sign-off run |
+| `make check-flat-timing`, `check-scan-shift-LEVEL` | flat timing of both levels, scan shift simulation, each with a `-selftest` |
 | `make check-four-state`, `check-slvt-LEVEL` | four-state reset simulation, SLVT share, each with a `-selftest` |
-| `make tag_bank-abstract` | partition LEF and one Liberty view per corner |
 | `make ci-flow` | `tag_bank` through global placement with its stage checks |
 | `make check-floorplan-LEVEL`, `check-floorplan-selftest` | floorplan and scan targets |
 
