@@ -86,10 +86,10 @@ Three faults of the flow were found on the way and fixed:
   LEF is unchanged. The top's layout was built on the earlier views, and the
   ECO stage repairs its timing on the new ones.
 - Nothing repaired the electrical misses after routing. The ECO stage
-  (flow/common/eco.tcl, with the top's list in flow/hoorn_tag/eco.tcl) now
-  gives each tie load its own cell, buffers the two scan inputs, repairs
-  slew and timing, legalizes only the new cells and routes again only the
-  nets whose pins changed.
+  (flow/common/eco.tcl, with each level's list in its eco.tcl) gives each
+  tie load its own cell, buffers unbuffered inputs, repairs slew and timing,
+  legalizes only the new cells and routes again only the nets whose pins
+  changed. Section 5 gives how far it got on the top.
 
 4 Flat timing and scan shift
 ============================
@@ -115,10 +115,23 @@ driving cell, against the limit of 595 ps, and skew against 100 ps.
 shifted all 25 chains (16 through the partitions, 8 core, 1 fabric) at their
 reported lengths, covering all 19,771 scan flops, in 349 s of simulation.
 
-5 Not run
+5 ECO stage
+===========
+
+The ECO stage on this layout added 97 ``TIELOx1`` and 256 ``TIEHIx1`` cells,
+two port buffers, 6 slew buffers and 151 hold buffers (512 cells), and routed
+655 nets again. The detailed router stopped in its third pass::
+
+   [ERROR DRT-1231] Pin g_lane\[3\].u_rob.entry\[16\]_reg/SI does not have access point
+
+Routing again the nets of every cell that abuts a new one (3,601 nets) went
+from 13,172 markers to 1,138 in two passes and then stopped on the same pin.
+The top's ECO list is therefore empty for now, so that ``make hoorn_tag-final``
+passes the routed layout through to GDS unchanged, and the electrical misses
+of section 2 stay open.
+
+6 Not run
 =========
 
-The ECO stage's layout has not yet been through a whole sign-off run, flat
-timing or the shift simulation; the figures above are of the routed layout
-before it. The top's IR drop is not repaired. The narrow revision is not
-placed or routed.
+No whole sign-off run has judged a repaired layout. The top's IR drop is not
+repaired. The narrow revision is not placed or routed.

@@ -26,8 +26,9 @@ flow of the commit that carries this README.
   (runs/tag_bank_signoff_1.rst).
 - `hoorn_tag` (wide revision) is routed to GDS on the designed clock trunk. Its
   first whole `signoff run` passed 28 checks and failed two: the static IR drop,
-  which needs a new grid or bump plan, and slew and port buffers, which the ECO
-  stage repairs (runs/hoorn_tag_route_1.rst). Flat timing over both levels
+  which needs a new grid or bump plan, and slew and port buffers, whose repair
+  in the ECO stage stops the detailed router with DRT-1231 and is not yet in
+  the flow (runs/hoorn_tag_route_1.rst). Flat timing over both levels
   passes at SS and FF in both modes.
 - The narrow revision is floorplanned only.
 
