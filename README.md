@@ -66,7 +66,9 @@ views are estimates.
 
 The project needs these tools on the path: `signoff` (the sign-off command, version
 1.6d; only its SIGNOFF PASS is a sign-off), OpenROAD, Yosys, Verilator, Icarus
-Verilog and GNU make, with the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
+Verilog, OpenSTA (`sta`), KLayout, Python 3 and GNU make, with the ASAP7
+platform under `$FLOW_HOME/platforms/asap7`. The GDS stage runs the flow's
+`generate_klayout_tech.py` and `def2stream.py` with `$PYTHON_EXE`.
 `make model` also needs rumur (Debian package `rumur`) and a C compiler.
 
 ## Use
