@@ -44,6 +44,7 @@ ci-check-floorplan: SCAN_STAGE = unstitched
 ci-check-floorplan: check-floorplan-tag_bank
 
 # The check must reject a partition whose macro faces away from the spine
+# and one with a signal wire above M6
 check-floorplan-selftest:
 	@mkdir -p $(BUILD)
 	@LEVEL=tag_bank DESIGN_DB=tests/cases/tag_bank_turned_macro.def \
@@ -51,8 +52,9 @@ check-floorplan-selftest:
 	    > $(BUILD)/check_floorplan_selftest.log 2>&1; \
 	status=$$?; \
 	grep -E '^(PASS|FAIL|OPEN) ' $(BUILD)/check_floorplan_selftest.log; \
-	if [ $$status -ne 0 ] && grep -q '^FAIL macro_orientation .*u_ram1' $(BUILD)/check_floorplan_selftest.log; then \
-	    echo "check-floorplan-selftest: turned macro caught"; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL macro_orientation .*u_ram1' $(BUILD)/check_floorplan_selftest.log \
+	        && grep -q '^FAIL routing_layers .* 1 nets or pins above' $(BUILD)/check_floorplan_selftest.log; then \
+	    echo "check-floorplan-selftest: turned macro and M7 wire caught"; \
 	else \
-	    echo "check-floorplan-selftest: turned macro missed"; exit 1; \
+	    echo "check-floorplan-selftest: turned macro or M7 wire missed"; exit 1; \
 	fi

@@ -1,5 +1,6 @@
 # Tag bank floorplan with u_ram1 left at R0, its pins facing away from the
-# spine, for the floorplan check's failing case. Written by hand.
+# spine, and a signal wire on M7, above the partition's top routing layer,
+# for the floorplan check's failing cases. Written by hand.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -14,4 +15,8 @@ COMPONENTS 4 ;
     - u_ram2.u_macro fakeregfile_128x64 + FIXED ( 48600 35520 ) FN ;
     - u_ram3.u_macro fakeregfile_128x64 + FIXED ( 72360 35520 ) FN ;
 END COMPONENTS
+NETS 1 ;
+    - stray_net
+      + ROUTED M7 ( 50032 10000 ) ( 50032 20000 ) ;
+END NETS
 END DESIGN
