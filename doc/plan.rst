@@ -438,8 +438,8 @@ delays (run tag_bank_signoff_1).
 
 Drops add across the levels, because a partition's grid hangs from the top's
 straps. Of the 3% per rail, the top takes 2% up to its connections to the
-partitions' M6 straps and the partition takes 1% below them. At 0.63 V these are
-12.6 mV and 6.3 mV. Each macro is counted at 1.5 mW, 6 mW for the four macros of
+partitions' M6 straps and the partition takes 1% below them. The drop is judged at the
+typical corner's 0.70 V, so these are 14 mV and 7 mV. Each macro is counted at 1.5 mW, 6 mW for the four macros of
 a partition and 6 mW for the miss list.
 
 5.5  Port budgets
@@ -645,9 +645,32 @@ die areas are the goals on ``die_area_um2`` for each level.
 
 The partition's grid has M1 rails and M5 and M6 straps. M5 straps over the macros
 join their M4 supply stripes. The top adds M7 straps that join the partitions' M6
-straps and reach the miss-list macros, and an M8 and M9 mesh. The supply sources
-are bump positions on M9, one per rail every 50 um, each given to the drop
-analysis as points on the straps under a 16 um pad.
+straps and reach the miss-list macros, and an M8 and M9 mesh whose M9 straps are
+the supply pins. The straps of the top are listed below, each pitch covering one
+VDD and one VSS strap.
+
+=====  ===========  ==========  ==========================================
+Layer  Direction    Width (um)  Pitch (um)
+=====  ===========  ==========  ==========================================
+M5     vertical     0.120       5.4 over the spine
+M6     horizontal   0.288       5.4 over the spine
+M7     vertical     0.544       10.8 over the spine, 2.7 over a partition
+M8     horizontal   1.920       6.0
+M9     vertical     1.920       6.0
+=====  ===========  ==========  ==========================================
+
+Each partition draws about 31 mW through its M6 straps, and the sign-off drop
+analysis reports its worst point at the centre of a partition's supply pins
+(u_bank0 at 50.7, 123.9 um on the first routed top). The M7 straps over a
+partition therefore stand four times as dense as over the spine.
+M8 and M9 are for power only. The kit allows them at most 2.0 um wide, with
+1.0 um between wide wires, so 1.92 um straps at a 6.0 um pair pitch give the
+densest mesh within the rules.
+
+The supply sources are bumps on a 35 um grid, VDD and VSS in a checkerboard, 20
+of each rail on the wide die. Each bump is given to the drop analysis as points
+on the M9 straps of its rail under a 16 um pad. flow/hoorn_tag/bumps.tcl writes
+them, and signoff/hoorn_tag.bumps.toml is its output for the wide die.
 
 The macros take 20 x 1.5 = 30 mW. The logic power is taken from the activity of
 the workload run (measured: see runs/).

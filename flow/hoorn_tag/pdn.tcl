@@ -21,8 +21,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48  -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 3.4   -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 3.4   -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.92  -spacing 1.08  -pitch 6.0  -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.92  -spacing 1.08  -pitch 6.0  -offset 2.0
 
 # The kit's default via arrays break the cut spacing on V6 and V8, so both
 # connections get an explicit cut pitch.
@@ -37,9 +37,13 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Partitions and miss-list macros
 # ----------------------------------------------------------------------------
 
+# Each partition draws about 31 mW through its M6 straps, so the M7 straps
+# over it stand four times as dense as over the spine.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_master \
     -orient {R0 MX MY R180} -halo [lrepeat 4 $partition_halo]
+add_pdn_stripe  -grid partition -layer M7 -width 0.544 -spacing 0.48 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partition -layers {M7 M8}
 
 define_pdn_grid -name memory -voltage_domains CORE -macro -cells $memory_master \
     -orient {R0 MX MY R180} -halo [lrepeat 4 $memory_halo]
