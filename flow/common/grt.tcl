@@ -23,7 +23,7 @@ report_corner_slack $report_dir/grt_slack_before_repair.txt $clock_corners
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin_cts -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin_cts
 detailed_placement

@@ -9,6 +9,16 @@ set report_dir $out_dir/reports
 source flow/common/platform.tcl
 source flow/$level/setup.tcl
 
+# Repair settings that a level may leave out: the slew and capacitance
+# margins of electrical repair in percent, the distance of a tie cell from
+# its load (0 keeps the tie cells of synthesis) and port buffers on the
+# scan inputs
+foreach {name value} {slew_margin 0 cap_margin 0 tie_separation 0.0 scan_port_buffers 0} {
+    if {![info exists $name]} {
+        set $name $value
+    }
+}
+
 set_thread_count $::env(THREADS)
 
 # ----------------------------------------------------------------------------

@@ -13,7 +13,7 @@ estimate_parasitics -placement
 # Electrical repair
 # ----------------------------------------------------------------------------
 
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 estimate_parasitics -placement
 report_setup $report_dir/place_setup_before_repair.txt 5

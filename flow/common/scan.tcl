@@ -295,6 +295,33 @@ foreach chain_entry $chains {
     lappend chain_report [list $chain $clock $size [lindex $members 0 2] [lindex $members end 2] [um $length]]
 }
 
+# Scan input buffers
+# Hold repair later buffers most scan inputs, but not all, and an input must
+# meet a buffer before any flop. A level that sets scan_port_buffers gives
+# each of its chains a port buffer beside the pin.
+if {$scan_port_buffers} {
+    foreach chain_entry $chains {
+        set chain [lindex $chain_entry 0]
+        set port [$block findBTerm scan_in\[$chain\]]
+        set port_net [$port getNet]
+        set loads [$port_net getITerms]
+        set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_cell] scan_in_port_$chain]
+        set buffered [odb::dbNet_create $block scan_in_port_${chain}_out]
+        foreach load $loads {
+            $load disconnect
+            $load connect $buffered
+        }
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $buffered
+        set pin_box [$port getBBox]
+        set master [$buffer getMaster]
+        $buffer setLocation \
+            [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}] \
+            [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $buffer setPlacementStatus PLACED
+    }
+}
+
 # Tie cells left without a load by the scan outputs go too
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne [lindex $tie_low 0]} continue
@@ -303,6 +330,18 @@ foreach inst [$block getInsts] {
         odb::dbInst_destroy $inst
         if {$net ne "NULL"} { odb::dbNet_destroy $net }
         incr removed_ties
+    }
+}
+
+# Synthesis shares one tie cell among the constant pins of a module, which
+# can leave a weak cell driving pins across the die. A level that sets
+# tie_separation gives every load a tie cell of its own beside it. This
+# waits for the scan tie-offs above to go, or each of them would be copied
+# for every flop that it holds.
+if {$tie_separation > 0} {
+    foreach tie [list $tie_low $tie_high] {
+        lassign $tie master pin
+        repair_tie_fanout -separation $tie_separation $master/$pin
     }
 }
 
@@ -315,7 +354,7 @@ foreach inst [$block getInsts] {
 global_connect
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

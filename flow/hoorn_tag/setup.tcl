@@ -69,8 +69,20 @@ set max_routing_layer M7
 # Power grid
 # ----------------------------------------------------------------------------
 
-set bump_pitch       50.0
+set bump_pitch       35.0
 set bump_pad         16.0
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Routed slews came out up to 19% above the estimates, so electrical repair
+# leaves that much room. The miss list's unused write bits shared one tie
+# cell, and two scan inputs met their first flop unbuffered.
+set slew_margin       20
+set cap_margin        10
+set tie_separation    1.0
+set scan_port_buffers 1
 
 # ----------------------------------------------------------------------------
 # Placement

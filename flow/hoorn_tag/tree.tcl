@@ -245,11 +245,16 @@ foreach iterm $macro_pins {
     $iterm disconnect
 }
 
+# The builder's own double spacing on the root nets stopped global routing
+# in the repair that follows (GRT-0229, an edge's usage counted below zero
+# when a net with a non-default rule was routed again). Only the trunk above
+# keeps its rule.
 set fabric_net [[$block findBTerm clk_fabric] getNet]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -clk_nets [join [concat $tap_nets $gated_nets [$fabric_net getName]]] \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+    -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets \
+    -apply_ndr none
 
 # ----------------------------------------------------------------------------
 # Leaves
