@@ -23,12 +23,13 @@ foreach corner $clock_corners {
 
 set block [ord::get_db_block]
 
-# Pins and places of every net before the edits, so that only the nets
-# that the edits touch are routed again
+# Pins, masters and places of every net before the edits, so that the
+# routing is redone only when the edits changed something
 proc net_signature {net} {
     set pins {}
     foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
     }
     return [lsort $pins]
 }
@@ -92,7 +93,7 @@ foreach bterm [expr {"port_buffers" in $eco_repairs ? [$block getBTerms] : {}}] 
 # ----------------------------------------------------------------------------
 
 if {"design" in $eco_repairs} {
-    repair_design
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
 
 # ----------------------------------------------------------------------------
@@ -130,60 +131,37 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# A new cell can take the access points of the pins beside it, and the
-# detailed router then stops on a net that was not touched (DRT-1231). The
-# nets of every cell that abuts a new one are routed again too.
-set bin 5000
-set bins {}
-set new_cells {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    if {![dict exists $existing [$inst getName]]} {
-        lappend new_cells $inst
-        continue
-    }
-    set box [$inst getBBox]
-    dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
-}
-set neighbour_nets {}
-set gap [dbu 0.5]
-foreach inst $new_cells {
-    set box [$inst getBBox]
-    set column [expr {[$box xMin] / $bin}]
-    set row [expr {[$box yMin] / $bin}]
-    foreach dx {-1 0 1} {
-        foreach dy {-1 0 1} {
-            set key "[expr {$column + $dx}],[expr {$row + $dy}]"
-            if {![dict exists $bins $key]} continue
-            foreach other [dict get $bins $key] {
-                set near [$other getBBox]
-                if {[$near xMin] > [$box xMax] + $gap || [$near xMax] < [$box xMin] - $gap} continue
-                if {[$near yMin] > [$box yMax] + $gap || [$near yMax] < [$box yMin] - $gap} continue
-                foreach iterm [$other getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial]} { dict set neighbour_nets [$net getName] 1 }
-                }
-            }
-        }
-    }
-}
-
-set touched 0
+# Nets whose pins, cells or places changed
+set changed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]
-        && ![dict exists $neighbour_nets $name]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+        incr changed
     }
-    incr touched
 }
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-puts "ECO: $added new cells, $touched nets routed again"
 
-if {$touched} {
+# Routing only the changed nets and their neighbours stopped the detailed
+# router on pins that it had left without an access point (DRT-1231). Once
+# anything has changed, every signal wire is destroyed instead, and the
+# router starts over from the guides, which the old global routing still
+# holds for every net that kept its pins.
+set rerouted 0
+if {$changed} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+}
+puts "ECO: $added new cells, $changed nets changed, $rerouted nets routed again"
+
+file delete -force $report_dir/eco_drc.rpt
+if {$rerouted} {
     detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 }
 
@@ -192,7 +170,7 @@ if {$touched} {
 # ----------------------------------------------------------------------------
 
 set violations 0
-if {$touched && [file exists $report_dir/eco_drc.rpt]} {
+if {[file exists $report_dir/eco_drc.rpt]} {
     set channel [open $report_dir/eco_drc.rpt]
     foreach line [split [read $channel] \n] {
         if {[string match "violation type*" $line]} { incr violations }
@@ -201,7 +179,8 @@ if {$touched && [file exists $report_dir/eco_drc.rpt]} {
 }
 set channel [open $report_dir/eco_violations.txt w]
 puts $channel [format "%-32s %8d" "New cells" $added]
-puts $channel [format "%-32s %8d" "Nets routed again" $touched]
+puts $channel [format "%-32s %8d" "Nets changed" $changed]
+puts $channel [format "%-32s %8d" "Nets routed again" $rerouted]
 puts $channel [format "%-32s %8d" "Router violations" $violations]
 close $channel
 
