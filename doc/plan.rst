@@ -759,3 +759,12 @@ The following weaknesses are known and not yet answered:
 - In this Icarus, ``$isunknown`` of a concatenation of known bits returns 1. The
   top bench uses it only in Verilator runs, and the four-state check uses a
   reduction instead.
+- The scan-enable tree groups flops in chain order, so a group can span two
+  chains and sit far from some of its flops. The fabric chain's groups came
+  out placed up the spine, and the top's ECO stage feeds them from a buffer of
+  their own (runs/hoorn_tag_route_2.rst). The tree itself is not rebuilt by
+  domain.
+- Buffers that ``repair_design`` adds in the ECO stage are sized without wires,
+  so a buffer near the driver of a long net can miss the slew limit once
+  routed. The ECO stage runs in three rounds, the last one only upsizing such
+  buffers and repairing hold.
