@@ -23,4 +23,10 @@ Dec 23     tag_bank   signoff      +19.9      0          +17.2 FF  0         0  
 Dec 24     hoorn_tag  route        +52.8      0          +7.5 FF   0         0      270.5 x 160.7 um   hoorn_tag_route_1.rst
 Dec 24     hoorn_tag  signoff      +13.0      0          +1.4      0         0      270.5 x 160.7 um   hoorn_tag_route_1.rst
 Dec 24     both       flat         +5         0          +4        n/a       n/a    n/a                hoorn_tag_route_1.rst
+Dec 24     tag_bank   signoff      +19.9      0          +17.2 FF  0         0      97.3 x 70.2 um     make_signoff_1.rst
+Dec 24     hoorn_tag  grt          -32.1      -1101.4    +12.0 FF  0         n/a    270.5 x 160.7 um   hoorn_tag_route_2.rst
+Dec 24     hoorn_tag  route        -6.8       -13.0      +5.2 FF   0         0      270.5 x 160.7 um   hoorn_tag_route_2.rst
+Dec 24     hoorn_tag  eco          +70.0      0          +9.0 FF   n/a       0      270.5 x 160.7 um   hoorn_tag_route_2.rst
+Dec 24     hoorn_tag  signoff      +8.5       0          +9.0 FF   0         0      270.5 x 160.7 um   hoorn_tag_route_2.rst
+Dec 24     both       flat         +9         0          +9 FF     n/a       n/a    n/a                hoorn_tag_route_2.rst
 =========  =========  ===========  =========  =========  ========  ========  =====  =================  ===============================

@@ -5,8 +5,9 @@
 # Ties and scan-input buffers are placed by the scan stage, so the routed
 # top needs only electrical and timing repair against its extracted wires.
 # Buffers that repair_design added in the first two rounds sat near the
-# drivers of 100 um nets from the AHB pins and missed the slew limit once
-# routed, so the last round only upsizes such buffers and repairs hold.
+# drivers of 75 um nets from registers on the south edge and missed the
+# slew limit once routed, so the last round only upsizes such buffers and
+# repairs hold.
 set eco_repairs [expr {$round < 3 ? {design timing} : {upsize timing}}]
 
 # ----------------------------------------------------------------------------
