@@ -766,5 +766,5 @@ The following weaknesses are known and not yet answered:
   domain.
 - Buffers that ``repair_design`` adds in the ECO stage are sized without wires,
   so a buffer near the driver of a long net can miss the slew limit once
-  routed. The ECO stage runs in three rounds, the last one only upsizing such
+  routed. The ECO stage runs in four rounds, the last two only upsizing such
   buffers and repairing hold.

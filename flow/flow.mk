@@ -205,8 +205,8 @@ $(CLOCKED:%=%-route): %-route: %-grt
 
 $(CLOCKED:%=%-eco): %-eco: %-route
 	$(call run_stage,$*,eco,$(BUILD)/$*/eco.odb,$(call ECO_INPUTS,$*),\
-	    $(OPENROAD_RUN) flow/common/eco.tcl && ECO_ROUND=2 $(OPENROAD_RUN) flow/common/eco.tcl && \
-	    ECO_ROUND=3 $(OPENROAD_RUN) flow/common/eco.tcl)
+	    $(OPENROAD_RUN) flow/common/eco.tcl && \
+	    for round in 2 3 4; do ECO_ROUND=$$round $(OPENROAD_RUN) flow/common/eco.tcl || exit 1; done)
 
 $(CLOCKED:%=%-final): %-final: %-eco
 	$(call run_stage,$*,final,$(BUILD)/$*/final.gds,$(call FINAL_INPUTS,$*),\

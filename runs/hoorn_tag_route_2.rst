@@ -91,10 +91,10 @@ ones.
 Six pins still missed the slew limit after that round, up to 398 ps against
 320 ps. ``repair_design`` sizes the buffers that it adds without wires, and
 it had put ``BUFx2`` cells beside the ``inval_id`` registers on the south
-edge, 75 um from their loads at mid-spine. The stage now runs in three
+edge, 75 um from their loads at mid-spine. The stage now runs in four
 rounds, each from the previous round's database and extraction. The second
-repairs slew and hold again, and the third only upsizes a buffer that drives
-a slew miss to ``BUFx12f`` and repairs hold. The table below gives the
+repairs slew and hold again, and the third and fourth only upsize a buffer
+that drives a slew miss to ``BUFx12f`` and repair hold. The table below gives the
 stage's reports after each round, at SS with extracted wires.
 
 =======  =========  =================  ==========  ===========  ==============
@@ -104,55 +104,58 @@ before   n/a        31 (at 20% margin) -6.8 ps     +5.2 ps      0
 1        133        6, worst 398 ps    +68.6 ps    +10.2 ps     0
 2        34         3, worst 360 ps    +69.3 ps    +9.5 ps      0
 3        21         3, worst 333 ps    +70.0 ps    +9.0 ps      0
+4        17         0                  +64.3 ps    +9.9 ps      0
 =======  =========  =================  ==========  ===========  ==============
 
-Every round routes all nets again, so the long nets' slews move from round
-to round. Rounds 2 and 3 were run by hand on the round before
-(``ECO_ROUND=2`` and ``3`` with flow/common/eco.tcl), as the make stage runs
-them, and ``make hoorn_tag-final`` then wrote the GDS.
+Every round routes all nets again, so the long nets' slews moved from round
+to round until the fourth. Rounds 2 to 4 were run by hand on the round
+before (``ECO_ROUND=2`` to ``4`` with flow/common/eco.tcl), as the make stage
+runs them, and ``make hoorn_tag-final`` then wrote the GDS. Rounds 1 to 3 ran
+on 8 threads and round 4 on 6, so a rebuild by make on 8 threads can differ
+in the last round's detail.
 
 4 Sign-off
 ==========
 
-The whole ``signoff run signoff/hoorn_tag.toml -j 8`` on this layout gave
-SIGNOFF OPEN: 30 checks passed, and only electrical failed, on its pending
-row::
+The whole ``signoff run signoff/hoorn_tag.toml -j 8`` on the layout after
+three rounds gave SIGNOFF OPEN, with only electrical failing (three pins at
+SS, worst ``_37294_/B`` at 0.333 ns against 0.32). The same run on the layout
+after the fourth round passed every check::
 
-   fail slew/func/SS: 3 pins over; worst _37294_/B 0.333 ns (at most 0.32), _37338_/B 0.3329 ns (at most 0.32)
    pass drop/VDD 1.3946 % (at most 2), 9.76 mV at u_bank3 (219.861, 43.264)
    pass drop/VSS 1.5676 % (at most 2), 11 mV at u_bank1 (219.861, 123.512)
-   SIGNOFF OPEN hoorn_tag (not signed off): 30 passed; open: electrical
+   SIGNOFF PASS hoorn_tag: 31 passed; not applicable: frozen, antenna, faults
 
-The table below compares it with the first layout's run.
+The table below compares the three whole runs.
 
-==============================  ====================  ====================
-Item                            First layout          Second layout
-==============================  ====================  ====================
-Setup, SS                       +13.0 ps              +8.5 ps
-Hold (worst corner)             +1.4 ps               +9.0 ps (FF)
-IR drop, VDD and VSS            4.79% and 6.38%       1.39% and 1.57%
-Slew misses at SS               19, worst 6.47 ns     3, worst 0.333 ns
-Ports without a buffer          2                     0
-Workload power                  165.9 mW              165.6 mW
-Mutants, all and control        97% and 90%           97% and 90%
-Checks failed                   ir, electrical        electrical
-==============================  ====================  ====================
+==============================  ====================  ====================  ====================
+Item                            First layout          Three ECO rounds      Four ECO rounds
+==============================  ====================  ====================  ====================
+Verdict                         FAIL                  OPEN                  PASS
+Setup, SS                       +13.0 ps              +8.5 ps               +1.4 ps
+Hold (worst corner)             +1.4 ps               +9.0 ps (FF)          +9.9 ps (FF)
+IR drop, VDD and VSS            4.79% and 6.38%       1.39% and 1.57%       1.39% and 1.57%
+Slew at SS, worst               6.47 ns (19 pins)     0.333 ns (3 pins)     0.310 ns
+Ports without a buffer          2                     0                     0
+Workload power                  165.9 mW              165.6 mW              165.6 mW
+==============================  ====================  ====================  ====================
 
-The DRC deck ran on 96 of the die's 476 windows, as sign-off samples them,
-and found nothing outside the 16 rules that stock blocks break too.
+Setup is met by 1.4 ps, on a path inside the bank queue
+(``g_bank[0].u_queue.slot_valid[0]_reg`` to ``slot_op[181]_reg``), which the
+fourth round's routing moved from +8.5 ps. The DRC deck ran on 96 of the
+die's 476 windows, as sign-off samples them, and found nothing outside the 16
+rules that stock blocks break too. Mutants were 97% and 90% caught.
 
 ``make check-flat-timing`` on this run's netlist and SPEF and the signed-off
-partition passed all 22 items: setup +9 ps and hold +25 ps at SS, hold +9 ps
-at FF, and ``clk_core`` reaches the 19,660 flops of both levels 360.7 to
-396.5 ps after the corner pin (mean 378.5 ps, skew 35.8 ps) against 595 ps
-and 100 ps. ``make check-scan-shift-hoorn_tag SCAN_DB_STAGE=final`` shifted
-all 25 chains and all 19,771 scan flops in 342 s of simulation.
+partition passed all 22 items: setup +1 ps and hold +16 ps at SS, hold
++10 ps at FF, and ``clk_core`` reaches the 19,660 flops of both levels 360.1
+to 396.7 ps after the corner pin (mean 378.3 ps, skew 36.6 ps) against
+595 ps and 100 ps. ``make check-scan-shift-hoorn_tag SCAN_DB_STAGE=final``
+shifted all 25 chains and all 19,771 scan flops in 321 s of simulation.
 
-5 Open and not run
-==================
+5 Not run
+=========
 
-The three slew misses stay open in signoff/pending. They sit on 75 um nets
-from registers on the south edge to the middle of the spine, and need
-buffers along the spine before routing. The make stage ``hoorn_tag-eco``
-has not run its three rounds in one go, and the narrow revision is still
-floorplanned only.
+The make stage ``hoorn_tag-eco`` has not run its four rounds in one go, and
+``make signoff`` has not rebuilt the top end to end. The narrow revision is
+still floorplanned only.

@@ -29,4 +29,7 @@ Dec 24     hoorn_tag  route        -6.8       -13.0      +5.2 FF   0         0  
 Dec 24     hoorn_tag  eco          +70.0      0          +9.0 FF   n/a       0      270.5 x 160.7 um   hoorn_tag_route_2.rst
 Dec 24     hoorn_tag  signoff      +8.5       0          +9.0 FF   0         0      270.5 x 160.7 um   hoorn_tag_route_2.rst
 Dec 24     both       flat         +9         0          +9 FF     n/a       n/a    n/a                hoorn_tag_route_2.rst
+Dec 24     hoorn_tag  eco          +64.3      0          +9.9 FF   n/a       0      270.5 x 160.7 um   hoorn_tag_route_2.rst
+Dec 24     hoorn_tag  signoff      +1.4       0          +9.9 FF   0         0      270.5 x 160.7 um   hoorn_tag_route_2.rst
+Dec 24     both       flat         +1         0          +10 FF    n/a       n/a    n/a                hoorn_tag_route_2.rst
 =========  =========  ===========  =========  =========  ========  ========  =====  =================  ===============================

@@ -6,8 +6,8 @@
 # top needs only electrical and timing repair against its extracted wires.
 # Buffers that repair_design added in the first two rounds sat near the
 # drivers of 75 um nets from registers on the south edge and missed the
-# slew limit once routed, so the last round only upsizes such buffers and
-# repairs hold.
+# slew limit once routed, so the last two rounds only upsize such buffers
+# and repair hold.
 set eco_repairs [expr {$round < 3 ? {design timing} : {upsize timing}}]
 
 # ----------------------------------------------------------------------------

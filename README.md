@@ -18,7 +18,7 @@ doc/images/tag_bank_route.png.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `d604557`
+Both levels of the wide revision are signed off; the narrow revision is not. The RTL is frozen at commit `d604557`
 (runs/rtl_freeze.rst), and every figure below comes from it, built with the
 flow of the commit that carries this README.
 
@@ -26,10 +26,10 @@ flow of the commit that carries this README.
   (runs/tag_bank_signoff_1.rst), and a rebuild from a clean checkout gave the
   same netlist and figures (runs/make_signoff_1.rst).
 - `hoorn_tag` (wide revision) is routed to GDS on the designed clock trunk,
-  with a reworked power grid and bump plan and a three-round ECO stage. Its
-  whole `signoff run` gives SIGNOFF OPEN: 30 checks pass, and three pins at SS
-  miss the slew limit by up to 13 ps (runs/hoorn_tag_route_2.rst). Flat
-  timing over both levels and the scan shift simulation of all 25 chains pass.
+  with a reworked power grid and bump plan and a four-round ECO stage. Its
+  whole `signoff run` gives SIGNOFF PASS, 31 checks passed
+  (runs/hoorn_tag_route_2.rst). Flat timing over both levels and the scan
+  shift simulation of all 25 chains pass.
 - The narrow revision is floorplanned only.
 
 Open items stand in `signoff/pending` with their figures. The table below
@@ -44,12 +44,12 @@ compares the specification's targets with the measured results.
 | Hold slack, tag_bank | 0 ps | +17.2 ps (FF) | same |
 | Partition insertion from its pin, SS | 200 +/- 20 ps | 181.3 to 211.6 ps (FF 110.2 to 135.8 ps) | `make tag_bank-route`, extracted |
 | Partition skew | 40 ps | 30.3 ps | same |
-| Setup slack at SS, hoorn_tag | 0 ps | +8.5 ps | `signoff run signoff/hoorn_tag.toml`, runs/hoorn_tag_route_2.rst |
-| Hold slack, hoorn_tag | 0 ps | +9.0 ps (FF) | same |
-| Setup and hold, both levels flat | 0 ps | +9 ps, hold +25 ps (SS) and +9 ps (FF) | `make check-flat-timing`, same layout |
-| Core insertion from the corner pin, every flop of both levels | 595 ps | 360.7 to 396.5 ps at SS (mean 378.5), 19,660 flops | `make check-flat-timing` |
-| Core skew, every flop of both levels | 100 ps | 35.8 ps at SS | `make check-flat-timing` |
-| Slew at SS, hoorn_tag | 320 ps | 333 ps at 3 pins (open) | `signoff run signoff/hoorn_tag.toml` |
+| Setup slack at SS, hoorn_tag | 0 ps | +1.4 ps | `signoff run signoff/hoorn_tag.toml`, runs/hoorn_tag_route_2.rst |
+| Hold slack, hoorn_tag | 0 ps | +9.9 ps (FF) | same |
+| Setup and hold, both levels flat | 0 ps | +1 ps, hold +16 ps (SS) and +10 ps (FF) | `make check-flat-timing`, same layout |
+| Core insertion from the corner pin, every flop of both levels | 595 ps | 360.1 to 396.7 ps at SS (mean 378.3), 19,660 flops | `make check-flat-timing` |
+| Core skew, every flop of both levels | 100 ps | 36.6 ps at SS | `make check-flat-timing` |
+| Slew at SS, hoorn_tag | 320 ps | 310 ps worst | `signoff run signoff/hoorn_tag.toml` |
 | Static IR drop, tag_bank | 1% | 0.65% | `signoff run signoff/tag_bank.toml` |
 | Static IR drop, hoorn_tag with partitions | 2% (3% in all) | 1.39% VDD, 1.57% VSS | `signoff run signoff/hoorn_tag.toml`, runs/hoorn_tag_route_2.rst |
 | DRC, LVS (kit deck and trace) | clean | 0 and clean, both levels | whole sign-off runs |
@@ -86,8 +86,8 @@ project's own checks with their self-tests. `make signoff` rebuilds both levels
 to GDS from a clean checkout and runs the whole sign-off of each level and every
 own check. It runs outside CI, and has run from a clean checkout for the
 partition's steps in 36 minutes on 8 threads (runs/make_signoff_1.rst). The
-top's stages take about two and a half hours more, most of it in detailed
-routing and the three ECO rounds, and its whole sign-off run about 20 minutes with `-j 8`.
+top's stages take about three hours more, most of it in detailed routing
+and the four ECO rounds, and its whole sign-off run about 20 minutes with `-j 8`.
 
 The project's own checks stand in for the targets that `signoff` does not
 measure: flat timing with insertion and skew over every flop of both levels, a
