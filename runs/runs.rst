@@ -32,4 +32,6 @@ Dec 24     both       flat         +9         0          +9 FF     n/a       n/a
 Dec 24     hoorn_tag  eco          +64.3      0          +9.9 FF   n/a       0      270.5 x 160.7 um   hoorn_tag_route_2.rst
 Dec 24     hoorn_tag  signoff      +1.4       0          +9.9 FF   0         0      270.5 x 160.7 um   hoorn_tag_route_2.rst
 Dec 24     both       flat         +1         0          +10 FF    n/a       n/a    n/a                hoorn_tag_route_2.rst
+Dec 24     tag_bank   signoff      +19.9      0          +17.2 FF  0         0      97.3 x 70.2 um     make_signoff_2.rst
+Dec 24     hoorn_tag  signoff      +1.4       0          +9.9 FF   0         0      270.5 x 160.7 um   make_signoff_2.rst
 =========  =========  ===========  =========  =========  ========  ========  =====  =================  ===============================

@@ -23,13 +23,15 @@ Both levels of the wide revision are signed off; the narrow revision is not. The
 flow of the commit that carries this README.
 
 - `tag_bank` is signed off: its whole `signoff run` gives SIGNOFF PASS
-  (runs/tag_bank_signoff_1.rst), and a rebuild from a clean checkout gave the
-  same netlist and figures (runs/make_signoff_1.rst).
+  (runs/tag_bank_signoff_1.rst).
 - `hoorn_tag` (wide revision) is routed to GDS on the designed clock trunk,
   with a reworked power grid and bump plan and a four-round ECO stage. Its
   whole `signoff run` gives SIGNOFF PASS, 31 checks passed
   (runs/hoorn_tag_route_2.rst). Flat timing over both levels and the scan
   shift simulation of all 25 chains pass.
+- `make signoff` from a clean checkout rebuilt both levels to GDS in 3 h 24 min
+  on 8 threads, with the same netlists and figures, and all 12 of its steps
+  passed (runs/make_signoff_2.rst).
 - The narrow revision is floorplanned only.
 
 Open items stand in `signoff/pending` with their figures. The table below
@@ -84,10 +86,9 @@ takes `tag_bank` through global placement, runs the early sign-off of both
 levels, holds the placed partition to the floorplan targets and runs the
 project's own checks with their self-tests. `make signoff` rebuilds both levels
 to GDS from a clean checkout and runs the whole sign-off of each level and every
-own check. It runs outside CI, and has run from a clean checkout for the
-partition's steps in 36 minutes on 8 threads (runs/make_signoff_1.rst). The
-top's stages take about three hours more, most of it in detailed routing
-and the four ECO rounds, and its whole sign-off run about 20 minutes with `-j 8`.
+own check. It runs outside CI. From a clean checkout it took 3 h 24 min on 8
+threads with `SIGNOFF_JOBS=8`, most of it in the top's detailed routing and its
+four ECO rounds (runs/make_signoff_2.rst gives each stage's time).
 
 The project's own checks stand in for the targets that `signoff` does not
 measure: flat timing with insertion and skew over every flop of both levels, a
