@@ -483,6 +483,13 @@ it, before or while it waits for the acknowledge, it drops its request, answers
 ERROR and waits for the acknowledge to be low before the next access. The core
 performs no access while it is busy.
 
+As built, ``STATUS.INIT_BUSY`` therefore never reads as 1, because a read of
+``STATUS`` during the walk ends ERROR and returns no data. Software learns that
+the walk has ended by polling ``STATUS`` until a read ends OKAY. That read
+returns ``INIT_BUSY`` as 0, and from then on the registers take writes, so
+``CTRL.ENABLE`` can be set. The ``init_busy`` output gives the same information
+to hardware outside the block, high from the reset to the end of the walk.
+
 
 5  Resets
 =========

@@ -179,8 +179,9 @@ GRT_INPUTS   = $(BUILD)/$(1)/cts.odb $(call LATE_COMMON,$(1)) flow/common/corner
                flow/$(1)/clock.tcl flow/common/stage_image.tcl
 ROUTE_INPUTS = $(BUILD)/$(1)/grt.odb $(call LATE_COMMON,$(1)) flow/common/corners.tcl \
                flow/common/route.tcl flow/common/names.tcl flow/$(1)/clock.tcl flow/common/stage_image.tcl
-ECO_INPUTS   = $(BUILD)/$(1)/route.odb $(call LATE_COMMON,$(1)) flow/common/corners.tcl \
-               flow/common/eco.tcl flow/common/names.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/eco.tcl)
+ECO_INPUTS   = $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route.spef $(call LATE_COMMON,$(1)) \
+               flow/common/corners.tcl flow/common/eco.tcl flow/common/eco_report.tcl \
+               flow/common/names.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/eco.tcl)
 FINAL_INPUTS = $(BUILD)/$(1)/eco.odb $(COMMON) flow/common/checks.tcl flow/common/final.tcl \
                flow/common/names.tcl \
                flow/$(1)/setup.tcl $($(1)_STAGE_INPUTS) $($(1)_GDS_INPUTS)
@@ -203,10 +204,18 @@ $(CLOCKED:%=%-route): %-route: %-grt
 	$(call run_stage,$*,route,$(BUILD)/$*/route.odb,$(call ROUTE_INPUTS,$*),\
 	    $(OPENROAD_RUN) flow/common/route.tcl && STAGE=route VIEW=route $(OPENROAD_STAGE_IMAGE))
 
+# Rounds of repair until one changes no net, at most ECO_ROUNDS, then the
+# timing reports in a session that reads the constraints as sign-off does
+ECO_ROUNDS := 4
+
 $(CLOCKED:%=%-eco): %-eco: %-route
 	$(call run_stage,$*,eco,$(BUILD)/$*/eco.odb,$(call ECO_INPUTS,$*),\
-	    $(OPENROAD_RUN) flow/common/eco.tcl && \
-	    for round in 2 3 4; do ECO_ROUND=$$round $(OPENROAD_RUN) flow/common/eco.tcl || exit 1; done)
+	    rm -f $(BUILD)/$*/reports/eco*; \
+	    for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	        ECO_ROUND=$$round $(OPENROAD_RUN) flow/common/eco.tcl || exit 1; \
+	        grep -Eq '^Nets changed +0$$' $(BUILD)/$*/reports/eco$${round}_violations.txt && break; \
+	    done; \
+	    $(OPENROAD_RUN) flow/common/eco_report.tcl)
 
 $(CLOCKED:%=%-final): %-final: %-eco
 	$(call run_stage,$*,final,$(BUILD)/$*/final.gds,$(call FINAL_INPUTS,$*),\

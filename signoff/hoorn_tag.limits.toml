@@ -91,3 +91,9 @@ min = 70.0
 [[goal]]
 figure = "bench_unloaded_latency_cycles"
 max = 10
+
+# Top outline at RTL freeze, wide revision: 270.540 x 160.650 um, channels
+# of 8.9 um; the narrow revision (243.486 x 160.650 um) lies inside it
+[[goal]]
+figure = "die_area_um2"
+max = 43463.0

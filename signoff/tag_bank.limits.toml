@@ -24,3 +24,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Partition outline at RTL freeze: 97.254 x 70.200 um, 52% starting
+# utilization with its four macros counted, 1.4:1 core
+[[goal]]
+figure = "die_area_um2"
+max = 6828.0

@@ -34,14 +34,25 @@ proc read_corner_libraries {corners} {
 # built, so that the port budgets count from the registers' mean arrival.
 # Clock wires are estimated on their own layer, since the kit's default
 # clock resistance is that of the lower layers.
-proc load_corner_stage {stage corners tree_built} {
+#
+# A routed stage reads its extraction before the constraints as well as
+# after. The budgets take the mean arrival when the constraints are read,
+# and without the wires it came out 6 to 8 ps off, so port paths differed
+# from sign-off by that much.
+proc load_corner_stage {stage corners tree_built {spef ""}} {
     global out_dir clock_wire_layer
     read_physical_libraries
     read_corner_libraries $corners
     read_db $out_dir/$stage.odb
+    foreach corner [expr {$spef eq "" ? {} : $corners}] {
+        read_spef -corner $corner $spef
+    }
     set ::clock_tree_built $tree_built
     read_constraints func
     set_wire_rc -clock -layer $clock_wire_layer
+    foreach corner [expr {$spef eq "" ? {} : $corners}] {
+        read_spef -corner $corner $spef
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -166,12 +177,15 @@ proc report_clock_arrival {file clock corners} {
 # Slack by corner
 # ----------------------------------------------------------------------------
 
+# One path comes back for each path group, in the order of the groups and
+# not of their slack
 proc worst_slack_at {corner kind} {
     set paths [find_timing_paths -path_delay $kind -scenes $corner -group_path_count 1]
     if {![llength $paths]} {
         return "n/a"
     }
-    return [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]]
+    set slacks [lmap path $paths { sta::time_sta_ui [$path slack] }]
+    return [format %.1f [tcl::mathfunc::min {*}$slacks]]
 }
 
 # Sum of the negative slack of every endpoint at one corner
@@ -191,6 +205,22 @@ proc report_corner_slack {file corners} {
         puts $channel [format "%-8s %12s %12s %12s %12s" $corner \
             [worst_slack_at $corner max] [negative_slack_at $corner max] \
             [worst_slack_at $corner min] [negative_slack_at $corner min]]
+    }
+    close $channel
+}
+
+# The worst endpoints of each corner and check, for comparison with sign-off
+proc report_corner_endpoints {file corners count} {
+    set channel [open $file w]
+    puts $channel [format "%-6s %-6s %-64s %10s" Corner Check Endpoint "Slack (ps)"]
+    foreach corner $corners {
+        foreach kind {max min} {
+            foreach path [find_timing_paths -path_delay $kind -scenes $corner -group_path_count $count \
+                              -endpoint_path_count 1 -sort_by_slack] {
+                puts $channel [format "%-6s %-6s %-64s %10.2f" $corner $kind \
+                                   [get_full_name [get_property $path endpoint]] [sta::time_sta_ui [$path slack]]]
+            }
+        }
     }
     close $channel
 }

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl  Electrical repair on the routed database
+# eco.tcl  Electrical repair on the routed database, one round
 # ============================================================================
 
 source flow/common/openroad.tcl
@@ -8,26 +8,28 @@ source flow/common/corners.tcl
 source flow/common/names.tcl
 source flow/$level/clock.tcl
 
-# The stage runs in rounds. Each later round starts from the one before,
-# with its database and extraction, repairs what the new routing left (a
-# buffer that repair placed for an unrouted net can end up far from its
-# loads), and passes the database through when there is nothing to do.
+# Each round starts from the one before, with its database and extraction,
+# repairs what is left and routes again only the nets that it changed. The
+# make target repeats rounds until one changes nothing.
 set round  [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set input  [expr {$round == 1 ? "route" : "eco"}]
-set prefix [expr {$round == 1 ? "eco" : "eco$round"}]
+set prefix eco$round
 
-# A level lists its repairs for each round in its own eco.tcl; with none,
-# the routed database passes through unchanged
+# A level lists its repairs in its own eco.tcl; with none, the routed
+# database passes through unchanged
 set eco_repairs {}
 if {[file exists flow/$level/eco.tcl]} {
     source flow/$level/eco.tcl
 }
 
-load_corner_stage $input $clock_corners 1
+load_corner_stage $input $clock_corners 1 $out_dir/$input.spef
 set_dont_use $dont_use_cells
-foreach corner $clock_corners {
-    read_spef -corner $corner $out_dir/$input.spef
-}
+
+# Repair keeps the extracted wires of the nets that it leaves alone, and
+# estimates from placement only the nets that it makes or changes. Without
+# a source it sees no wire on a new net at all, and sized a BUFx2 for a
+# 75 um net.
+est::set_parasitics_src placement
 
 set block [ord::get_db_block]
 
@@ -58,87 +60,8 @@ report_check_types -max_slew -max_capacitance -violators > $report_dir/${prefix}
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
-# Tie cells
-# ----------------------------------------------------------------------------
-
-# Synthesis shares one tie cell among every constant pin of a module, and a
-# weak tie cell then drives nets across the die (6.5 ns of slew into the
-# miss list's unused write-data bits). Each load gets a tie cell of its own
-# beside it.
-if {"ties" in $eco_repairs && $round == 1} {
-    foreach tie [list $tie_low $tie_high] {
-        lassign $tie master pin
-        repair_tie_fanout -separation 1.0 $master/$pin
-    }
-}
-
-# ----------------------------------------------------------------------------
-# Port buffers
-# ----------------------------------------------------------------------------
-
-# Every switching input meets a buffer first. A scan input whose chain
-# starts with a flop that hold repair left unbuffered gets one at its pin.
-foreach bterm [expr {"port_buffers" in $eco_repairs && $round == 1 ? [$block getBTerms] : {}}] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    set unbuffered 0
-    foreach iterm [$net getITerms] {
-        if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set unbuffered 1 }
-    }
-    if {!$unbuffered} continue
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set core [$block getCoreArea]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_cell \
-        -location [list [um $x] [um $y]] -buffer_name eco_port_buffer -net_name eco_port_net
-    puts "Port buffer on [$bterm getName]"
-}
-
-# ----------------------------------------------------------------------------
-# Edits of the level
-# ----------------------------------------------------------------------------
-
-# A level may script its own netlist edits as a proc eco_edits in its eco.tcl
-if {[llength [info procs eco_edits]] && $round == 1} {
-    eco_edits
-}
-
-# ----------------------------------------------------------------------------
 # Slew and capacitance
 # ----------------------------------------------------------------------------
-
-# A buffer that misses its slew limit on the extracted wires takes the
-# strongest buffer of its flavour, in place, with no new net.
-if {"upsize" in $eco_repairs} {
-    set drivers {}
-    set channel [open $report_dir/${prefix}_electrical_before.txt]
-    set lines [split [read $channel] \n]
-    close $channel
-    foreach line $lines {
-        if {![string match *VIOLATED* $line]} continue
-        if {![regexp {^\s*(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name pin]} {
-            error "eco: unparsed line in ${prefix}_electrical_before.txt: $line"
-        }
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            error "eco: slew violator $name/$pin is not an instance"
-        }
-        foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
-            if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
-        }
-    }
-    foreach driver [lsort -unique $drivers] {
-        set master [[$driver getMaster] getName]
-        if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(\w+)$} $master -> flavour]} {
-            puts "ECO: slew violator driven by $master ([$driver getName]), not a buffer"
-            continue
-        }
-        replace_cell [$driver getName] BUFx12f_ASAP7_75t_$flavour
-        puts "ECO: [$driver getName] $master to BUFx12f_ASAP7_75t_$flavour"
-    }
-}
 
 if {"design" in $eco_repairs} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -150,9 +73,12 @@ if {"design" in $eco_repairs} {
 
 # Against the routed parasitics and the views that the level is signed off
 # with, which can differ from the ones that it was built with
+if {![info exists eco_setup_margin]} {
+    set eco_setup_margin $setup_margin_cts
+}
 if {"timing" in $eco_repairs} {
-    repair_timing -setup -setup_margin $setup_margin_cts -repair_tns 100
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin_cts
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 }
 
 # ----------------------------------------------------------------------------
@@ -190,11 +116,12 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental -congestion_report_file $report_dir/${prefix}_congestion.rpt
 
-# Routing only the changed nets and their neighbours stopped the detailed
-# router on pins that it had left without an access point (DRT-1231). Once
-# anything has changed, every signal wire is destroyed instead, and the
-# router starts over from the guides, which the old global routing still
-# holds for every net that kept its pins.
+# The detailed router cannot take up a routed database again: on the routed
+# partition, with no wire removed at all, it stopped on a pin that it found
+# without an access point (DRT-1231). Once anything has changed, every
+# signal wire is destroyed instead, and the router starts over from the
+# guides, which the old global routing still holds for every net that kept
+# its pins. A round that changes nothing keeps its wires.
 set rerouted 0
 if {$changed} {
     foreach net [$block getNets] {
@@ -240,8 +167,6 @@ check_constraints $report_dir/${prefix}_check_setup.txt
 separate_net_names
 write_stage eco
 
+# The slack reports come from a session of their own (eco_report.tcl), since
+# this one read its constraints on the wires from before the repair
 extract_routed $out_dir/eco.spef $clock_corners
-report_clock_arrival $report_dir/${prefix}_latency.txt $clock_port $clock_corners
-report_corner_slack $report_dir/${prefix}_slack.txt $clock_corners
-report_corner_paths $report_dir/${prefix}_paths.txt $clock_corners
-report_check_types -max_slew -max_capacitance -violators > $report_dir/${prefix}_electrical.txt

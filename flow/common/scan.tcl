@@ -203,8 +203,10 @@ $enable_buffer setPlacementStatus PLACED
 # ----------------------------------------------------------------------------
 
 # The enable reaches every flop within the functional budget of its port.
-# Repair alone strings its buffers in series, so a tree is built here: each
-# buffer drives a run of neighbours in the serpentine, at their centre.
+# Repair alone strings its buffers in series, so a tree is built here for
+# each clock domain: each buffer drives a group of loads that lie together,
+# at their centre. Groups taken in chain order hung the fabric flops on the
+# south edge from buffers placed for the core chains up in the spine.
 proc buffer_group {driver_net loads master name} {
     global block
     set buffer [odb::dbInst_create $block $master $name]
@@ -214,9 +216,7 @@ proc buffer_group {driver_net loads master name} {
     set sum_x 0
     set sum_y 0
     foreach load $loads {
-        set box [[$load getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lassign [pin_place $load] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
         $load disconnect
@@ -227,26 +227,57 @@ proc buffer_group {driver_net loads master name} {
     return [$buffer findITerm A]
 }
 
+proc pin_place {pin} {
+    set box [[$pin getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Groups of at most size loads: the loads are halved across the longer
+# side of their box until each part is small enough
+proc nearby_groups {loads size} {
+    set count [llength $loads]
+    if {$count <= $size} {
+        return [list $loads]
+    }
+    set placed [lmap load $loads { concat [pin_place $load] [list $load] }]
+    set xs [lmap item $placed { lindex $item 0 }]
+    set ys [lmap item $placed { lindex $item 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap item [lsort -integer -index $axis [lsort -integer -index [expr {1 - $axis}] $placed]] {
+        lindex $item 2
+    }]
+    set parts [expr {($count + $size - 1) / $size}]
+    set cut [expr {($count * ($parts / 2)) / $parts}]
+    return [concat [nearby_groups [lrange $sorted 0 [expr {$cut - 1}]] $size] \
+                   [nearby_groups [lrange $sorted $cut end] $size]]
+}
+
 # Fan-out and cell of each level, from the flops up
 set scan_enable_tree {24 BUFx4_ASAP7_75t_L 12 BUFx8_ASAP7_75t_L 12 BUFx16f_ASAP7_75t_L}
 
-set loads {}
+set domain_loads {}
 foreach chain $chains {
     foreach entry [lindex $chain 2] {
         set pin [[lindex $entry 3] findITerm SE]
         $pin connect $enable_net
-        lappend loads $pin
+        dict lappend domain_loads [lindex $chain 1] $pin
     }
 }
-set tree_level 0
-foreach {fanout cell} $scan_enable_tree {
-    set inputs {}
-    for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
-        lappend inputs [buffer_group $enable_net [lrange $loads $first [expr {$first + $fanout - 1}]] \
-                            [$db findMaster $cell] scan_enable_${tree_level}_[llength $inputs]]
+set enable_buffers 0
+dict for {clock loads} $domain_loads {
+    set tree_level 0
+    foreach {fanout cell} $scan_enable_tree {
+        if {[llength $loads] <= 1} break
+        set inputs {}
+        foreach group [nearby_groups $loads $fanout] {
+            lappend inputs [buffer_group $enable_net $group [$db findMaster $cell] \
+                                scan_enable_${tree_level}_$enable_buffers]
+            incr enable_buffers
+        }
+        set loads $inputs
+        incr tree_level
     }
-    set loads $inputs
-    incr tree_level
 }
 
 # ----------------------------------------------------------------------------
