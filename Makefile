@@ -39,7 +39,8 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_STEPS := tag_bank-final hoorn_tag-final signoff-tag_bank signoff-hoorn_tag \
                  check-flat-timing check-scan-shift-tag_bank check-scan-shift-hoorn_tag \
                  check-four-state check-slvt-tag_bank check-slvt-hoorn_tag \
-                 check-floorplan-tag_bank check-floorplan-hoorn_tag
+                 check-floorplan-tag_bank check-floorplan-hoorn_tag \
+                 check-eco-correlation-tag_bank check-eco-correlation-hoorn_tag
 
 signoff:
 	@mkdir -p $(BUILD)

@@ -132,3 +132,31 @@ check-flat-timing-selftest: asap7-libs
 	else \
 	    echo "check-flat-timing-selftest: unannotated partition net missed"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# ECO stage timing against sign-off
+# ----------------------------------------------------------------------------
+
+# The worst setup and hold path of each corner in the ECO stage's report
+# lies within 5 ps of the sign-off run's on the same database
+.PHONY: check-eco-correlation-selftest check-eco-correlation-tag_bank check-eco-correlation-hoorn_tag
+
+check-eco-correlation-tag_bank check-eco-correlation-hoorn_tag: check-eco-correlation-%:
+	@python3 scripts/eco_correlation.py --flow $(BUILD)/$*/reports/eco_slack.txt \
+	    --signoff $(BUILD)/signoff/$*/report.json --limit 5
+
+# The ECO report of the first wide top read 63 ps more setup slack at SS
+# than sign-off did on the same layout
+check-eco-correlation-selftest:
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/eco_correlation.py --flow tests/cases/eco_correlation/eco_slack.txt \
+	    --signoff tests/cases/eco_correlation/report.json --limit 5 \
+	    > $(CHECK_DIR)/eco_correlation_selftest.log 2>&1; \
+	status=$$?; \
+	cat $(CHECK_DIR)/eco_correlation_selftest.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL eco_correlation: .*SS setup differs by 62.9 ps' \
+	        $(CHECK_DIR)/eco_correlation_selftest.log; then \
+	    echo "check-eco-correlation-selftest: 63 ps difference caught"; \
+	else \
+	    echo "check-eco-correlation-selftest: 63 ps difference missed"; exit 1; \
+	fi
