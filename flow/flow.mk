@@ -205,7 +205,8 @@ $(CLOCKED:%=%-route): %-route: %-grt
 	    $(OPENROAD_RUN) flow/common/route.tcl && STAGE=route VIEW=route $(OPENROAD_STAGE_IMAGE))
 
 # Rounds of repair until one changes no net, at most ECO_ROUNDS, then the
-# timing reports in a session that reads the constraints as sign-off does
+# timing reports in a session that reads the constraints as sign-off does.
+# After the first, a round repairs only what misses a limit.
 ECO_ROUNDS := 4
 
 $(CLOCKED:%=%-eco): %-eco: %-route

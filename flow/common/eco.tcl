@@ -57,6 +57,26 @@ foreach inst [$block getInsts] {
 report_corner_slack $report_dir/${prefix}_slack_before.txt $clock_corners
 report_check_types -max_slew -max_capacitance -violators > $report_dir/${prefix}_electrical_before.txt
 
+# A later round repairs only what the new wires leave beyond a limit: a slew
+# or capacitance violation, or negative setup or hold at some corner. It does
+# not chase the margins of the first round, since every round that changes a
+# net routes them all again.
+if {$round > 1} {
+    set channel [open $report_dir/${prefix}_electrical_before.txt]
+    set violations [regexp -all {VIOLATED} [read $channel]]
+    close $channel
+    foreach corner $clock_corners {
+        foreach kind {max min} {
+            set slack [worst_slack_at $corner $kind]
+            if {$slack ne "n/a" && $slack < 0} { incr violations }
+        }
+    }
+    if {!$violations} {
+        puts "ECO round $round: no limit is missed, nothing to repair"
+        set eco_repairs {}
+    }
+}
+
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
