@@ -32,43 +32,22 @@
     "sync": true
   },
   "bench": {
-    "top": "hoorn_tag_tb",
+    "top": "tag_bank_tb",
     "files": [
-      "rtl/sync_2ff.v",
-      "rtl/reset_sync.v",
-      "rtl/event_counter.v",
-      "rtl/id_hash.v",
-      "rtl/lane_intake.v",
-      "rtl/bank_queue.v",
-      "rtl/miss_buffer.v",
-      "rtl/reorder_buffer.v",
-      "rtl/miss_list.v",
-      "rtl/fill_router.v",
-      "rtl/inval_seq.v",
-      "rtl/minibatch_ctrl.v",
-      "rtl/reg_block.v",
-      "rtl/ahb_bridge.v",
-      "rtl/hoorn_tag.v",
-      "tb/ref_model.sv",
-      "tb/hoorn_tag_tb.sv"
+      "tb/tag_bank_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=hot_bank",
-      "+test=abc_sequence",
-      "+test=held_response",
-      "+test=fill_errors",
-      "+test=resets",
-      "+test=registers",
-      "+test=duplicates",
+      "+test=reset",
+      "+test=reset_sweep",
+      "+test=clear_sweep",
+      "+test=directed",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=every_slot"
+      "+test=random_reset +seed=3"
     ]
   },
   "macros": [

@@ -61,11 +61,10 @@ stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_en and test_mode low"
 
 # ----------------------------------------------------------------------------
-# Partition testbench
+# Testbenches
 # ----------------------------------------------------------------------------
-
-[[extra_bench]]
-top      = "tag_bank_tb"
-files    = ["tb/tag_bank_tb.sv"]
-plusargs = ["+test=reset", "+test=reset_sweep", "+test=clear_sweep", "+test=directed",
-            "+test=random +seed=1", "+test=random +seed=2", "+test=random_reset +seed=3"]
+# The design's bench is tb/tag_bank_tb.sv (designs/tag_bank.json). The top's
+# bench cannot stand here as an extra bench, because an extra bench drives this
+# design as its own dut and names no instance. It tests the four copies where
+# they stand under signoff/hoorn_tag.toml, whose mutants and coverage include
+# the partition's modules.

@@ -2245,6 +2245,113 @@ module hoorn_tag_tb;
     check_counters("enable changes");
   endtask
 
+  // ==========================================================================
+  // Test: parity failure in the tag RAM
+  // ==========================================================================
+
+  // Inverts one tag bit of a valid way in its tag RAM row. The macro model
+  // finds the word by its contents, so both ways of the row must be known,
+  // and nothing may write the row in the next cycle.
+  task automatic corrupt_tag(int gset, int way, int tag_bit);
+    set_state_t st;
+    way_t       entry;
+    bit [63:0]  mask;
+    bit [63:0]  value;
+    st = model.cands[gset][0];
+    if (model.cands[gset].size() != 1 || !st[way].valid) begin
+      fail($sformatf("set %0d way %0d is not known to hold an ID, so it cannot be corrupted", gset, way));
+      return;
+    end
+    for (int half = 0; half < 2; half++) begin
+      entry = st[(way & 6) + half];
+      mask[32*half +: 32]  = 32'hFEFF_FFFF;
+      value[32*half +: 32] = {6'd0, ^{entry.valid, entry.tag}, 1'b0, entry.valid, entry.tag};
+    end
+    fakeregfile_fault::inject(7'(gset % SETS), mask, value, 64'd1 << (32 * (way % 2) + tag_bit));
+    wait_core(2);
+    if (fakeregfile_fault::matched() != 1)
+      fail($sformatf("fault for set %0d way %0d matched %0d stored words, expected 1",
+                     gset, way, fakeregfile_fault::matched()));
+    model.parity_fault(gset, way);
+  endtask
+
+  function bit [31:0] id_at(int gset, int way);
+    return id_of(model.cands[gset][0][way].tag, gset);
+  endfunction
+
+  // One way of a full set per bank fails parity. Each operation that reads the
+  // row while the way fails counts in PARITY_ERRORS, and a miss takes the way.
+  task automatic test_parity();
+    int        gsets[4];
+    int        bad_way[4] = '{7, 0, 5, 2};
+    bit [31:0] bad_id[4];
+    bit [31:0] value;
+    longint    expected;
+
+    for (int b = 0; b < 4; b++) begin
+      do
+        gsets[b] = b * SETS + rng.range(0, SETS - 1);
+      while (model.cands[gsets[b]].size() != 1 || model.cands[gsets[b]][0] != '0);
+      for (int w = 0; w < model.ways; w++)
+        send(b, id_in_set(gsets[b]));
+    end
+    finish_minibatch();
+    for (int b = 0; b < 4; b++)
+      for (int w = 0; w < model.ways; w++)
+        if (model.cands[gsets[b]].size() != 1 || !model.cands[gsets[b]][0][w].valid)
+          fail($sformatf("set %0d not full before the parity test", gsets[b]));
+    wait_core(16);
+    reg_wr(REG_PARITY_ERRORS, 32'h0);
+    reg_expect(REG_PARITY_ERRORS, 32'h0, "PARITY_ERRORS after its clear");
+
+    for (int b = 0; b < 4; b++) begin
+      bad_id[b] = id_at(gsets[b], bad_way[b]);
+      corrupt_tag(gsets[b], bad_way[b], (5 * b + 3) % 23);
+    end
+
+    // an invalidation that finds the failed way treats it as invalid
+    reg_wr(REG_INVAL_ID, bad_id[1]);
+    model.inval_id(bad_id[1]);
+    wait_inval_idle();
+    expected = 1;
+
+    // two hits, then the failed ID misses and is written into its own way,
+    // after which the row is correct again
+    for (int b = 0; b < 4; b++) begin
+      send(b, id_at(gsets[b], (bad_way[b] + 1) % model.ways));
+      send(b, id_at(gsets[b], (bad_way[b] + 2) % model.ways));
+      send(b, bad_id[b]);
+      send(b, id_at(gsets[b], (bad_way[b] + 3) % model.ways));
+      expected += 3;
+    end
+    wait_quiet(400);
+    for (int b = 0; b < 4; b++) begin
+      rsp_log_t r;
+      r = rsp_log[b][rsp_log[b].size() - 2];
+      expect_rsp("ID of a way that failed parity", r, 0, 1, 0);
+      if (r.slot != slot_of(gsets[b], bad_way[b]))
+        fail($sformatf("ID %08h of a way that failed parity got slot %03h, expected %03h",
+                       r.id, r.slot, slot_of(gsets[b], bad_way[b])));
+    end
+    wait_core(16);
+    reg_rd(REG_PARITY_ERRORS, value);
+    if (value != expected)
+      fail($sformatf("PARITY_ERRORS %0d after the failed ways were read, expected %0d", value, expected));
+    finish_minibatch();
+
+    // the rewritten ways hit and count no more
+    for (int b = 0; b < 4; b++)
+      send(b, bad_id[b]);
+    wait_quiet(400);
+    for (int b = 0; b < 4; b++)
+      expect_rsp("ID written again after a parity failure", last_rsp(b), 1, 0, 0);
+    wait_core(16);
+    reg_expect(REG_PARITY_ERRORS, 32'(expected), "PARITY_ERRORS once the rows were rewritten");
+    reg_wr(REG_PARITY_ERRORS, 32'h0);
+    finish_minibatch();
+    check_counters("parity");
+  endtask
+
   task automatic wait_quiet_except(int lane);
     int waited;
     waited = 0;
@@ -2576,7 +2683,10 @@ module hoorn_tag_tb;
       "held_response": test_held_response();
       "fill_errors":   test_fill_errors();
       "resets":        test_resets();
-      "registers":     test_registers();
+      "registers": begin
+        test_registers();
+        test_parity();
+      end
       "duplicates":    test_duplicates();
       "random":        test_random();
       "every_slot":    test_every_slot();

@@ -387,6 +387,14 @@ package hoorn_ref_pkg;
         dedupe(s);
     endfunction
 
+    // A way whose stored parity fails is treated as invalid. Its tag and
+    // reference bit stay in the row until a miss allocates the way again.
+    function void parity_fault(int s, int w);
+      foreach (cands[s][k])
+        cands[s][k][w].valid = 1'b0;
+      dedupe(s);
+    endfunction
+
     function void counters_cleared(int which);
       case (which)
         0: begin cmin.lookups  = 0; cmax.lookups  = 0; end

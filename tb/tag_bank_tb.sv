@@ -18,6 +18,23 @@ module tag_bank_tb;
   localparam int WATCHDOG       = 40000;
   localparam int WATCHDOG_SWEEP = 250000;
 
+  // Workload of one bank in the top's workload run
+  localparam int  LOAD_RESET       = 22;
+  localparam int  LOAD_START       = 75;
+  localparam int  LOAD_HOT         = 250;
+  localparam int  LOAD_HOT_PER_SET = 6;
+  localparam real LOAD_WARM_RATE   = 0.28;
+  localparam real LOAD_WARM_BURST  = 4.0;
+  localparam int  LOAD_BATCHES     = 5;
+  localparam int  LOAD_PER_BATCH   = 393;
+  localparam real LOAD_RATE        = 0.92;
+  localparam real LOAD_BURST       = 7.5;
+  localparam int  LOAD_HOT_PCT     = 73;
+  localparam int  LOAD_ENTRY_PCT   = 60;
+  localparam int  LOAD_FILL_PCT    = 30;
+  localparam int  LOAD_OTHER_PCT   = 92;
+  localparam int  LOAD_CYCLES      = 4010;
+
   localparam bit [1:0] KIND_LOOKUP    = 2'd0;
   localparam bit [1:0] KIND_INVAL_ID  = 2'd1;
   localparam bit [1:0] KIND_INVAL_SET = 2'd2;
@@ -139,6 +156,7 @@ module tag_bank_tb;
   logic [22:0] ref_tag   [SETS][WAYS];
   bit          ref_valid [SETS][WAYS];
   bit          ref_used  [SETS][WAYS];
+  bit          ref_fail  [SETS][WAYS];
   bit   [7:0]  ref_pin   [SETS];
   bit   [7:0]  ref_pend  [SETS];
 
@@ -163,8 +181,17 @@ module tag_bank_tb;
     bit   [22:0] tag;
     bit   [22:0] victim_tag;
     bit          victim_valid;
+    bit          victim_failed;
+    bit          parity_error;
+    bit          parity_free;
     bit   [3:0]  skips;
   } result_t;
+
+  typedef struct {
+    bit   [6:0]  set;
+    bit   [2:0]  way;
+    int          due;
+  } fill_t;
 
   // History of the presented inputs, by cycle modulo 8
   op_t  hist_op        [8];
@@ -183,8 +210,16 @@ module tag_bank_tb;
   int      hits_seen    = 0;
   int      skips_seen   = 0;
   int      drops_seen   = 0;
+  int      parity_seen  = 0;
   int      dropped_ops  = 0;
+  int      lookups_sent = 0;
+  int      fills_sent   = 0;
+  int      clears_sent  = 0;
   bit      armed        = 1'b0;
+
+  // Fill-dones owed for allocations, oldest first
+  bit      owe_fills    = 1'b0;
+  fill_t   owed_fills[$];
   bit      trace        = 1'b0;
 
   // Expectation for the current cycle: 0 nothing, 1 a result, 2 either
@@ -203,6 +238,7 @@ module tag_bank_tb;
         ref_tag[s][w]   = '0;
         ref_valid[s][w] = 1'b0;
         ref_used[s][w]  = 1'b0;
+        ref_fail[s][w]  = 1'b0;
       end
       ref_pin[s]  = '0;
       ref_pend[s] = '0;
@@ -249,11 +285,19 @@ module tag_bank_tb;
     s        = o.set;
     busy     = ref_pin[s] | ref_pend[s];
 
+    // A way that fails parity counts as invalid. Whether a no-operation
+    // reports it is not defined.
+    for (int w = 0; w < WAYS; w++)
+      if (ref_fail[s][w]) begin
+        r.parity_error = o.kind != KIND_NONE;
+        r.parity_free  = o.kind == KIND_NONE;
+      end
+
     case (o.kind)
       KIND_LOOKUP: begin
         hit_way = -1;
         for (int w = WAYS - 1; w >= 0; w--)
-          if (ref_valid[s][w] && ref_tag[s][w] == o.tag)
+          if (ref_valid[s][w] && !ref_fail[s][w] && ref_tag[s][w] == o.tag)
             hit_way = w;
         if (hit_way >= 0) begin
           r.hit     = 1'b1;
@@ -264,7 +308,7 @@ module tag_bank_tb;
         end else begin
           victim = -1;
           for (int w = WAYS - 1; w >= 0; w--)
-            if (!busy[w] && !ref_valid[s][w])
+            if (!busy[w] && (!ref_valid[s][w] || ref_fail[s][w]))
               victim = w;
           if (victim < 0)
             for (int w = WAYS - 1; w >= 0; w--)
@@ -277,13 +321,15 @@ module tag_bank_tb;
           if (victim < 0) begin
             r.bypass = 1'b1;
           end else begin
-            r.alloc        = 1'b1;
-            r.pending      = 1'b1;
-            r.way          = victim[2:0];
-            r.victim_tag   = ref_tag[s][victim];
-            r.victim_valid = ref_valid[s][victim];
+            r.alloc         = 1'b1;
+            r.pending       = 1'b1;
+            r.way           = victim[2:0];
+            r.victim_tag    = ref_tag[s][victim];
+            r.victim_valid  = ref_valid[s][victim] && !ref_fail[s][victim];
+            r.victim_failed = ref_fail[s][victim];
             ref_tag[s][victim]   = o.tag;
             ref_valid[s][victim] = 1'b1;
+            ref_fail[s][victim]  = 1'b0;
             ref_touch(s, victim);
             pin_set[victim]  = 1'b1;
             pend_set[victim] = 1'b1;
@@ -292,7 +338,7 @@ module tag_bank_tb;
       end
       KIND_INVAL_ID, KIND_INVAL_SET: begin
         for (int w = 0; w < WAYS; w++) begin
-          if (ref_valid[s][w] && (o.kind == KIND_INVAL_SET || ref_tag[s][w] == o.tag)) begin
+          if (ref_valid[s][w] && !ref_fail[s][w] && (o.kind == KIND_INVAL_SET || ref_tag[s][w] == o.tag)) begin
             if (busy[w]) begin
               r.skips = r.skips + 4'd1;
             end else begin
@@ -396,8 +442,9 @@ module tag_bank_tb;
                      expect_res.set, expect_res.tag, res_hit, res_pending, res_bypass,
                      res_alloc, res_way, expect_res.hit, expect_res.pending,
                      expect_res.bypass, expect_res.alloc, expect_res.way));
+    // The tag of a victim that failed parity is not defined
     if (expect_res.alloc && (res_victim_valid != expect_res.victim_valid ||
-        res_victim_tag != expect_res.victim_tag))
+        (!expect_res.victim_failed && res_victim_tag != expect_res.victim_tag)))
       fail($sformatf("set %0d way %0d: victim %b %06h, expected %b %06h", expect_res.set,
                      expect_res.way, res_victim_valid, res_victim_tag,
                      expect_res.victim_valid, expect_res.victim_tag));
@@ -406,8 +453,12 @@ module tag_bank_tb;
     if (res_inval_skips != expect_res.skips)
       fail($sformatf("set %0d: res_inval_skips %0d, expected %0d", expect_res.set,
                      res_inval_skips, expect_res.skips));
-    if (res_parity_error)
-      fail("res_parity_error on a row written only by the bank");
+    if (res_parity_error != expect_res.parity_error && !expect_res.parity_free)
+      fail($sformatf("set %0d kind %0d: res_parity_error %b, expected %b", expect_res.set,
+                     expect_res.kind, res_parity_error, expect_res.parity_error));
+    parity_seen += res_parity_error;
+    if (owe_fills && expect_res.alloc)
+      owed_fills.push_back('{expect_res.set, expect_res.way, cycle + $urandom_range(2, 10)});
     allocs_seen += expect_res.alloc;
     bypass_seen += expect_res.bypass;
     hits_seen   += expect_res.hit;
@@ -490,11 +541,15 @@ module tag_bank_tb;
   // Stimulus
   // ==========================================================================
 
-  // Inputs change a quarter period after the rising edge
+  // Inputs change a quarter period after the rising edge. Idle operation
+  // lines carry random values, or hold their last ones as the top's queues
+  // do when hold_idle is set.
   bit          next_op_valid;
   bit   [1:0]  next_op_kind;
   bit   [6:0]  next_op_set;
   bit   [22:0] next_op_tag;
+  bit   [19:0] next_op_ticket;
+  bit          hold_idle = 1'b0;
   bit          next_fill_valid;
   bit   [6:0]  next_fill_set;
   bit   [2:0]  next_fill_way;
@@ -505,16 +560,18 @@ module tag_bank_tb;
     @(posedge clk_core);
     #(period / 4.0);
     op_valid   = next_op_valid;
-    op_kind    = next_op_kind;
-    op_set     = next_op_set;
-    op_tag     = next_op_tag;
-    op_ticket  = 20'($urandom);
     fill_valid = next_fill_valid;
     fill_set   = next_fill_set;
     fill_way   = next_fill_way;
     mb_clear   = next_clear;
     reset_in   = next_reset;
-    if (!next_op_valid) begin
+    if (next_op_valid || !hold_idle) begin
+      op_kind   = next_op_kind;
+      op_set    = next_op_set;
+      op_tag    = next_op_tag;
+      op_ticket = hold_idle ? next_op_ticket : 20'($urandom);
+    end
+    if (!next_op_valid && !hold_idle) begin
       op_kind = 2'($urandom);
       op_set  = 7'($urandom);
       op_tag  = 23'($urandom);
@@ -1033,6 +1090,196 @@ module tag_bank_tb;
     idle(8);
   endtask
 
+  // Inverts one tag bit of a way in its tag RAM row. The macro model finds
+  // the word by its contents, and nothing may write the row meanwhile.
+  task automatic corrupt_tag(int s, int way, int tag_bit);
+    bit [63:0] mask;
+    bit [63:0] value;
+    for (int half = 0; half < 2; half++) begin
+      int w;
+      w = (way & 6) + half;
+      mask[32*half +: 32]  = 32'hFEFF_FFFF;
+      value[32*half +: 32] = {6'd0, ^{ref_valid[s][w], ref_tag[s][w]}, 1'b0, ref_valid[s][w], ref_tag[s][w]};
+    end
+    fakeregfile_fault::inject(7'(s), mask, value, 64'd1 << (32 * (way % 2) + tag_bit));
+    idle(2);
+    if (fakeregfile_fault::matched() != 1)
+      fail($sformatf("fault for set %0d way %0d matched %0d stored words, expected 1",
+                     s, way, fakeregfile_fault::matched()));
+    ref_fail[s][way] = 1'b1;
+  endtask
+
+  // Parity failure of every way in turn, with the operations that read the
+  // row 1 to 4 cycles apart
+  task automatic test_parity();
+    for (int way = 0; way < WAYS; way++) begin
+      int s;
+      int d;
+      s = 110 + way;
+      d = way % 4 + 1;
+      fill_set_ways(s, 0);
+      clear_flags();
+      corrupt_tag(s, way, (3 * way + 1) % 23);
+
+      if (way % 2 == 0) begin
+        put_op(KIND_INVAL_ID, s, tag_of(s, way));
+        tick();
+        idle(d - 1);
+      end
+      put_op(KIND_LOOKUP, s, tag_of(s, (way + 1) % WAYS));
+      tick();
+      idle(d - 1);
+      put_op(KIND_LOOKUP, s, tag_of(s, way));
+      tick();
+      idle(d - 1);
+      put_op(KIND_LOOKUP, s, tag_of(s, (way + 2) % WAYS));
+      tick();
+      idle(6);
+      put_fill(s, way);
+      tick();
+      clear_flags();
+      put_op(KIND_LOOKUP, s, tag_of(s, way));
+      tick();
+      idle(6);
+      clear_flags();
+    end
+  endtask
+
+  // ==========================================================================
+  // Workload
+  // ==========================================================================
+
+  bit [3:0] lane_entry [4];
+  bit       load_busy = 1'b0;
+
+  // Offers come in bursts of a mean length, busy for a share of the cycles
+  function automatic bit load_offer(real rate, real burst);
+    real leave;
+    real enter;
+    leave = 1.0 / burst;
+    enter = leave * rate / (1.0 - rate);
+    if (load_busy)
+      load_busy = real'($urandom_range(0, 9999)) >= 10000.0 * leave;
+    else
+      load_busy = real'($urandom_range(0, 9999)) < 10000.0 * enter;
+    return load_busy;
+  endfunction
+
+  // The ticket carries a reorder entry for every lane, and the other lanes'
+  // entries move on as they take requests for other banks.
+  function automatic void put_lookup(int s, bit [22:0] tag);
+    int lane;
+    lane = $urandom_range(0, 3);
+    for (int l = 0; l < 4; l++)
+      if (l == lane || $urandom_range(0, 99) < LOAD_ENTRY_PCT)
+        lane_entry[l]++;
+    next_op_ticket = {4'b0001 << lane, lane_entry[3], lane_entry[2], lane_entry[1], lane_entry[0]};
+    put_op(KIND_LOOKUP, s, tag);
+    lookups_sent++;
+  endfunction
+
+  // One cycle of the shared fill lines: a fill-done owed to this bank, or
+  // one of another bank, which moves the lines with fill_valid low
+  task automatic load_tick();
+    if (owed_fills.size() > 0 && owed_fills[0].due <= cycle &&
+        $urandom_range(0, 99) < LOAD_FILL_PCT) begin
+      put_fill(owed_fills[0].set, owed_fills[0].way);
+      owed_fills.pop_front();
+      fills_sent++;
+    end else if ($urandom_range(0, 99) < LOAD_OTHER_PCT) begin
+      next_fill_set = 7'($urandom);
+      next_fill_way = 3'($urandom);
+    end
+    tick();
+  endtask
+
+  // The top ends a minibatch once every fill-done of it has arrived
+  task automatic load_end();
+    idle(6);
+    while (owed_fills.size() > 0 || ref_pending_any())
+      load_tick();
+    idle($urandom_range(2, 12));
+    next_clear = 1'b1;
+    clears_sent++;
+    tick();
+  endtask
+
+  // Hot IDs first miss once each, then every minibatch draws most lookups
+  // from them and the rest from fresh IDs
+  task automatic test_workload();
+    int        hot_set [$];
+    bit [22:0] hot_tag [$];
+    int        per_set [SETS];
+    bit        used [bit [29:0]];
+    int        hot_share;
+
+    hold_idle = 1'b1;
+    owe_fills = 1'b1;
+    // reset_in is high at LOAD_RESET rising edges, seven of them outside
+    // this task
+    idle(LOAD_RESET - 7);
+    next_reset = 1'b0;
+    wait_walk();
+    idle(LOAD_START);
+
+    foreach (per_set[s])
+      per_set[s] = 0;
+    while (hot_tag.size() < LOAD_HOT) begin
+      int        s;
+      bit [22:0] tag;
+      s   = $urandom_range(0, SETS - 1);
+      tag = 23'($urandom);
+      if (per_set[s] < LOAD_HOT_PER_SET && !used.exists({s[6:0], tag})) begin
+        per_set[s]++;
+        used[{s[6:0], tag}] = 1'b1;
+        hot_set.push_back(s);
+        hot_tag.push_back(tag);
+      end
+    end
+
+    // warm-up minibatch, paced by the shared miss stream
+    foreach (hot_tag[k]) begin
+      while (!load_offer(LOAD_WARM_RATE, LOAD_WARM_BURST))
+        load_tick();
+      put_lookup(hot_set[k], hot_tag[k]);
+      load_tick();
+    end
+    load_end();
+
+    // hot share held exactly, so that the hit rate varies only with evictions
+    hot_share = 0;
+    for (int m = 0; m < LOAD_BATCHES; m++) begin
+      int n;
+      n = 0;
+      while (n < LOAD_PER_BATCH) begin
+        if (load_offer(LOAD_RATE, LOAD_BURST)) begin
+          hot_share += LOAD_HOT_PCT;
+          if (hot_share >= 100) begin
+            int k;
+            hot_share -= 100;
+            k = $urandom_range(0, LOAD_HOT - 1);
+            put_lookup(hot_set[k], hot_tag[k]);
+          end else begin
+            put_lookup($urandom_range(0, SETS - 1), 23'($urandom));
+          end
+          n++;
+        end
+        load_tick();
+      end
+      load_end();
+    end
+
+    // idle tail up to the length of the top's run
+    while (cycle < LOAD_CYCLES)
+      tick();
+
+    $display("workload: %0d lookups, %0d hits, %0d allocations, %0d bypasses, %0d fill-dones and %0d clears in %0d cycles",
+             lookups_sent, hits_seen, allocs_seen, bypass_seen, fills_sent, clears_sent, cycle);
+    $display("FIGURE bank_lookups_per_cycle %0.3f", real'(lookups_sent) / real'(cycle));
+    $display("FIGURE bank_hit_pct %0.2f", 100.0 * real'(hits_seen) / real'(lookups_sent));
+    $display("FIGURE bank_fills_per_cycle %0.3f", real'(fills_sent) / real'(cycle));
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -1062,6 +1309,7 @@ module tag_bank_tb;
         test_victims();
         test_fill_timing();
         test_clear_timing();
+        test_parity();
       end
       "reset_sweep": begin
         test_reset_sweep();
@@ -1074,6 +1322,9 @@ module tag_bank_tb;
         wait_walk();
         test_random(6000, 1'b0);
       end
+      "workload": begin
+        test_workload();
+      end
       "random_reset": begin
         next_reset = 1'b0;
         wait_walk();
@@ -1085,9 +1336,9 @@ module tag_bank_tb;
     endcase
     idle(6);
 
-    $display("tag_bank_tb %s: %0d cycles, %0d results, %0d hits, %0d allocations, %0d bypasses, %0d skips, %0d fill drops, %0d dropped operations",
+    $display("tag_bank_tb %s: %0d cycles, %0d results, %0d hits, %0d allocations, %0d bypasses, %0d skips, %0d fill drops, %0d parity errors, %0d dropped operations",
              test_name, cycle, results_seen, hits_seen, allocs_seen, bypass_seen, skips_seen,
-             drops_seen, dropped_ops);
+             drops_seen, parity_seen, dropped_ops);
     if (results_seen == 0)
       fail("no result was checked");
     if (errors == 0)
