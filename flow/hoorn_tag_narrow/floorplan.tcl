@@ -1,0 +1,107 @@
+# ============================================================================
+# floorplan.tcl  Narrow top: die, partitions and miss-list macros
+# ============================================================================
+
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [block_instances] {
+        if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+    }
+    return $found
+}
+
+proc place_fixed {inst x y orient halo} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    $inst setPlacementStatus FIRM
+    set margin [dbu $halo]
+    odb::dbBox_create $inst $margin $margin $margin $margin
+}
+
+# ----------------------------------------------------------------------------
+# Blocks
+# ----------------------------------------------------------------------------
+
+set partitions [instances_of $partition_master]
+set memories   [instances_of $memory_master]
+if {[llength $partitions] != 4 || [llength $memories] != 4} {
+    error "floorplan: expected 4 $partition_master and 4 $memory_master, found [llength $partitions] and [llength $memories]"
+}
+set part_w [um [[[lindex $partitions 0] getMaster] getWidth]]
+set part_h [um [[[lindex $partitions 0] getMaster] getHeight]]
+set mem_w  [um [[[lindex $memories 0] getMaster] getWidth]]
+set mem_h  [um [[[lindex $memories 0] getMaster] getHeight]]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The height and every row are those of the wide die. Only the die width
+# changes, by the strip, so west, north and south pins keep their
+# coordinates and the east edge moves by exactly the strip.
+set margin_x [snap $edge_margin $site_width 0.0 up]
+set margin_y [snap $edge_margin $row_height 0.0 up]
+set south_y  [snap $channel_width $row_height 0.0 down]
+set north_y  [snap [expr {$south_y + $part_h + $channel_width}] $row_height 0.0 down]
+set die_h    [snap [expr {$north_y + $part_h + $row_height + $margin_y}] $row_height 0.0 up]
+set die_w    [expr {$wide_die_width - $strip_width}]
+if {abs($die_w - [snap $die_w $site_width]) > 1e-6} {
+    error "floorplan: die width $die_w um is off the site grid"
+}
+
+set core_x1 [snap [expr {$die_w - $margin_x}] $site_width 0.0 down]
+set core_y1 [format %.3f [snap [expr {$die_h - $margin_y}] $row_height]]
+create_floorplan [list 0 0 $die_w $die_h] [list $margin_x $margin_y $core_x1 $core_y1]
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# Same corners and orientations as the wide die. The east pair stands
+# against the east core edge, so it moves west with the edge.
+set east_x [snap [expr {$core_x1 - $part_w}] $site_width 0.0 down]
+set corners [list \
+    [list $margin_x $north_y R0] \
+    [list $east_x   $north_y MY] \
+    [list $margin_x $south_y MX] \
+    [list $east_x   $south_y R180]]
+foreach inst $partitions corner $corners {
+    lassign $corner x y orient
+    place_fixed $inst $x $y $orient $partition_halo
+}
+
+# ----------------------------------------------------------------------------
+# Miss-list macros
+# ----------------------------------------------------------------------------
+
+# One column at the spine's east side, two above the east channel's mouth
+# and two below, pins facing west. The column keeps its distance from the
+# east pair, so it moves west by the strip with them.
+set spine_x0 [expr {$margin_x + $part_w}]
+set spine_x1 $east_x
+set column_x [snap [expr {$spine_x1 - $memory_back - $mem_w}] $site_width 0.0 down]
+set upper_y  [expr {$north_y + $memory_halo}]
+set lower_y  [expr {$south_y + $part_h - $memory_halo - 2 * $mem_h}]
+set slots [list [expr {$upper_y + $mem_h}] $upper_y [expr {$lower_y + $mem_h}] $lower_y]
+foreach inst $memories y $slots {
+    place_fixed $inst $column_x $y R0 $memory_halo
+}
+
+set alley [expr {$column_x - $memory_halo - $spine_x0}]
+if {$alley < $memory_alley_min} {
+    error "floorplan: [format %.2f $alley] um in front of the miss-list pins, below $memory_alley_min um"
+}
+
+# ----------------------------------------------------------------------------
+# Pin anchors
+# ----------------------------------------------------------------------------
+
+# West and east pins hang from the centre line of the channel between the
+# partition pairs, which lies at the wide die's height.
+set floor   [um [[[lindex $partitions 2] getBBox] yMax]]
+set ceiling [um [[[lindex $partitions 0] getBBox] yMin]]
+set pin_anchors [dict create channel [expr {($floor + $ceiling) / 2.0}]]
+
+puts [format "floorplan narrow: die %.3f x %.3f um (%.3f:1, %.1f um2), partition %.3f x %.3f um" \
+    $die_w $die_h [expr {$die_w / $die_h}] [expr {$die_w * $die_h}] $part_w $part_h]
+puts [format "floorplan narrow: spine %.3f um, channels %.3f um, south channel %.3f um, alley %.3f um" \
+    [expr {$spine_x1 - $spine_x0}] [expr {$north_y - $south_y - $part_h}] $south_y $alley]
