@@ -7,7 +7,8 @@ budgets. Each row below gives a fault with its failing case, its severity, the
 fix now in the specification or the reason for none, and the run or check that
 covers it. Rows R1 to R9 come from the review of the plan before design work.
 Rows S1 to S5 come from a second review of the reset and register scheme, whose
-decisions replace part of the fix for R5. No target was relaxed.
+decisions replace part of the fix for R5. Rows S6 to S11 come from a review of
+the signed-off wide layout and its flow. No target was relaxed.
 
 
 1  Findings
@@ -172,3 +173,53 @@ plusargs.
      - The ``LANE_DONE`` register finishes a lane as if its last request had
        transferred (interface.rst, section 3.4).
      - ``+test=registers``
+   * - S6
+     - On the same routed top the ECO stage reported +64.3 ps of setup slack at
+       SS and sign-off +1.4 ps. The report took the worst path of the first
+       path group, and the port budgets took the clock arrival before the
+       extracted wires were read, 6 to 8 ps off on port paths.
+     - serious
+     - The report takes the least slack of all groups, and every routed stage
+       reads its extraction before and after the constraints. The ECO stage's
+       timing comes from a session of its own on the final database.
+     - ``make check-eco-correlation-hoorn_tag`` (5 ps), runs/hoorn_tag_eco_1.rst
+   * - S7
+     - The ECO stage routed every signal net again in each of its four rounds,
+       4,908 s of a 3 h 24 min rebuild.
+     - minor
+     - Rounds stop at the first that changes no net, at most four. Routing only
+       the changed nets is not possible with this router: on a routed
+       database it stops on DRT-1231 even with no wire removed, so it stays
+       open.
+     - runs/hoorn_tag_eco_1.rst, runs/make_signoff_3.rst
+   * - S8
+     - ``repair_design`` in the ECO stage sized a ``BUFx2`` for a 75 um net,
+       which then missed the slew limit at 398 ps, because the nets that repair
+       created had no wire at all.
+     - serious
+     - The resizer estimates the nets that it creates or changes from
+       placement and keeps the extracted wires of the rest. The upsizing
+       rounds are gone.
+     - sign-off slew and capacitance checks, runs/make_signoff_3.rst
+   * - S9
+     - The scan-enable tree grouped flops in chain order, so the fabric chain's
+       groups hung from buffers in the spine and the shift-to-fabric path ran
+       up the spine and back, 6.8 ps short before an ECO patch.
+     - serious
+     - The scan stage builds the tree for each clock domain from groups of
+       nearby loads. The ECO patch is gone.
+     - sign-off setup on the ``scan_en`` paths, runs/hoorn_tag_eco_1.rst
+   * - S10
+     - runs/signoff.csv held the first top layout's setup and hold slacks
+       (12.956 ps, 1.404 ps), not the signed-off ones.
+     - minor
+     - The file is renewed by ``signoff run --record`` from the final run.
+     - runs/signoff.csv, runs/make_signoff_3.rst
+   * - S11
+     - ``STATUS.INIT_BUSY`` never reads as 1, because every register access
+       during the walk ends ERROR.
+     - minor
+     - None in the frozen RTL. The behaviour as built is stated
+       (interface.rst, section 4.3): software polls ``STATUS`` until a read
+       ends OKAY. It stays a known weakness (plan.rst, section 8.3).
+     - ``+test=resets`` (a read during the walk must end ERROR)

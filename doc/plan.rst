@@ -735,21 +735,38 @@ lookups_per_cycle`` and ``FIGURE hit_pct``, and a separate run prints ``FIGURE
 unloaded_latency_cycles``. The figures are defined in interface.rst, section 7.
 The measured values are in runs/runs.rst.
 
+The partition testbench (``tb/tag_bank_tb.sv``) is the design's bench of
+``tag_bank``. It drives one bank at its ports and checks every result, fill
+drop, ``pending_any`` and ``init_busy`` against an atomic reference bank. Its
+runs cover resets in every pipeline stage, a one-cycle reset and a minibatch
+clear against every way of every set, forwarding at distances 1 to 4, victim
+choice, fill-done and clear timing, parity failures, and random traffic with
+and without resets. Its workload run presents the traffic that one bank sees
+in the top's workload run (0.552 lookups a cycle, 63.9% hits, 0.199 fill-dones
+a cycle) and gives the partition's power (runs/tag_bank_workload.rst).
+
 8.3  Known weaknesses
 ---------------------
 
 The following weaknesses are known and not yet answered:
 
-- A parity failure cannot be produced from the ports, because the tag RAM is
-  written only by the bank. The parity check and the ``PARITY_ERRORS`` counter
-  are therefore untested (runs/mutants_1.rst).
+- A parity failure cannot be produced from the ports, so the benches corrupt a
+  stored tag bit through a fault hook of the register-file model, which finds
+  the word by its contents (runs/mutants_2.rst). Whether an invalidation
+  rewrites a way that failed parity is not specified and not tested.
 - ``STATUS.INIT_BUSY`` cannot be read as 1, because every register access
-  during the walk is answered with ERROR.
-- The top bench alone catches 24 of 30 drawn partition mutants (80%, against
-  the release bar of 85%). The others change the partition only under an
-  operation in the cycle of a minibatch clear, in the last reset cycle or
-  during the walk, which the top never sends. The partition's own bench
-  catches them.
+  during the walk is answered with ERROR. Software learns that the walk has
+  ended from the first read that ends OKAY (interface.rst, section 4.3). The
+  RTL is frozen, so the bit stays as built.
+- The top bench alone catches 25 of 30 drawn partition mutants
+  (runs/mutants_2.rst). The others change the partition only under a
+  one-cycle reset, a lookup in the cycle of a minibatch clear or an operation
+  during the walk, none of which the top can produce, because it holds the
+  partition reset as long as the core reset and ends a minibatch only after
+  every lookup has left the banks. The partition bench catches them.
+- Three control mutants survive, none of which changes a port of its level:
+  ``walk_tail`` and the reset of ``mb_clear_q`` in one copy at the top, and the
+  reset value of ``op_valid_q`` in the partition (runs/mutants_2.rst).
 - The scan shift simulation toggles both clocks on the same edges, so a chain
   that crossed between the clocks would not be seen. The chains are stitched
   by domain, and the chain report gives each chain's clock.
@@ -759,12 +776,10 @@ The following weaknesses are known and not yet answered:
 - In this Icarus, ``$isunknown`` of a concatenation of known bits returns 1. The
   top bench uses it only in Verilator runs, and the four-state check uses a
   reduction instead.
-- The scan-enable tree groups flops in chain order, so a group can span two
-  chains and sit far from some of its flops. The fabric chain's groups came
-  out placed up the spine, and the top's ECO stage feeds them from a buffer of
-  their own (runs/hoorn_tag_route_2.rst). The tree itself is not rebuilt by
-  domain.
-- Buffers that ``repair_design`` adds in the ECO stage are sized without wires,
-  so a buffer near the driver of a long net can miss the slew limit once
-  routed. The ECO stage runs in four rounds, the last two only upsizing such
-  buffers and repairing hold.
+- The detailed router cannot take up a routed database again (DRT-1231 on the
+  routed partition with no wire removed), so every ECO round that changes a
+  net routes every signal net again.
+- The narrow revision is placed only. On the routing estimate of its placed
+  top the worst path misses by 502.4 ps, a miss buffer's credit count that
+  runs from the south end of the spine to the east channel and back, and the
+  channels hold 37.5% of the top's cell area (runs/hoorn_tag_narrow_place_1.rst).

@@ -72,16 +72,16 @@ levels before the parity tests and after them, with ``-j 4``, and again on
 both levels with the partition bench as the design's bench, with ``-j 3``. The
 results are given below.
 
-==========  ==============================  =============  =================  ===============
-Level       Benches                         All (bar 85%)  Control (bar 70%)  Design's bench
-                                                                              alone, all
-==========  ==============================  =============  =================  ===============
-hoorn_tag   top, before parity tests        29 of 30       18 of 20           same
-hoorn_tag   top, after                      30 of 30       18 of 20           same
-tag_bank    top and partition, before       29 of 30       19 of 20           24 (80.0%)
-tag_bank    top and partition, after        30 of 30       19 of 20           25 (83.3%)
-tag_bank    partition as the design's bench 30 of 30       19 of 20           same
-==========  ==============================  =============  =================  ===============
+=========  ========================================  =============  =================  ==============
+Level      Benches                                   All (bar 85%)  Control (bar 70%)  Design's bench
+                                                                                       alone, all
+=========  ========================================  =============  =================  ==============
+hoorn_tag  top, before parity tests                  29 of 30       18 of 20           same
+hoorn_tag  top, after                                30 of 30       18 of 20           same
+tag_bank   top and partition, before                 29 of 30       19 of 20           24 (80.0%)
+tag_bank   top and partition, after                  30 of 30       19 of 20           25 (83.3%)
+tag_bank   partition as the design's bench           30 of 30       19 of 20           same
+=========  ========================================  =============  =================  ==============
 
 The two survivors that the parity tests answered were caught by the
 ``registers`` run at the top and by the ``directed`` run in the partition::

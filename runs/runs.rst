@@ -34,4 +34,14 @@ Dec 24     hoorn_tag  signoff      +1.4       0          +9.9 FF   0         0  
 Dec 24     both       flat         +1         0          +10 FF    n/a       n/a    n/a                hoorn_tag_route_2.rst
 Dec 24     tag_bank   signoff      +19.9      0          +17.2 FF  0         0      97.3 x 70.2 um     make_signoff_2.rst
 Dec 24     hoorn_tag  signoff      +1.4       0          +9.9 FF   0         0      270.5 x 160.7 um   make_signoff_2.rst
+Dec 24     both       mutants      n/a        n/a        n/a       n/a       n/a    n/a                mutants_2.rst
+Dec 24     tag_bank   bench        n/a        n/a        n/a       n/a       n/a    n/a                tag_bank_workload.rst
+Dec 24     narrow     place        +14.3      0          +19.6     n/a       n/a    243.5 x 160.7 um   hoorn_tag_narrow_place_1.rst
+Dec 24     narrow     grt est.     -502.4     -61,700    n/a       0         n/a    243.5 x 160.7 um   hoorn_tag_narrow_place_1.rst
+Dec 24     tag_bank   eco          +16.5      0          +14.8 FF  n/a       0      97.3 x 70.2 um     make_signoff_3.rst
+Dec 24     tag_bank   signoff      +16.5      0          +14.8 FF  0         0      97.3 x 70.2 um     make_signoff_3.rst
+Dec 24     hoorn_tag  route        +5.7       0          +7.1 FF   0         0      270.5 x 160.7 um   make_signoff_3.rst
+Dec 24     hoorn_tag  eco          +7.6       0          +10.8 FF  n/a       0      270.5 x 160.7 um   make_signoff_3.rst
+Dec 24     hoorn_tag  signoff      +8.4       0          +10.8 FF  0         0      270.5 x 160.7 um   make_signoff_3.rst
+Dec 24     both       flat         +3         0          +11 FF    n/a       n/a    n/a                make_signoff_3.rst
 =========  =========  ===========  =========  =========  ========  ========  =====  =================  ===============================

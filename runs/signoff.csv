@@ -3,32 +3,31 @@ hoorn_tag,bench_hit_pct,73.09
 hoorn_tag,bench_hot_bank_lookups_per_cycle,0.996
 hoorn_tag,bench_lookups_per_cycle,3.364
 hoorn_tag,bench_unloaded_latency_cycles,9
-hoorn_tag,cell_area_um2,5642.65
+hoorn_tag,cell_area_um2,5540.2
 hoorn_tag,core_area_um2,41651.9
 hoorn_tag,die_area_um2,43462.3
 hoorn_tag,excepted_endpoints,554
 hoorn_tag,exceptions,14
-hoorn_tag,hold_slack_ns,0.001404
+hoorn_tag,hold_slack_ns,0.010778
 hoorn_tag,max_delays_ns,1.111
 hoorn_tag,period_ns,1.111
-hoorn_tag,power_mw,165.868
-hoorn_tag,setup_slack_ns,0.012956
+hoorn_tag,power_mw,165.552
+hoorn_tag,setup_slack_ns,0.008358
 hoorn_tag,synth_cells,34629
 hoorn_tag,timed_endpoints,34815
-hoorn_tag,wire_length_um,358579
-tag_bank,bench_hit_pct,73.09
-tag_bank,bench_hot_bank_lookups_per_cycle,0.996
-tag_bank,bench_lookups_per_cycle,3.364
-tag_bank,bench_unloaded_latency_cycles,9
-tag_bank,cell_area_um2,2842.41
+hoorn_tag,wire_length_um,346476
+tag_bank,bench_bank_fills_per_cycle,0.199
+tag_bank,bench_bank_hit_pct,63.93
+tag_bank,bench_bank_lookups_per_cycle,0.552
+tag_bank,cell_area_um2,2844.06
 tag_bank,core_area_um2,6470.2
 tag_bank,die_area_um2,6827.23
 tag_bank,excepted_endpoints,0
 tag_bank,exceptions,2
-tag_bank,hold_slack_ns,0.017165
+tag_bank,hold_slack_ns,0.014791
 tag_bank,period_ns,1.111
-tag_bank,power_mw,30.9787
-tag_bank,setup_slack_ns,0.019931
+tag_bank,power_mw,30.9586
+tag_bank,setup_slack_ns,0.016464
 tag_bank,synth_cells,16729
 tag_bank,timed_endpoints,17154
-tag_bank,wire_length_um,130750
+tag_bank,wire_length_um,126655

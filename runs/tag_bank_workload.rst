@@ -144,17 +144,17 @@ working tree whose ``build/`` links to the signed-off build, so every layout
 check judged the layout of commit ``1a12455`` and not the one that the
 changed flow will give. The verdicts are listed below.
 
-==========  =========================================  ===============  ======================================
-Level       Run                                        Verdict          Not PASS
-==========  =========================================  ===============  ======================================
-tag_bank    first workload version, runs/signoff.csv   SIGNOFF FAIL     record; N/A frozen, antenna, rebuilt,
-            as committed                                                levels, faults
-tag_bank    same, partition figures recorded            SIGNOFF PASS     N/A frozen, antenna, rebuilt, levels,
-                                                                        faults
-hoorn_tag   with that partition run (30.94 mW a copy)  SIGNOFF PASS     N/A frozen, antenna, faults
-tag_bank    final workload, figures recorded            SIGNOFF PASS     N/A frozen, antenna, rebuilt, levels,
-                                                                        faults
-==========  =========================================  ===============  ======================================
+=========  =========================================  ============  =====================================
+Level      Run                                        Verdict       Not PASS
+=========  =========================================  ============  =====================================
+tag_bank   first workload version, runs/signoff.csv   SIGNOFF FAIL  record; N/A frozen, antenna, rebuilt,
+           as committed                                             levels, faults
+tag_bank   same, partition figures recorded           SIGNOFF PASS  N/A frozen, antenna, rebuilt, levels,
+                                                                    faults
+hoorn_tag  with that partition run (30.94 mW a copy)  SIGNOFF PASS  N/A frozen, antenna, faults
+tag_bank   final workload, figures recorded           SIGNOFF PASS  N/A frozen, antenna, rebuilt, levels,
+                                                                    faults
+=========  =========================================  ============  =====================================
 
 The top was not run again whole with the final partition run. Its
 ``--only power,ir`` run, which counts each copy with the partition run's own

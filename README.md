@@ -11,30 +11,42 @@ AHB-Lite registers. It is implemented in ASAP7 for 900 MHz at SS.
 
 ![Routed top level, wide revision](doc/images/hoorn_tag_route.png)
 
-The picture shows the routed wide top (270.5 x 160.7 um) after the ECO stage:
-the four partitions at the corners, drawn as their abstracts, and the spine and
+The picture shows the routed wide top (270.5 x 160.7 um) after detailed
+routing, before the ECO stage (runs/make_signoff_3.rst): the four partitions at the corners, drawn as their abstracts, and the spine and
 channels of top logic between them. The routed partition is pictured in
 doc/images/tag_bank_route.png.
 
 ## Status
 
-Both levels of the wide revision are signed off; the narrow revision is not. The RTL is frozen at commit `d604557`
-(runs/rtl_freeze.rst), and every figure below comes from it, built with the
-flow of the commit that carries this README.
+Both levels of the wide revision are signed off, each with `signoff run
+--release`; the narrow revision is placed only. The RTL is frozen at commit
+`d604557` (runs/rtl_freeze.rst). The figures below come from the rebuild of
+runs/make_signoff_3.rst, made with the flow of commit `5d22653` and the
+benches of commit `95bec9c`.
 
-- `tag_bank` is signed off: its whole `signoff run` gives SIGNOFF PASS
-  (runs/tag_bank_signoff_1.rst).
-- `hoorn_tag` (wide revision) is routed to GDS on the designed clock trunk,
-  with a reworked power grid and bump plan and a four-round ECO stage. Its
-  whole `signoff run` gives SIGNOFF PASS, 31 checks passed
-  (runs/hoorn_tag_route_2.rst). Flat timing over both levels and the scan
-  shift simulation of all 25 chains pass.
-- `make signoff` from a clean checkout rebuilt both levels to GDS in 3 h 24 min
-  on 8 threads, with the same netlists and figures, and all 12 of its steps
-  passed (runs/make_signoff_2.rst).
-- The narrow revision is floorplanned only.
+- `tag_bank` gives SIGNOFF PASS with `--release`, 29 checks passed. Its own
+  bench is its design bench, with a workload matched to one bank of the top's
+  (runs/tag_bank_workload.rst).
+- `hoorn_tag` (wide revision) gives SIGNOFF PASS with `--release`, 31 checks
+  passed, with setup +8.4 ps at SS where it had +1.4 ps before.
+- The ECO stage times its repairs on the same parasitics and constraints as
+  sign-off: its final report lies within 5 ps of the sign-off run at every
+  corner, which `make signoff` checks (runs/hoorn_tag_eco_1.rst). Its rounds
+  stop at the first that changes nothing, and the top's stage took 3,255 s
+  instead of 4,908 s. Each round that changes a net still routes every signal
+  net again, because the detailed router stops on a routed database
+  (DRT-1231).
+- The scan-enable tree is built for each clock domain from nearby loads.
+- `make signoff` ran its flow steps from a fresh clone, brought forward twice
+  by `git pull` for the fixes that the run found. Its sign-off steps were run
+  by hand, each with `--record` and then `--release`, and the own checks by
+  their make targets (runs/make_signoff_3.rst).
+- The narrow revision is floorplanned and placed, and misses setup by 502 ps
+  on the routing estimate (runs/hoorn_tag_narrow_place_1.rst).
 
-Open items stand in `signoff/pending` with their figures. The table below
+Still open: routing only the nets that an ECO round changed (the router stops
+on a routed database), the scan-enable tree's top level, which spans half the
+die, and the narrow revision. `signoff/pending` is empty. The table below
 compares the specification's targets with the measured results.
 
 | Target | Limit | Measured | Source |
@@ -42,18 +54,18 @@ compares the specification's targets with the measured results.
 | Lookups per cycle, hashed IDs | at least 3.0 | 3.364 | bench `+test=workload`, seed 1 |
 | Hit rate of that workload | at least 70% | 73.1% | bench `+test=workload` |
 | Latency, request to response | at most 10 cycles | 9 | bench `+test=latency` |
-| Setup slack at SS, tag_bank | 0 ps | +19.9 ps | `signoff run signoff/tag_bank.toml` |
-| Hold slack, tag_bank | 0 ps | +17.2 ps (FF) | same |
-| Partition insertion from its pin, SS | 200 +/- 20 ps | 181.3 to 211.6 ps (FF 110.2 to 135.8 ps) | `make tag_bank-route`, extracted |
-| Partition skew | 40 ps | 30.3 ps | same |
-| Setup slack at SS, hoorn_tag | 0 ps | +1.4 ps | `signoff run signoff/hoorn_tag.toml`, runs/hoorn_tag_route_2.rst |
-| Hold slack, hoorn_tag | 0 ps | +9.9 ps (FF) | same |
-| Setup and hold, both levels flat | 0 ps | +1 ps, hold +16 ps (SS) and +10 ps (FF) | `make check-flat-timing`, same layout |
-| Core insertion from the corner pin, every flop of both levels | 595 ps | 360.1 to 396.7 ps at SS (mean 378.3), 19,660 flops | `make check-flat-timing` |
-| Core skew, every flop of both levels | 100 ps | 36.6 ps at SS | `make check-flat-timing` |
-| Slew at SS, hoorn_tag | 320 ps | 310 ps worst | `signoff run signoff/hoorn_tag.toml` |
-| Static IR drop, tag_bank | 1% | 0.65% | `signoff run signoff/tag_bank.toml` |
-| Static IR drop, hoorn_tag with partitions | 2% (3% in all) | 1.39% VDD, 1.57% VSS | `signoff run signoff/hoorn_tag.toml`, runs/hoorn_tag_route_2.rst |
+| Setup slack at SS, tag_bank | 0 ps | +16.5 ps | `signoff run signoff/tag_bank.toml --release`, runs/make_signoff_3.rst |
+| Hold slack, tag_bank | 0 ps | +14.8 ps (FF) | same |
+| Partition insertion from its pin, SS | 200 +/- 20 ps | 186.7 to 212.1 ps (FF 115.0 to 134.8 ps) | `make tag_bank-eco`, extracted, runs/make_signoff_3.rst |
+| Partition skew | 40 ps | 25.4 ps | same |
+| Setup slack at SS, hoorn_tag | 0 ps | +8.4 ps | `signoff run signoff/hoorn_tag.toml --release`, runs/make_signoff_3.rst |
+| Hold slack, hoorn_tag | 0 ps | +10.8 ps (FF) | same |
+| Setup and hold, both levels flat | 0 ps | +3 ps, hold +31 ps (SS) and +11 ps (FF) | `make check-flat-timing`, same layout |
+| Core insertion from the corner pin, every flop of both levels | 595 ps | 358.7 to 397.3 ps at SS (mean 378.5), 19,660 flops | `make check-flat-timing` |
+| Core skew, every flop of both levels | 100 ps | 38.6 ps at SS | `make check-flat-timing` |
+| Slew at SS, hoorn_tag | 320 ps | 315.9 ps worst | `signoff run signoff/hoorn_tag.toml --record`, runs/make_signoff_3.rst |
+| Static IR drop, tag_bank | 1% | 0.67% | `signoff run signoff/tag_bank.toml --release` |
+| Static IR drop, hoorn_tag with partitions | 2% (3% in all) | 1.39% VDD, 1.57% VSS | same |
 | DRC, LVS (kit deck and trace) | clean | 0 and clean, both levels | whole sign-off runs |
 | Partition utilization at start | 52% | 52% sized, 62.0% final | runs/tag_bank_signoff_1.rst |
 | Partition aspect | at most 1.4:1 | 1.40:1 (core 95.1 x 68.0 um) | `make tag_bank-floorplan` |
@@ -61,7 +73,7 @@ compares the specification's targets with the measured results.
 | Channels | at most 15 um (9 um narrow) | 8.9 um | `make check-floorplan-hoorn_tag` |
 | SLVT share of cells | at most 25% | 1.8% partition, 3.0% top | placement reports |
 | Coverage, lines and branches | 90% | 100%, both levels | `signoff run --only coverage` |
-| Mutants caught, all / control | 85% / 70% | 97% / 90% top, 97% / 95% partition | `signoff run --only mutants` |
+| Mutants caught, all / control | 85% / 70% | 100% / 90% top, 100% / 95% partition by its own bench | `signoff run --release`, runs/mutants_2.rst |
 
 Figures that rest on the register-file macro's typical-only timing and power
 views are estimates.
@@ -86,9 +98,9 @@ takes `tag_bank` through global placement, runs the early sign-off of both
 levels, holds the placed partition to the floorplan targets and runs the
 project's own checks with their self-tests. `make signoff` rebuilds both levels
 to GDS from a clean checkout and runs the whole sign-off of each level and every
-own check. It runs outside CI. From a clean checkout it took 3 h 24 min on 8
-threads with `SIGNOFF_JOBS=8`, most of it in the top's detailed routing and its
-four ECO rounds (runs/make_signoff_2.rst gives each stage's time).
+own check. It runs outside CI. Its flow steps took 2 h 30 min (8,978 s) on 8 threads
+for the last rebuild, of which the top's ECO stage took 3,255 s
+(runs/make_signoff_3.rst gives each stage's time).
 
 The project's own checks stand in for the targets that `signoff` does not
 measure: flat timing with insertion and skew over every flop of both levels, a
@@ -109,6 +121,7 @@ The main make targets are listed below.
 | `make check-four-state`, `check-slvt-LEVEL` | four-state reset simulation, SLVT share, each with a `-selftest` |
 | `make ci-flow` | `tag_bank` through global placement with its stage checks |
 | `make check-floorplan-LEVEL`, `check-floorplan-selftest` | floorplan and scan targets |
+| `make check-eco-correlation-LEVEL`, `-selftest` | the ECO stage's worst paths against the sign-off run, within 5 ps |
 
 `build/` holds every result and is never committed. A stage reruns when the
 content of its inputs changes.
@@ -118,7 +131,7 @@ content of its inputs changes.
 | Path | Content |
 |---|---|
 | `rtl/` | RTL, one module per file; `rtl/models/` the register-file macro model |
-| `tb/` | self-checking top testbench and reference model |
+| `tb/` | self-checking top and partition testbenches, reference model, and the port counter that matched the partition's workload to the top's |
 | `model/` | Murphi models of the protocol and the bank pipeline |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Tcl flow library, per-level setup, floorplan and grid scripts, pin tables |
