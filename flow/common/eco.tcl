@@ -117,7 +117,11 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-detailed_placement
+set legalize_options {}
+if {[info exists dpl_max_displacement]} {
+    set legalize_options [list -max_displacement $dpl_max_displacement]
+}
+detailed_placement {*}$legalize_options
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
         $inst setPlacementStatus PLACED

@@ -21,8 +21,13 @@ global_connect
 # Global placement
 # ----------------------------------------------------------------------------
 
+# A site of padding on each side of every cell, unless the level sets
+# place_padding
+if {![info exists place_padding]} {
+    set place_padding 1
+}
 global_placement -timing_driven -routability_driven -density $place_density \
-    -pad_left 1 -pad_right 1
+    -pad_left $place_padding -pad_right $place_padding
 estimate_parasitics -placement
 
 # Timing-driven placement keeps the buffers of its virtual repair

@@ -26,7 +26,15 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin_cts -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin_cts
-detailed_placement
+
+# Repair buffers a long wire where its route runs, over a hardened block
+# too. A level may let legalization carry such buffers further than the
+# tool's default reach (dpl_max_displacement, in sites and rows).
+set legalize_options {}
+if {[info exists dpl_max_displacement]} {
+    set legalize_options [list -max_displacement $dpl_max_displacement]
+}
+detailed_placement {*}$legalize_options
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion.rpt
 estimate_parasitics -global_routing
 global_connect
