@@ -6,7 +6,8 @@ BUILD   ?= build
 THREADS ?= 8
 SIGNOFF ?= signoff
 
-.PHONY: all rtl bench model synth floorplan place ci signoff signoff-tag_bank signoff-hoorn_tag clean
+.PHONY: all rtl bench model synth floorplan place ci signoff clean
+.PHONY: signoff-tag_bank signoff-hoorn_tag signoff-hoorn_tag_narrow
 
 all: place
 
@@ -31,16 +32,20 @@ ci:
 # Sign-off from a clean checkout
 # ----------------------------------------------------------------------------
 
-# Both levels to GDS, the partition's views from its final database, the
-# whole sign-off run of each level and the project's own checks. Every step
+# Both levels and both top revisions to GDS, the partition's views from its
+# final database, the whole sign-off run of each and the project's own
+# checks, with the pin lists of the two revisions compared. Every step
 # runs even when an earlier one fails, and the summary counts the failures.
 # Stage times are in each stage's "done in" line of build/signoff.log.
 SIGNOFF_JOBS ?= 4
-SIGNOFF_STEPS := tag_bank-final hoorn_tag-final signoff-tag_bank signoff-hoorn_tag \
-                 check-flat-timing check-scan-shift-tag_bank check-scan-shift-hoorn_tag \
-                 check-four-state check-slvt-tag_bank check-slvt-hoorn_tag \
-                 check-floorplan-tag_bank check-floorplan-hoorn_tag \
-                 check-eco-correlation-tag_bank check-eco-correlation-hoorn_tag
+SIGNOFF_STEPS := tag_bank-final hoorn_tag-final hoorn_tag_narrow-final \
+                 signoff-tag_bank signoff-hoorn_tag signoff-hoorn_tag_narrow \
+                 check-flat-timing check-flat-timing-hoorn_tag_narrow \
+                 check-scan-shift-tag_bank check-scan-shift-hoorn_tag check-scan-shift-hoorn_tag_narrow \
+                 check-four-state check-slvt-tag_bank check-slvt-hoorn_tag check-slvt-hoorn_tag_narrow \
+                 check-floorplan-tag_bank check-floorplan-hoorn_tag check-floorplan-hoorn_tag_narrow \
+                 check-eco-correlation-tag_bank check-eco-correlation-hoorn_tag \
+                 check-eco-correlation-hoorn_tag_narrow check-pin-lists
 
 signoff:
 	@mkdir -p $(BUILD)
@@ -61,7 +66,7 @@ signoff:
 
 # The whole sign-off run of one level, into build/signoff/LEVEL where the
 # top's levels check and the flat timing script look for it
-signoff-tag_bank signoff-hoorn_tag: signoff-%:
+signoff-tag_bank signoff-hoorn_tag signoff-hoorn_tag_narrow: signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
 
 clean:

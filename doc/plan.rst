@@ -621,6 +621,27 @@ strip, and the east pins move with the edge in the same order and spacing. West,
 north and south pins keep their coordinates. The top is placed, buffered and
 routed again within the narrower spine, with channels of 9 um at most.
 
+The narrow spine holds less free area than the top's cells take, so the
+channels carry over a third of them, and the placement is guided by the rules
+below (runs/hoorn_tag_narrow_place_1.rst and runs/hoorn_tag_narrow_route_1.rst
+give the runs that led to them).
+
+===============================  ==========  ===============================================
+Rule                             Wide        Narrow
+===============================  ==========  ===============================================
+Miss-list column clear of the    6 um        12 um, so that the east partitions' ports and
+east partitions                              the east channel's mouth route without overflow
+South channel rows               full width  within 40 um of the spine on each side, so that
+                                             the south banks' miss buffers stay beside their
+                                             ports
+Pin mouths of the west and east  none        4 um kept free in global placement, for the
+channels                                     port and hold buffers
+Placement padding                1 site      none, since the cells fill over 80% of the
+                                             free area
+Legalization reach of repair     27 um       80 um, for buffers of long nets that cross
+buffers                                      a partition on M7
+===============================  ==========  ===============================================
+
 6.8  Outlines
 -------------
 

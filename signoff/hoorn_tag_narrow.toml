@@ -2,10 +2,11 @@
 # hoorn_tag_narrow.toml  Sign-off configuration of the narrow top revision
 # ============================================================================
 
-# The narrow top is the wide top's synthesized netlist, re-placed, buffered
-# and routed in the narrower outline, so it is held to the same limits and
-# judged against that netlist. Its supply bumps are not yet committed.
-include = "signoff/hoorn_tag.limits.toml"
+# The narrow top is the wide top's netlist placed, buffered and routed again
+# in the narrower outline, so it is held to the same limits. Its supply
+# bumps are written by flow/hoorn_tag_narrow/bumps.tcl at the floorplan and
+# committed; the rebuilt check below holds the copy to the flow's.
+include = ["signoff/hoorn_tag.limits.toml", "signoff/hoorn_tag_narrow.bumps.toml"]
 design  = "designs/hoorn_tag.json"
 
 # The build folder, for a build outside the checkout (-D build=...)
@@ -22,9 +23,9 @@ gds   = "$build/hoorn_tag_narrow/final.gds"
 # ----------------------------------------------------------------------------
 
 [frozen]
-start  = "$build/hoorn_tag/synth.v"
-keep   = ["ports", "logic"]
-reason = "the narrow revision is an ECO of the frozen wide netlist: placement may only resize and buffer, and registers keep their names"
+start  = "$build/hoorn_tag/final.odb"
+keep   = ["logic", "pin_order"]
+reason = "the narrow revision is an ECO of the wide revision: the same netlist is placed again, so only sizes and buffers may differ, and every pin keeps its edge and order"
 
 # Narrow die 243.486 x 160.650 um
 [[goal]]
@@ -44,6 +45,10 @@ name = "tag_bank"
 lef  = "$build/tag_bank/views/tag_bank.lef"
 gds  = "$build/tag_bank/final.gds"
 lib  = { slow = "$build/tag_bank/views/tag_bank_slow.lib", fast = "$build/tag_bank/views/tag_bank_fast.lib", typical = "$build/tag_bank/views/tag_bank_typical.lib" }
+
+[[rebuilt]]
+committed = "signoff/hoorn_tag_narrow.bumps.toml"
+built     = "$build/hoorn_tag_narrow/power_sources.toml"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -5,7 +5,7 @@
 CHECK_DIR := $(BUILD)/checks
 
 .PHONY: check-four-state check-four-state-selftest check-slvt-selftest
-.PHONY: check-flat-timing check-flat-timing-selftest
+.PHONY: check-flat-timing check-flat-timing-selftest check-flat-timing-hoorn_tag_narrow
 .PHONY: $(LEVELS:%=check-slvt-%)
 
 # ----------------------------------------------------------------------------
@@ -100,6 +100,11 @@ check-flat-timing: asap7-libs
 	    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
 	    FLAT_SDC=$(FLAT_SDC) FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_MODES="$(FLAT_MODES)" $(FLAT_RUN)
 
+# The narrow revision against the same partition
+check-flat-timing-hoorn_tag_narrow: asap7-libs
+	@$(MAKE) --no-print-directory check-flat-timing FLAT_TOP_OUT=build/signoff/hoorn_tag_narrow \
+	    CHECK_DIR=$(CHECK_DIR)/narrow
+
 # Four copies of a two-flop partition, the last clocked through four delay
 # cells: skew and the setup of its output path must fail at SS, on
 # parasitics that annotate every net of both levels. The same partition
@@ -139,9 +144,10 @@ check-flat-timing-selftest: asap7-libs
 
 # The worst setup and hold path of each corner in the ECO stage's report
 # lies within 5 ps of the sign-off run's on the same database
-.PHONY: check-eco-correlation-selftest check-eco-correlation-tag_bank check-eco-correlation-hoorn_tag
+.PHONY: check-eco-correlation-selftest check-eco-correlation-tag_bank check-eco-correlation-hoorn_tag \
+        check-eco-correlation-hoorn_tag_narrow
 
-check-eco-correlation-tag_bank check-eco-correlation-hoorn_tag: check-eco-correlation-%:
+check-eco-correlation-tag_bank check-eco-correlation-hoorn_tag check-eco-correlation-hoorn_tag_narrow: check-eco-correlation-%:
 	@python3 scripts/eco_correlation.py --flow $(BUILD)/$*/reports/eco_slack.txt \
 	    --signoff $(BUILD)/signoff/$*/report.json --limit 5
 

@@ -21,6 +21,12 @@ shift_clocks_hoorn_tag  = clk_core clk_fabric
 shift_high_hoorn_tag    = scan_en test_mode rst_core_n rst_fabric_n
 shift_blocks_hoorn_tag  = tag_bank
 
+# The narrow revision is the same top module in another outline
+shift_clocks_hoorn_tag_narrow = $(shift_clocks_hoorn_tag)
+shift_high_hoorn_tag_narrow   = $(shift_high_hoorn_tag)
+shift_blocks_hoorn_tag_narrow = $(shift_blocks_hoorn_tag)
+shift_module_hoorn_tag_narrow = hoorn_tag
+
 # ----------------------------------------------------------------------------
 # Chains of a level
 # ----------------------------------------------------------------------------
@@ -47,7 +53,7 @@ $(LEVELS:%=check-scan-shift-%): check-scan-shift-%:
 	    netlists="$$netlists $$work/$$block.v"; \
 	    blocks="$$blocks --partition-chains $$block=$(BUILD)/$$block/reports/scan_chains.txt"; \
 	done; \
-	python3 scripts/scan_shift.py --top $* --netlist $$netlists --chains $(BUILD)/$*/reports/scan_chains.txt \
+	python3 scripts/scan_shift.py --top $(or $(shift_module_$*),$*) --netlist $$netlists --chains $(BUILD)/$*/reports/scan_chains.txt \
 	    --chain-map $$work/chain_map.txt $$blocks --clocks "$(shift_clocks_$*)" --high "$(shift_high_$*)" \
 	    --model rtl/models/fakeregfile_128x64.v --timeout $(SCAN_SHIFT_TIMEOUT) --work $$work
 

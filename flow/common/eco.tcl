@@ -77,14 +77,48 @@ if {$round > 1} {
     }
 }
 
-global_route -start_incremental
+# A level with a longer legalization reach repairs without the router's
+# incremental mode and routes again from the start (see grt.tcl)
+if {![info exists dpl_max_displacement]} {
+    global_route -start_incremental
+}
 
 # ----------------------------------------------------------------------------
 # Slew and capacitance
 # ----------------------------------------------------------------------------
 
+# Cells that were there before stay where they are, and only the new and
+# resized ones are legalized. A level may give legalization a longer reach
+# (dpl_max_displacement, in sites and rows).
+proc legalize_new_cells {} {
+    global block existing dpl_max_displacement
+    set options {}
+    if {[info exists dpl_max_displacement]} {
+        set options [list -max_displacement $dpl_max_displacement]
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $existing $name] && [dict get $existing $name] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement {*}$options
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
 if {"design" in $eco_repairs} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+    # Buffers of long wires can stand over a hardened block, beyond the
+    # reach of the legalization inside repair_timing
+    if {[info exists dpl_max_displacement]} {
+        legalize_new_cells
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -105,28 +139,13 @@ if {"timing" in $eco_repairs} {
 # Legalization and routing
 # ----------------------------------------------------------------------------
 
-# Cells that were there before stay where they are, and only the new and
-# resized ones are legalized
 set added 0
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $existing $name]} {
+    if {![dict exists $existing [$inst getName]]} {
         incr added
-    } elseif {[dict get $existing $name] eq [[$inst getMaster] getName]
-              && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
     }
 }
-set legalize_options {}
-if {[info exists dpl_max_displacement]} {
-    set legalize_options [list -max_displacement $dpl_max_displacement]
-}
-detailed_placement {*}$legalize_options
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
-    }
-}
+legalize_new_cells
 global_connect
 
 # Nets whose pins, cells or places changed
@@ -138,7 +157,11 @@ foreach net [$block getNets] {
         incr changed
     }
 }
-global_route -end_incremental -congestion_report_file $report_dir/${prefix}_congestion.rpt
+if {[info exists dpl_max_displacement]} {
+    route_globally $report_dir/${prefix}_congestion.rpt
+} else {
+    global_route -end_incremental -congestion_report_file $report_dir/${prefix}_congestion.rpt
+}
 
 # The detailed router cannot take up a routed database again: on the routed
 # partition, with no wire removed at all, it stopped on a pin that it found

@@ -92,6 +92,55 @@ if {$alley < $memory_alley_min} {
 }
 
 # ----------------------------------------------------------------------------
+# South channel reach
+# ----------------------------------------------------------------------------
+
+# Only the part of the south channel next to the spine takes cells, so its
+# rows are cut back there before the taps go in. Left open over its whole
+# length, it took the south banks' miss buffers (98% of their flops) far
+# from their ports, and their nets ran round the west edge in the 2 um
+# margin, where repair buffers cannot be legalized (DPL-0036 at global
+# routing).
+set block [ord::get_db_block]
+set reach_x0 [dbu [snap [expr {$spine_x0 - $south_reach}] $site_width 0.0 down]]
+set reach_x1 [dbu [snap [expr {$spine_x1 + $south_reach}] $site_width 0.0 up]]
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] > [dbu $south_y]} continue
+    set name   [$row getName]
+    set site   [$row getSite]
+    set y      [lindex [$row getOrigin] 1]
+    set orient [$row getOrient]
+    set pitch  [$row getSpacing]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $reach_x0 $y $orient HORIZONTAL \
+        [expr {($reach_x1 - $reach_x0) / $pitch}] $pitch
+}
+
+# The first microns inside the west and east pin mouths are kept free in
+# global placement, for the port and hold buffers that come later
+set floor_y   [[[lindex $partitions 2] getBBox] yMax]
+set ceiling_y [[[lindex $partitions 0] getBBox] yMin]
+foreach {x0 x1} [list $margin_x [expr {$margin_x + $mouth_depth}] \
+                      [expr {$core_x1 - $mouth_depth}] $core_x1] {
+    set blockage [odb::dbBlockage_create $block [dbu $x0] $floor_y [dbu $x1] $ceiling_y]
+    $blockage setSoft
+}
+
+# The 2 um margins west and east of the partitions hold no rows. Global
+# routing took long nets round the partitions there, where their repair
+# buffers could not be legalized, so the margins are closed to signal
+# routing outside the channel mouths.
+set tech [ord::get_db_tech]
+set die_top [dbu $die_h]
+foreach {x0 x1} [list 0 [dbu $margin_x] [dbu $core_x1] [dbu $die_w]] {
+    foreach {y0 y1} [list [dbu $south_y] $floor_y $ceiling_y $die_top] {
+        foreach layer {M2 M3 M4 M5 M6 M7} {
+            odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Pin anchors
 # ----------------------------------------------------------------------------
 
@@ -103,5 +152,5 @@ set pin_anchors [dict create channel [expr {($floor + $ceiling) / 2.0}]]
 
 puts [format "floorplan narrow: die %.3f x %.3f um (%.3f:1, %.1f um2), partition %.3f x %.3f um" \
     $die_w $die_h [expr {$die_w / $die_h}] [expr {$die_w * $die_h}] $part_w $part_h]
-puts [format "floorplan narrow: spine %.3f um, channels %.3f um, south channel %.3f um, alley %.3f um" \
-    [expr {$spine_x1 - $spine_x0}] [expr {$north_y - $south_y - $part_h}] $south_y $alley]
+puts [format "floorplan narrow: spine %.3f um, channels %.3f um, south channel %.3f um, alley %.3f um, south reach %.1f um" \
+    [expr {$spine_x1 - $spine_x0}] [expr {$north_y - $south_y - $part_h}] $south_y $alley $south_reach]

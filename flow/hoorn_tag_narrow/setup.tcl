@@ -31,6 +31,14 @@ set strip_width      27.054
 # the pins is then 22.5 um.
 set memory_back      12.0
 
+# The south channel takes cells only within this distance of the spine on
+# each side, so that the south banks' logic stays beside their ports
+set south_reach      40.0
+
+# Depth of the pin mouths of the west and east channels that global
+# placement leaves free
+set mouth_depth      4.0
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -39,3 +47,9 @@ set memory_back      12.0
 # area outside the blocks against 40% on the wide die. The wide density
 # target of 45% lies below that, which the placer refuses.
 set place_density    0.70
+
+# With a site of padding on each side the cells filled 97% of the free area,
+# and the 2,063 hold buffers of the tree stage found no site within reach of
+# the request pins' port buffers (DPL-0036). Without padding the placer
+# leaves room for them.
+set place_padding    0
