@@ -3,11 +3,43 @@ Hoorn-TAG integration notes
 ===========================
 
 Hoorn-TAG is one cache channel's tag and reindex block, placed eight times on the
-accelerator. These notes give what the chip around it must provide. The ports
-and registers are specified in interface.rst and the floorplan in plan.rst.
+accelerator. These notes give what the chip around it must provide and what it
+receives. The ports and registers are specified in interface.rst and the
+floorplan in plan.rst.
+
+Two revisions of the top are delivered, wide and narrow. The wide revision is
+signed off, and its measured figures come from the rebuild and sign-off runs of
+runs/make_signoff_3.rst. The narrow revision is routed but not signed off
+(runs/hoorn_tag_narrow_route_1.rst). Its figures that follow from its
+construction (outline, pins and bumps) are given here, and its measured
+figures are not yet available.
 
 
-1  Clocks
+1  Outline
+==========
+
+Both revisions are rectangles of the same height with their origin at the
+southwest corner. The outlines are given below.
+
+===================  ==================  ==================
+Figure               Wide                Narrow
+===================  ==================  ==================
+Width                270.540 um          243.486 um
+Height               160.650 um          160.650 um
+Area                 43,462.3 um2        39,116.0 um2
+Aspect               1.68:1              1.52:1
+Signal layers        M1 to M7            M1 to M7
+Supply layers        M8, M9 (pins)       M8, M9 (pins)
+===================  ==================  ==================
+
+The four ``tag_bank`` partitions stand at the corners of the die, with the
+top's logic in a spine between them. The narrow revision gives up a strip of
+27.054 um on the east side. The partitions route signals on M1 to M6 and the
+top on M2 to M7, and M8 and M9 carry only power. The abstract blocks every layer up to M9 over the whole die, so the
+chip routes no wire over the block.
+
+
+2  Clocks
 =========
 
 The block takes the two clocks below. They are asynchronous to each other, and
@@ -16,16 +48,42 @@ the block crosses between them only through its own synchronizers.
 ==============  ==========  ==========  =============================================
 Clock           Functional  Shift       Entry
 ==============  ==========  ==========  =============================================
-``clk_core``    1.111 ns    10 ns       south edge at the southwest corner
-``clk_fabric``  2.5 ns      10 ns       south edge, above the AHB-Lite pins
+``clk_core``    1.111 ns    10 ns       south edge, M5, x = 1.020 um at the
+                                        southwest corner
+``clk_fabric``  2.5 ns      10 ns       south edge, M5, x = 137.436 um, east of the
+                                        AHB-Lite pins
 ==============  ==========  ==========  =============================================
 
 The core tree has at most 595 ps of insertion from the ``clk_core`` pin to every
 flop, partitions included, with at most 100 ps of skew, so that the block
-balances with its neighbours.
+balances with its neighbours. The insertion measured on the routed wide
+revision by ``make check-flat-timing`` is given below, over every flop of both
+levels. It is counted from the clock edge at the pin, driven by the
+``BUFx4_ASAP7_75t_R`` that the constraints assume, so the driver's own delay
+is included.
+
+===================================  =======================  =======================================
+Figure                               Wide                     Narrow
+===================================  =======================  =======================================
+``clk_core`` at SS, 19,660 flops     358.7 to 397.3 ps,       not measured
+                                     mean 378.5, skew 38.6
+``clk_core`` at FF                   221.9 to 257.2 ps,       not measured
+                                     mean 240.9, skew 35.3
+Partition clock pins, SS and FF      177.7 to 181.4 ps,       not measured
+                                     115.9 to 119.2 ps
+``clk_fabric`` at SS, 111 flops      132.4 to 141.2 ps        not measured
+``clk_fabric`` at FF                 75.9 to 84.6 ps          not measured
+===================================  =======================  =======================================
+
+These figures, and not the timing models' clock tree arcs, serve for balancing
+(section 10.1).
+
+A neighbour that exchanges signals with the block on ``clk_core`` should clock
+its port registers at the mean arrival given in section 4, because the port
+budgets count from it.
 
 
-2  Resets
+3  Resets
 =========
 
 ``rst_core_n`` and ``rst_fabric_n`` are active low and may change at any time.
@@ -51,8 +109,46 @@ outstanding work for this channel. The bring-up then runs in this order:
    after the reset.
 3. Software writes ``CTRL`` with ``ENABLE`` = 1 and the lanes in use.
 
+Both reset pins are timed only to their first synchronizer stage, within
+1,111 ps of the pin, and have no hold check.
 
-3  System rules
+
+4  Port budgets
+===============
+
+Every port is budgeted for a ``BUFx4_ASAP7_75t_R`` driver or load with 5 fF
+outside the block. The budget of an interface is the time that the chip may
+use outside the block, given once for inputs and outputs alike, with minimum
+delays of 0 ps. It counts from the clock edge at the mean arrival of the
+block's own registers on that clock, which the sign-off run of
+runs/make_signoff_3.rst measured at 376.0 ps (SS), 285.3 ps (TT) and
+235.1 ps (FF) for ``clk_core`` and 135.9, 98.9 and 79.2 ps for
+``clk_fabric``. The functional budgets are given below.
+
+==================================  ============  ==========  =========================
+Interface                           Clock         Budget      Ports
+==================================  ============  ==========  =========================
+Request lanes                       clk_core      450 ps      ``req_*``
+Response lanes                      clk_core      560 ps      ``rsp_*``
+Miss stream and fill-done           clk_core      500 ps      ``miss_*``, ``fill_*``
+AHB-Lite                            clk_fabric    1,000 ps    ``ahb_*``
+Scan chains 0 to 23, test controls  clk_core      333 ps      ``scan_in[23:0]``,
+                                                              ``scan_out[23:0]``,
+                                                              ``scan_en``,
+                                                              ``test_mode``
+Scan chain 24                       clk_fabric    750 ps      ``scan_in[24]``,
+                                                              ``scan_out[24]``
+==================================  ============  ==========  =========================
+
+In shift mode every port except the held ones takes 3,000 ps on either side,
+30% of the 10 ns shift cycle, against its own clock. ``scan_en``,
+``test_mode`` and both resets are held at 1 there. The constraints are
+``constraints/hoorn_tag.func.sdc`` and ``constraints/hoorn_tag.shift.sdc``,
+which both revisions share. The hand-off carries them as the timer holds them,
+with every budget's reference resolved (section 10.2).
+
+
+5  System rules
 ===============
 
 The block relies on the rules below, which it cannot check itself.
@@ -60,7 +156,7 @@ The block relies on the rules below, which it cannot check itself.
 * The sampler does not send requests of minibatch N+1 until the gather engine
   has read every slot of minibatch N. The block ends a minibatch when its
   responses have transferred, and a miss of the next minibatch may then evict a
-  slot that has not been read.
+  slot that has not been read (interface.rst, section 2.7).
 * The gather engine reads a slot reported with pending = 1 only after the
   feature loader has filled it. For a bypass it fetches the feature itself.
 * The feature loader sends exactly one fill-done for each miss record, once the
@@ -70,30 +166,63 @@ The block relies on the rules below, which it cannot check itself.
   is finished.
 
 
-4  Pins
+6  Pins
 =======
 
 Pins follow the data flow. Their coordinates are given by the committed table
-``flow/pins/hoorn_tag.pins``.
+``flow/pins/hoorn_tag.pins``, and each revision's pin list is part of its
+hand-off. The edges are given below, with the span of each edge's pin
+centres. Coordinates across the edge are those of the edge itself.
 
-===========  ===================================================  ===========
-Edge         Ports                                                Layers
-===========  ===================================================  ===========
-West         request lanes, at the mouth of the west channel      M4, M6
-North        response lanes, above the spine                      M5
-East         miss stream and fill-done, at the mouth of the east  M4, M6
-             channel
-South        AHB-Lite, resets, scan, ``clk_fabric``, and          M5
-             ``clk_core`` at the southwest corner
-===========  ===================================================  ===========
+=====  ==================================  ======  =====  ===================  ===================
+Edge   Ports                               Layers  Pins   Wide span            Narrow span
+=====  ==================================  ======  =====  ===================  ===================
+West   request lanes, at the mouth of the  M4, M6  140    y = 79.548 to        as wide
+       west channel                                       87.632 um
+North  response lanes, above the spine     M5      68     x = 104.028 to       as wide
+                                                          132.060 um
+East   miss stream and fill-done, at the   M4, M6  96     y = 80.556 to        as wide, on the edge
+       mouth of the east channel                          86.608 um, x =       at x = 243.486 um
+                                                          270.540 um
+South  AHB-Lite, resets, scan,             M5      142    x = 1.020 to         as wide
+       ``clk_fabric``, and ``clk_core``                   137.436 um
+       at the southwest corner
+=====  ==================================  ======  =====  ===================  ===================
 
 North and south pins lie in the western 85% of their edges. Because they keep
 their coordinates in the narrow revision, they stay west of 85% of the narrow
-width. Each port is budgeted for a ``BUFx4_ASAP7_75t_R`` driver or load with 5
-fF outside the block.
+width. The two pin lists differ only on the east edge, where each pin keeps
+its y coordinate and its order.
 
 
-5  Scan
+7  Power
+========
+
+The supply pins are the M9 straps of the top's mesh, fed by flip-chip bumps on
+a 35 um grid with 16 um pads, VDD and VSS in a checkerboard. The grid is centred
+on the die, and the bump in its southwest corner is VDD. The bumps of each
+revision are given below. ``flow/hoorn_tag/bumps.tcl`` places them, and
+``signoff/hoorn_tag.bumps.toml`` holds the wide revision's feed points.
+
+==============================  ========================  =======================================
+Figure                          Wide                      Narrow
+==============================  ========================  =======================================
+Grid, columns by rows           8 by 5                    7 by 5
+First bump centre               x = 12.770, y = 10.325    x = 16.743, y = 10.325
+Bumps, VDD and VSS              40, 20 and 20             35, 18 and 17
+Static IR drop at TT (0.70 V)   1.39% VDD, 1.57% VSS      not measured
+                                (11.0 mV worst)
+Power in the workload run       165.6 mW                  not measured
+==============================  ========================  =======================================
+
+Of the 3% drop allowed on each rail, the top takes 2% of the supply from its
+bumps to the partitions' M6 straps and each partition 1% below them
+(plan.rst, section 5.4). The drop is measured from the bumps, so any drop in
+the package and the bumps comes on top of it. Each register-file macro is
+counted at 1.5 mW.
+
+
+8  Scan
 =======
 
 The block has 25 scan chains, shifted at 100 MHz with both clocks at 10 ns.
@@ -101,35 +230,188 @@ The block has 25 scan chains, shifted at 100 MHz with both clocks at 10 ns.
 operation, and both resets are held high. ``test_mode`` opens every clock gate
 and takes the reset synchronizers out of the path. ``scan_in[4k+3:4k]`` and
 ``scan_out[4k+3:4k]`` serve partition ``u_bank{k}``, bits 23:16 the top's core
-domain and bit 24 its fabric domain. No chain mixes clocks. Scan inputs and
-outputs are budgeted at 30% of the 10 ns shift period outside the block.
+domain and bit 24 its fabric domain. No chain mixes clocks.
 
 
-6  Revisions
+9  Revisions
 ============
 
 Two top revisions are delivered, and the chip uses the one that fits the feature
 loader's approved floorplan. The narrow revision gives up a strip of 10% of the
 width on the east side for the loader's prefetch buffer. Its east edge and east
 pins move west by that strip, with the pins in the same order and spacing.
-West, north and south pins keep their coordinates, so the two pin lists differ
-only on the east edge. The die sizes are given in plan.rst, section 6.1.
+West, north and south pins keep their coordinates. Both revisions contain the
+same synthesized netlist, the same four partitions and the same ports. The
+sign-off results are given below.
+
+=============================  ===========================  =======================================
+Figure                         Wide                         Narrow
+=============================  ===========================  =======================================
+Sign-off                       PASS with ``--release``,     not run, as the revision has no final
+                               31 checks                    database yet
+Setup slack at SS              +8.4 ps                      not measured
+Hold slack at FF               +10.8 ps                     not measured
+Flat timing, both levels       setup +3 ps, hold +11 ps     not measured
+Placed cells of the top        36,908                       not measured
+=============================  ===========================  =======================================
+
+The register-file macro ``fakeregfile_128x64`` has a timing and power view at
+the typical corner only, which is read at every corner. The slacks above, the
+timing models of section 10, the partitions' own views, the power and the
+static IR drop therefore rest on it and are estimates. The outlines, pins,
+bumps and clock insertion do not depend on it.
 
 
-7  Hand-off views
-=================
+10  Hand-off views
+==================
 
-Each revision is handed off with the views below, built by ``make handoff``.
+Each revision is handed off with the views below, which ``make handoff``
+writes into ``build/handoff/LEVEL`` (``hoorn_tag`` for the wide revision,
+``hoorn_tag_narrow`` for the narrow one) from the revision's final database.
+``make handoff-LEVEL`` builds one revision and fails when its final database
+is missing. Each folder holds ``MANIFEST.txt``, which lists every file with its
+source and its sha256.
 
-=========  ===============================================================
-View       Content
-=========  ===============================================================
-GDS        the full layout, partitions and macros merged
-LEF        the abstract, with pins, blockages and the M9 supply pins
-Liberty    timing models at SS, TT and FF, each written with one corner
-           loaded
-Netlist    the final Verilog netlist of the top and the partition
-SPEF       extracted parasitics of the top and the partition
-SDC        the ``func`` and ``shift`` constraints
-Pin list   every pin with its edge, layer and coordinates
-=========  ===============================================================
+==================================  ========================================================
+File                                Content
+==================================  ========================================================
+``LEVEL.gds``                       the full layout, with the partitions merged and each
+                                    register-file macro as an empty cell, as the kit has
+                                    no layout for it
+``LEVEL.lef``                       the abstract, with the pins, a blockage on every layer
+                                    used, and the M9 supply straps as pins
+``LEVEL_slow.lib``,                 timing models at SS, FF and TT
+``LEVEL_fast.lib``,
+``LEVEL_typical.lib``
+``LEVEL.v``                         the final Verilog netlist of the top, without filler
+                                    and tap cells, with the partitions as ``tag_bank``
+                                    instances
+``LEVEL_SS.spef``,                  extracted parasitics of the top, one file for each
+``LEVEL_FF.spef``,                  corner
+``LEVEL_TT.spef``
+``LEVEL_func_SS.sdc`` to            the constraints of each mode at each corner, written
+``LEVEL_shift_TT.sdc`` (six files)  by the timer, which are the ones to use
+``source/hoorn_tag.func.sdc``,      the flow's constraints, kept for their comments only
+``source/hoorn_tag.shift.sdc``
+``LEVEL.pins.txt``                  every signal pin with its edge, layer and coordinates
+==================================  ========================================================
+
+The parasitics are those of the sign-off run when that run judged the same
+final database, else those of the flow's ECO stage, and ``MANIFEST.txt`` says
+which. ASAP7's extraction rules have one corner, so the three files come from
+one extraction. The netlist of the partition and its parasitics stay with the
+partition's own views and are not part of the top's hand-off.
+
+
+10.1  Timing models
+-------------------
+
+Each timing model is written in a session with only its corner loaded, so that
+the fast model does not take the slow clock-to-output. The functional
+constraints are read with the clock tree built and the routed parasitics, and
+without a driving cell on the clock ports, so that the chip's own clock driver
+takes its place. The model covers the top's ports: its arcs are the port paths,
+clock tree included, so clock-to-output counts from the clock pin. The four
+``tag_bank`` copies and the four register-file macros of the miss list are
+macros inside the top and are not cells of the model. A port path that runs into
+a partition (the partitions' scan ports) takes its arcs from the partition's
+view at the same corner.
+
+The models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs must not
+be used for balancing. ``write_timing_model`` picks the earliest and the latest
+register clock pin by the arrival at the pin plus, at a partition's clock pin,
+the partition view's own clock tree latency. It then writes the arrival at the
+picked pin alone. When a partition pin is picked, the figure stops at the
+partition's clock pin and leaves out the partition's tree. The figures also
+leave out the 5% derates of the constraints and the clock driver. Clock
+insertion for balancing is taken from section 2.
+
+In the hand-off written from the final database of runs/make_signoff_3.rst,
+the latest partition path at FF is 0.9 ps later than the top's latest flop, so
+the FF model's maximum for ``clk_core`` ends at a partition pin and lies below
+its minimum. The figures of the ``clk_core`` rise, without derates or driver,
+are given below.
+
+======  =================  =================  ======================  =====================
+Corner  Model min to max   Top's own flops    Partition clock pin     Partition pin plus
+                                              (latest)                its view's maximum
+======  =================  =================  ======================  =====================
+SS      340.5 to 394.9 ps  340.5 to 394.9 ps  174.2 ps                390.0 ps
+FF      212.6 to 116.5 ps  212.6 to 254.4 ps  116.5 ps                255.2 ps
+TT      258.4 to 304.7 ps  258.4 to 304.7 ps  137.3 ps                303.1 ps
+======  =================  =================  ======================  =====================
+
+The minimum is right at every corner, but narrowly at SS: the earliest
+partition path there (165.1 ps to the pin and 176.1 ps inside) is 0.7 ps
+later than the top's earliest flop. A rebuild can therefore move the fault to
+another corner or to the minimum, and ``MANIFEST.txt`` lists each model's
+figures and marks a maximum below its minimum.
+
+
+10.2  Constraints
+-----------------
+
+The constraint files to use are ``LEVEL_MODE_CORNER.sdc``. Each is written by
+``write_sdc`` in a session with its corner alone loaded, the final database,
+the routed parasitics and the built clock tree, after its mode's constraints
+have been read as sign-off reads them, clock drivers included. The flow's own
+files, kept under ``source/``, source the sign-off installation's ``sdc.tcl``
+for ``at_mean_arrival``, so they cannot be read without it. The written files
+need nothing outside themselves. What they contain is given below.
+
+=========================  ==========================================================
+Item                       As written
+=========================  ==========================================================
+Clocks                     both clocks with their periods and uncertainty, and
+                           ``set_propagated_clock``
+Port budgets               each port's ``-min`` and ``-max`` delay with
+                           ``-add_delay`` and the ``-reference_pin`` that
+                           ``at_mean_arrival`` chose, the clock pin of the register
+                           nearest the mean arrival at that corner and mode
+Drive and load             ``set_driving_cell`` of ``BUFx4_ASAP7_75t_R`` on every
+                           input, clocks included, and 5 fF on every output
+Exceptions                 the crossing and reset bounds, and in shift mode the case
+                           analysis on ``scan_en``, ``test_mode`` and both resets
+Derates                    5% early and late, and 10% on ``fakeregfile_128x64``
+Units                      ps and fF, those of the kit's Liberty files, which the
+                           files do not state
+=========================  ==========================================================
+
+The reference pin differs between corners, which is why each corner has its
+own file. In functional mode the ``clk_core`` budgets refer to
+``g_lane[1].u_rob.skid_data[0]_reg/CLK`` at SS,
+``g_bank[3].u_queue.entry[401]_reg/CLK`` at FF and
+``g_bank[3].u_queue.entry[247]_reg/CLK`` at TT, the pins that the sign-off run
+chose as well. Because the budgets refer to a register inside the top, the
+files time the netlist of section 10 with its parasitics, alone or flat in the
+chip, and not the timing models. The comments that give the reasons for the
+exceptions are lost in writing and stand in the source files.
+
+In shift mode the ``clk_core`` reference pins differ from those of the sign-off
+run. The kit's ``ICGx*`` views put a ``when`` condition on the clock arc, and
+with the test enable held at 1 OpenSTA passes no rising edge through it. The
+1,024 registers behind the four lane clock gates therefore have no clock in
+the writing session, and ``at_mean_arrival`` chooses among the other 5,659. The
+sign-off run reads the gates without the condition and chooses the functional
+pins. The pins of the written shift files arrive 1.3 ps (SS), 0.6 ps (FF) and
+0.9 ps (TT) earlier, so their shift budgets start that much earlier. Timed
+with the kit's views, port paths into and out of the gated registers carry no
+check in shift mode. The ``clk_fabric`` pins are the sign-off run's in both
+modes.
+
+``make handoff`` reads each written file again in a fresh OpenROAD session with
+the same corner, database and parasitics, in which nothing of the sign-off
+installation is loaded, and fails when any port's setup or hold slack differs
+by more than 1 ps from the writing session. The results for the wide revision,
+from the final database of runs/make_signoff_3.rst, are given below.
+
+======  ======  =====  ================
+Mode    Corner  Ports  Worst difference
+======  ======  =====  ================
+func    SS      444    0.0000 ps
+func    FF      444    0.0000 ps
+func    TT      444    0.0000 ps
+shift   SS      444    0.0000 ps
+shift   FF      444    0.0000 ps
+shift   TT      444    0.0000 ps
+======  ======  =====  ================

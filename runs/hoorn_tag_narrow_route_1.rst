@@ -43,13 +43,12 @@ Run   Change                                            Result
                                                         GRT-0229, an edge's usage read 65535)
 9     edge margins closed to signal routing (M2 to M7)  same router failure at another edge
       outside the channel mouths
-10    repair without the incremental mode, a new global  stage passes; worst slack -220.8 ps on the
-      routing after each legalization                   routing estimate
+10    repair without the incremental mode, and a new    stage passes; worst slack -220.8 ps on the
+      global routing after each legalization            routing estimate
 ====  ================================================  ==============================================
 
 Run 2's blockage stood over existing taps, so the rows were cut instead. Run
-5 gave the reach as 1000 by 160, which the tool reads in um. Runs 1 and 3 to
-10 gave the same placement at each stage where their inputs matched.
+5 gave the reach as 1000 by 160, which the tool reads in um.
 
 Results
 =======
@@ -92,12 +91,67 @@ empty beyond 40 um of the spine, and no edge overflows.
 .. image:: ../doc/images/hoorn_tag_narrow_grt.png
    :width: 600
 
+Detailed routing and ECO
+========================
+
+Detailed routing was started from this stage with::
+
+   make hoorn_tag_narrow-final THREADS=8
+
+It took 1,905 s (the wide top 1,356 s) and ended with 0 router violations.
+On the extracted wires the worst setup slack at SS was -155.2 ps (TNS
+-3.44 ns) and the worst hold slack at FF -8.5 ps (TNS -30.9 ps). The ECO
+stage's first round found 130 setup endpoints at -152.5 ps and reported
+them repaired with 20 resized cells and 7 pin swaps::
+
+       0* |  0 |  0 |  0 | 0 | 0 | +0.0% | -152.506 | ... | u_minibatch.g_lane\[1\].owed\[3\]_reg/D
+     157* |  0 | 20 |  0 | 0 | 7 | +0.0% |   11.792 | ... | u_intake.skid_id\[65\]_reg/D
+
+A resized driver's net is estimated again from placement, which sees the
+long detoured nets of this placement as short, so the repair does not
+buffer them, as at global routing. The round added 161 cells, changed 445
+nets and routed all 37,980 signal nets again.
+
+Frozen netlist
+==============
+
+``signoff run signoff/hoorn_tag_narrow.toml --only frozen`` with the tree
+stage's database of the first run, nets renamed as the routing stage does,
+failed logic on 6,268 registers ("its cell or an input differs") and then on
+the 9 top chain outputs; pin_order passed. Every register input of the routed
+database was then compared with the wide final database, tracing through
+buffers to the first other cell, in a session outside the flow. The table
+below gives what differs.
+
+=========================  ==========================================
+Difference                 Registers
+=========================  ==========================================
+Scan input (SI)            6,308 of 6,679
+Cell size (SDFHx1, x2)     35
+Data input (D)             1, a tie cell named after its register
+                           (``merge_count[2]_reg_5412`` against
+                           ``_4829``)
+Clock, scan enable         none
+=========================  ==========================================
+
+The configuration therefore excepts the registers and the scan outputs, with
+that reason. With the except the check passed on the first run's tree stage database.
+
 Open
 ====
 
 - Detailed routing was started from this stage at -220.8 ps on the routing
-  estimate, not with timing nearly met. The ECO stage then repairs on the
-  extracted wires, which see the long nets as they are.
+  estimate, not with timing nearly met, and the ECO stage's repair is blind to
+  the long nets in the same way. The placement is the cause: the lane logic
+  of ``u_minibatch`` and part of the miss list sit in the east channel, far
+  from the north pins and the ports that feed them. Regions that keep them in
+  the spine, with other logic moved to the channels, were not tried.
+- The narrow revision has no final database, so its sign-off run, its flat
+  timing, scan shift simulation, IR drop and hand-off views were not run. The
+  floorplan check (11 items) and the SLVT share (3.06%) pass on its routed
+  database, and its pin list, read from the routed database, passes the
+  comparison with the wide final database (350 pins unchanged, 96 east pins
+  moved 27.054 um west, runs/pin_lists_1.txt).
 - Timing repair at global routing without the incremental mode is blind to
   long nets, as above. Reading the routing estimate for the nets that it does
   not change was not tried.

@@ -26,7 +26,7 @@ gds   = "$build/hoorn_tag_narrow/final.gds"
 start  = "$build/hoorn_tag/final.odb"
 keep   = ["logic", "pin_order"]
 except = ["*_reg", "scan_out[*]"]
-reason = "the narrow revision is the wide revision's netlist placed again: only sizes and buffers may differ, and every pin keeps its edge and order. Its scan chains are stitched again by location, so the scan input of most registers differs (6,259 of 6,679) and so does the last register of each of the top's nine chains at its scan_out port, and these are excepted; a comparison of every other register input with the wide database found only sizes and one renamed tie cell (runs/hoorn_tag_narrow_signoff_1.rst)"
+reason = "the narrow revision is the wide revision's netlist placed again: only sizes and buffers may differ, and every pin keeps its edge and order. Its scan chains are stitched again by location, so the scan input of most registers differs (6,308 of 6,679 on the routed database) and so does the last register of each of the top's nine chains at its scan_out port, and these are excepted; a comparison of every other register input with the wide database found only sizes and one renamed tie cell (runs/hoorn_tag_narrow_route_1.rst)"
 
 # Narrow die 243.486 x 160.650 um
 [[goal]]

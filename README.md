@@ -19,35 +19,42 @@ doc/images/tag_bank_route.png.
 ## Status
 
 Both levels of the wide revision are signed off, each with `signoff run
---release`; the narrow revision is placed only. The RTL is frozen at commit
-`d604557` (runs/rtl_freeze.rst). The figures below come from the rebuild of
+--release`. The narrow revision (`hoorn_tag_narrow`) is routed but has no final
+database and is not signed off (runs/hoorn_tag_narrow_route_1.rst). The RTL is frozen at commit `d604557`
+(runs/rtl_freeze.rst). The wide figures below come from the rebuild of
 runs/make_signoff_3.rst, made with the flow of commit `5d22653` and the
-benches of commit `95bec9c`.
+benches of commit `95bec9c`. A rebuild of both wide levels from a fresh clone
+of commit `5ee27ab` gave the same databases, file for file
+(runs/rebuild_check_1.rst). Release 1.0 has not been made: `make signoff`
+has not yet rebuilt both levels and both revisions from a clean checkout.
 
 - `tag_bank` gives SIGNOFF PASS with `--release`, 29 checks passed. Its own
   bench is its design bench, with a workload matched to one bank of the top's
   (runs/tag_bank_workload.rst).
 - `hoorn_tag` (wide revision) gives SIGNOFF PASS with `--release`, 31 checks
-  passed, with setup +8.4 ps at SS where it had +1.4 ps before.
+  passed.
 - The ECO stage times its repairs on the same parasitics and constraints as
   sign-off: its final report lies within 5 ps of the sign-off run at every
-  corner, which `make signoff` checks (runs/hoorn_tag_eco_1.rst). Its rounds
-  stop at the first that changes nothing, and the top's stage took 3,255 s
-  instead of 4,908 s. Each round that changes a net still routes every signal
-  net again, because the detailed router stops on a routed database
-  (DRT-1231).
-- The scan-enable tree is built for each clock domain from nearby loads.
-- `make signoff` ran its flow steps from a fresh clone, brought forward twice
-  by `git pull` for the fixes that the run found. Its sign-off steps were run
-  by hand, each with `--record` and then `--release`, and the own checks by
-  their make targets (runs/make_signoff_3.rst).
-- The narrow revision is floorplanned and placed, and misses setup by 502 ps
-  on the routing estimate (runs/hoorn_tag_narrow_place_1.rst).
+  corner, which `make signoff` checks (runs/hoorn_tag_eco_1.rst). Each round
+  that changes a net still routes every signal net again, because the
+  detailed router stops on a routed database (DRT-1231); destroying the wires
+  of the nets that it names as well and routing again was not tried.
+- The narrow revision is the wide top's netlist placed, buffered and routed
+  again in an outline 27.054 um narrower. Its spine holds less free area than
+  the top's cells, and its placement is guided by the rules of plan.rst,
+  section 6.7. It reached global routing without overflow at -220.8 ps on the
+  routing estimate and -155.2 ps after detailed routing; its ECO stage cannot
+  repair the long nets that this placement leaves (runs/hoorn_tag_narrow_route_1.rst).
+- The pin lists of the two revisions are compared by `make check-pin-lists`
+  and pass on the narrow routed database (runs/pin_lists_1.txt).
+- `make handoff` writes each revision's views (doc/integration.rst, section
+  10), checked on the wide revision only.
 
-Still open: routing only the nets that an ECO round changed (the router stops
-on a routed database), the scan-enable tree's top level, which spans half the
-die, and the narrow revision. `signoff/pending` is empty. The table below
-compares the specification's targets with the measured results.
+Still open: the narrow revision's sign-off, release 1.0, routing only the nets
+that an ECO round changed, and the scan-enable tree's top level, which spans
+half the die. `signoff/pending` is empty. The table below compares the
+specification's targets with the measured results of the wide revision; the
+narrow revision's figures are in its run records.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -97,8 +104,8 @@ It runs `signoff` on both levels for lock, design, bench, mutants and coverage,
 takes `tag_bank` through global placement, runs the early sign-off of both
 levels, holds the placed partition to the floorplan targets and runs the
 project's own checks with their self-tests. `make signoff` rebuilds both levels
-to GDS from a clean checkout and runs the whole sign-off of each level and every
-own check. It runs outside CI. Its flow steps took 2 h 30 min (8,978 s) on 8 threads
+and both top revisions to GDS from a clean checkout and runs the whole sign-off
+of each, every own check and the pin-list comparison. It runs outside CI. Its flow steps took 2 h 30 min (8,978 s) on 8 threads
 for the last rebuild, of which the top's ECO stage took 3,255 s
 (runs/make_signoff_3.rst gives each stage's time).
 
@@ -122,6 +129,9 @@ The main make targets are listed below.
 | `make ci-flow` | `tag_bank` through global placement with its stage checks |
 | `make check-floorplan-LEVEL`, `check-floorplan-selftest` | floorplan and scan targets |
 | `make check-eco-correlation-LEVEL`, `-selftest` | the ECO stage's worst paths against the sign-off run, within 5 ps |
+| `make hoorn_tag_narrow-STAGE`, `check-*-hoorn_tag_narrow` | the narrow revision's stages from the floorplan on, on the frozen netlist and partition views, and its own checks |
+| `make check-pin-lists`, `-selftest` | pin lists of both revisions from their final databases, compared |
+| `make handoff`, `handoff-LEVEL` | hand-off views of each revision from its final database |
 
 `build/` holds every result and is never committed. A stage reruns when the
 content of its inputs changes.
