@@ -110,7 +110,16 @@ them repaired with 20 resized cells and 7 pin swaps::
 A resized driver's net is estimated again from placement, which sees the
 long detoured nets of this placement as short, so the repair does not
 buffer them, as at global routing. The round added 161 cells, changed 445
-nets and routed all 37,980 signal nets again.
+nets and routed all 37,980 signal nets again, with 0 router violations. The
+second round read on the extracted wires::
+
+   Corner       WNS (ps)     TNS (ps)    Hold (ps)     Hold TNS
+   SS             -133.5      -2641.8         29.8          0.0
+   FF               98.4          0.0          9.7          0.0
+
+so the first round mended hold and took 19 ps off the worst setup path. The
+second round was still running when this record was written, and the stage
+repeats rounds up to four.
 
 Frozen netlist
 ==============

@@ -45,6 +45,9 @@ Dec 24     hoorn_tag  eco          +7.6       0          +10.8 FF  n/a       0  
 Dec 24     hoorn_tag  signoff      +8.4       0          +10.8 FF  0         0      270.5 x 160.7 um   make_signoff_3.rst
 Dec 24     both       flat         +3         0          +11 FF    n/a       n/a    n/a                make_signoff_3.rst
 Dec 25     both       rebuild      n/a        n/a        n/a       n/a       n/a    n/a                rebuild_check_1.rst
+Dec 25     tag_bank   eco trial    n/a        n/a        n/a       n/a       n/a    97.3 x 70.2 um     eco_incremental_1.rst
 Dec 25     narrow     cts          +0.1       0          +11.7 FF  n/a       n/a    243.5 x 160.7 um   hoorn_tag_narrow_route_1.rst
 Dec 25     narrow     grt          -220.8     -9,254     -8.8 FF   0         n/a    243.5 x 160.7 um   hoorn_tag_narrow_route_1.rst
+Dec 25     narrow     route        -155.2     -3,443     -8.5 FF   0         0      243.5 x 160.7 um   hoorn_tag_narrow_route_1.rst
+Dec 25     narrow     eco 1        -133.5     -2,642     +9.7 FF   n/a       0      243.5 x 160.7 um   hoorn_tag_narrow_route_1.rst
 =========  =========  ===========  =========  =========  ========  ========  =====  =================  ===============================

@@ -37,13 +37,14 @@ has not yet rebuilt both levels and both revisions from a clean checkout.
   sign-off: its final report lies within 5 ps of the sign-off run at every
   corner, which `make signoff` checks (runs/hoorn_tag_eco_1.rst). Each round
   that changes a net still routes every signal net again, because the
-  detailed router stops on a routed database (DRT-1231); destroying the wires
-  of the nets that it names as well and routing again was not tried.
+  detailed router stops on a routed database (DRT-1231), also when the wires
+  of the cells beside the changed ones are destroyed (runs/eco_incremental_1.rst).
 - The narrow revision is the wide top's netlist placed, buffered and routed
   again in an outline 27.054 um narrower. Its spine holds less free area than
   the top's cells, and its placement is guided by the rules of plan.rst,
   section 6.7. It reached global routing without overflow at -220.8 ps on the
-  routing estimate and -155.2 ps after detailed routing; its ECO stage cannot
+  routing estimate, -155.2 ps after detailed routing and -133.5 ps after the
+  first ECO round; the ECO stage cannot
   repair the long nets that this placement leaves (runs/hoorn_tag_narrow_route_1.rst).
 - The pin lists of the two revisions are compared by `make check-pin-lists`
   and pass on the narrow routed database (runs/pin_lists_1.txt).
