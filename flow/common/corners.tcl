@@ -267,12 +267,16 @@ proc extract_routed {spef corners} {
 # ----------------------------------------------------------------------------
 
 # Signals on the level's layers and clocks on the upper ones, with the kit's
-# tracks from the floorplan and one capacity reduction on every layer
+# tracks from the floorplan and one capacity reduction on every layer. A
+# level may add router options of its own in global_route_options.
 proc route_globally {{report ""}} {
     global min_routing_layer max_routing_layer routing_adjustment clock_routing_layers
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
     set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
     set options {}
+    if {[info exists ::global_route_options]} {
+        lappend options {*}$::global_route_options
+    }
     if {$report ne ""} {
         lappend options -congestion_report_file $report
     }

@@ -10,3 +10,11 @@ source flow/hoorn_tag/clock.tcl
 # partition, up to 72 um from the nearest free site. Legalization may carry
 # a cell 80 um each way (in um; DPL-0036 at the tool's 27 um and at 54).
 set dpl_max_displacement {80 80}
+
+# Long nets of the narrow spine run through channels of 9 um, where the
+# router put them on M2 and M3 at about three times the resistance per um
+# that placement assumes: a 103 um net from the response pins took 218 ps.
+# Layer assignment that weighs resistance for the critical nets took the
+# tree stage's database from -283.5 ps (TNS -33.6 ns) to -29.9 ps (TNS
+# -0.97 ns) at SS before repair, with the same routing otherwise.
+set global_route_options -resistance_aware
