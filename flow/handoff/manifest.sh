@@ -5,8 +5,21 @@
 
 set -e
 root=$(pwd)
-cd "$HANDOFF_DIR"
+
+# Paths may be given from the project's root; the files are read from the
+# hand-off folder, so they are made absolute first. The manifest names them
+# as they were given.
+absolute() {
+    case $1 in
+        /*) echo "$1" ;;
+        *)  echo "$root/$1" ;;
+    esac
+}
 database=$BUILD/$LEVEL/final.odb
+database_path=$(absolute "$database")
+signoff_path=$(absolute "$SIGNOFF_DIR")
+CHECK_DIR=$(absolute "$CHECK_DIR")
+cd "$(absolute "$HANDOFF_DIR")"
 
 case $LEVEL in
     hoorn_tag)        revision="wide revision, die 270.540 x 160.650 um" ;;
@@ -15,7 +28,7 @@ case $LEVEL in
 esac
 
 if [ "$ORIGIN" = signoff ]; then
-    verdict=$(grep -Eo '"verdict": *"[A-Z]+"' "$SIGNOFF_DIR/report.json" | grep -Eo '[A-Z]+"$' | tr -d '"')
+    verdict=$(grep -Eo '"verdict": *"[A-Z]+"' "$signoff_path/report.json" | grep -Eo '[A-Z]+"$' | tr -d '"')
     parasitics="The parasitics are the sign-off run's own extraction, made from this final
 database in the run whose verdict is $verdict, in
 $SIGNOFF_DIR/parasitics.
@@ -69,7 +82,7 @@ $LEVEL.pins.txt|pin list|scripts/pin_list.tcl, final database"
     echo "Hand-off views of $LEVEL ($revision)"
     echo
     echo "Final database  $database"
-    echo "sha256          $(sha256sum < "$database" | cut -c1-64)"
+    echo "sha256          $(sha256sum < "$database_path" | cut -c1-64)"
     echo "Commit          $(git -C "$root" describe --always --dirty 2>/dev/null || echo unknown)"
     echo
     echo "$parasitics"
