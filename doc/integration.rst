@@ -9,10 +9,12 @@ floorplan in plan.rst.
 
 Two revisions of the top are delivered, wide and narrow. The wide revision is
 signed off, and its measured figures come from the rebuild and sign-off runs of
-runs/make_signoff_3.rst. The narrow revision is routed but not signed off
-(runs/hoorn_tag_narrow_route_1.rst). Its figures that follow from its
-construction (outline, pins and bumps) are given here, and its measured
-figures are not yet available.
+runs/make_signoff_3.rst, which runs/make_signoff_4.rst repeated from a clean
+checkout with the same databases and figures. The narrow revision is routed
+and in its ECO stage, but not signed off (runs/hoorn_tag_narrow_route_2.rst).
+Its figures that follow from its construction (outline, pins and bumps) are
+given here; of its measured figures only the flow's are available, and they
+are marked as such.
 
 
 1  Outline
@@ -249,8 +251,9 @@ Figure                         Wide                         Narrow
 =============================  ===========================  =======================================
 Sign-off                       PASS with ``--release``,     not run, as the revision has no final
                                31 checks                    database yet
-Setup slack at SS              +8.4 ps                      not measured
-Hold slack at FF               +10.8 ps                     not measured
+Setup slack at SS              +8.4 ps                      -0.6 ps in the flow after the first
+                                                            ECO round, not signed off
+Hold slack at FF               +10.8 ps                     +10.1 ps in the flow, same
 Flat timing, both levels       setup +3 ps, hold +11 ps     not measured
 Placed cells of the top        36,908                       not measured
 =============================  ===========================  =======================================

@@ -640,6 +640,9 @@ Placement padding                1 site      none, since the cells fill over 80%
                                              free area
 Legalization reach of repair     27 um       80 um, for buffers of long nets that cross
 buffers                                      a partition on M7
+Global routing layers            by          resistance-aware for the critical nets, so
+                                 congestion  that long nets through the 9 um channels leave
+                                             M2 and M3
 ===============================  ==========  ===============================================
 
 6.8  Outlines

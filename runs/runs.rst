@@ -50,4 +50,10 @@ Dec 25     narrow     cts          +0.1       0          +11.7 FF  n/a       n/a
 Dec 25     narrow     grt          -220.8     -9,254     -8.8 FF   0         n/a    243.5 x 160.7 um   hoorn_tag_narrow_route_1.rst
 Dec 25     narrow     route        -155.2     -3,443     -8.5 FF   0         0      243.5 x 160.7 um   hoorn_tag_narrow_route_1.rst
 Dec 25     narrow     eco 1        -133.5     -2,642     +9.7 FF   n/a       0      243.5 x 160.7 um   hoorn_tag_narrow_route_1.rst
+Dec 25     tag_bank   signoff      +16.5      0          +14.8 FF  0         0      97.3 x 70.2 um     make_signoff_4.rst
+Dec 25     hoorn_tag  signoff      +8.4       0          +10.8 FF  0         0      270.5 x 160.7 um   make_signoff_4.rst
+Dec 25     both       flat         +3         0          +11 FF    n/a       n/a    n/a                make_signoff_4.rst
+Dec 25     narrow     grt          -8.4       -14.6      +10.4 FF  0         n/a    243.5 x 160.7 um   hoorn_tag_narrow_route_2.rst
+Dec 25     narrow     route        -10.2      -42.2      +6.4 FF   0         4      243.5 x 160.7 um   hoorn_tag_narrow_route_2.rst
+Dec 25     narrow     eco 1        -0.6       -0.6       +10.1 FF  n/a       1      243.5 x 160.7 um   hoorn_tag_narrow_route_2.rst
 =========  =========  ===========  =========  =========  ========  ========  =====  =================  ===============================

@@ -12,27 +12,35 @@ AHB-Lite registers. It is implemented in ASAP7 for 900 MHz at SS.
 ![Routed top level, wide revision](doc/images/hoorn_tag_route.png)
 
 The picture shows the routed wide top (270.5 x 160.7 um) after detailed
-routing, before the ECO stage (runs/make_signoff_3.rst): the four partitions at the corners, drawn as their abstracts, and the spine and
+routing, before the ECO stage (runs/make_signoff_3.rst; the rebuild of
+runs/make_signoff_4.rst gave the same database): the four partitions at the corners, drawn as their abstracts, and the spine and
 channels of top logic between them. The routed partition is pictured in
 doc/images/tag_bank_route.png.
 
 ## Status
 
 Both levels of the wide revision are signed off, each with `signoff run
---release`. The narrow revision (`hoorn_tag_narrow`) is routed but has no final
-database and is not signed off (runs/hoorn_tag_narrow_route_1.rst). The RTL is frozen at commit `d604557`
-(runs/rtl_freeze.rst). The wide figures below come from the rebuild of
-runs/make_signoff_3.rst, made with the flow of commit `5d22653` and the
-benches of commit `95bec9c`. A rebuild of both wide levels from a fresh clone
-of commit `5ee27ab` gave the same databases, file for file
-(runs/rebuild_check_1.rst). Release 1.0 has not been made: `make signoff`
-has not yet rebuilt both levels and both revisions from a clean checkout.
+--release`. The narrow revision (`hoorn_tag_narrow`) is routed and in its ECO
+stage, but has no final database yet and is not signed off
+(runs/hoorn_tag_narrow_route_2.rst). Release 1.0 has not been made, since
+the narrow revision is not finished. The RTL is frozen at commit `d604557`
+(runs/rtl_freeze.rst).
+
+The wide figures below come from runs/make_signoff_4.rst: a fresh clone,
+brought to commit `54f245f` for the flow stages and run with the sign-off
+commands of commit `0b74813`, rebuilt both wide levels from an empty build
+folder, and every database equals the earlier signed-off build byte for byte
+(one 3-byte difference in the partition's scan stage settles at its tree
+stage). Its sign-off steps ran by hand with the commands of `make signoff`,
+each level first with `--record` and then with `--release`, followed by the
+project's own checks.
 
 - `tag_bank` gives SIGNOFF PASS with `--release`, 29 checks passed. Its own
   bench is its design bench, with a workload matched to one bank of the top's
   (runs/tag_bank_workload.rst).
 - `hoorn_tag` (wide revision) gives SIGNOFF PASS with `--release`, 31 checks
-  passed.
+  passed. Its hand-off views (`make handoff-hoorn_tag`) were written in the
+  same build.
 - The ECO stage times its repairs on the same parasitics and constraints as
   sign-off: its final report lies within 5 ps of the sign-off run at every
   corner, which `make signoff` checks (runs/hoorn_tag_eco_1.rst). Each round
@@ -40,48 +48,54 @@ has not yet rebuilt both levels and both revisions from a clean checkout.
   detailed router stops on a routed database (DRT-1231), also when the wires
   of the cells beside the changed ones are destroyed (runs/eco_incremental_1.rst).
 - The narrow revision is the wide top's netlist placed, buffered and routed
-  again in an outline 27.054 um narrower. Its spine holds less free area than
-  the top's cells, and its placement is guided by the rules of plan.rst,
-  section 6.7. It reached global routing without overflow at -220.8 ps on the
-  routing estimate, -155.2 ps after detailed routing and -133.5 ps after the
-  first ECO round; the ECO stage cannot
-  repair the long nets that this placement leaves (runs/hoorn_tag_narrow_route_1.rst).
+  again in an outline 27.054 um narrower, guided by the rules of plan.rst,
+  section 6.7. With the router's resistance-aware layer assignment, which
+  keeps its long nets off M2 and M3 in the 9 um channels, it reached global
+  routing at -8.4 ps, detailed routing at -10.2 ps and the end of its first
+  ECO round at -0.6 ps at SS (hold +10.1 ps at FF), against -220.8, -155.2
+  and -133.5 ps without it (runs/hoorn_tag_narrow_route_1.rst and
+  runs/hoorn_tag_narrow_route_2.rst). Each of its ECO rounds routes globally
+  from the start and took 45 minutes or more, and its second round was still
+  routing at the last record.
 - The pin lists of the two revisions are compared by `make check-pin-lists`
-  and pass on the narrow routed database (runs/pin_lists_1.txt).
-- `make handoff` writes each revision's views (doc/integration.rst, section
-  10), checked on the wide revision only.
+  and pass on the narrow routed database of the first run
+  (runs/pin_lists_1.txt).
 
-Still open: the narrow revision's sign-off, release 1.0, routing only the nets
-that an ECO round changed, and the scan-enable tree's top level, which spans
-half the die. `signoff/pending` is empty. The table below compares the
-specification's targets with the measured results of the wide revision; the
-narrow revision's figures are in its run records.
+Still open: the narrow revision's ECO stage, sign-off, own checks and
+hand-off views, release 1.0, detailed routing that leaves one to four
+spacing violations at the west partitions' edge in the narrow top, routing
+only the nets that an ECO round changed, and the scan-enable tree's top
+level, which spans half the die. `signoff/pending` is empty. The table
+below compares the specification's targets with the measured results. The
+narrow column gives flow figures (extracted wires, not sign-off) where the
+revision has them.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Lookups per cycle, hashed IDs | at least 3.0 | 3.364 | bench `+test=workload`, seed 1 |
-| Hit rate of that workload | at least 70% | 73.1% | bench `+test=workload` |
-| Latency, request to response | at most 10 cycles | 9 | bench `+test=latency` |
-| Setup slack at SS, tag_bank | 0 ps | +16.5 ps | `signoff run signoff/tag_bank.toml --release`, runs/make_signoff_3.rst |
-| Hold slack, tag_bank | 0 ps | +14.8 ps (FF) | same |
-| Partition insertion from its pin, SS | 200 +/- 20 ps | 186.7 to 212.1 ps (FF 115.0 to 134.8 ps) | `make tag_bank-eco`, extracted, runs/make_signoff_3.rst |
-| Partition skew | 40 ps | 25.4 ps | same |
-| Setup slack at SS, hoorn_tag | 0 ps | +8.4 ps | `signoff run signoff/hoorn_tag.toml --release`, runs/make_signoff_3.rst |
-| Hold slack, hoorn_tag | 0 ps | +10.8 ps (FF) | same |
-| Setup and hold, both levels flat | 0 ps | +3 ps, hold +31 ps (SS) and +11 ps (FF) | `make check-flat-timing`, same layout |
-| Core insertion from the corner pin, every flop of both levels | 595 ps | 358.7 to 397.3 ps at SS (mean 378.5), 19,660 flops | `make check-flat-timing` |
-| Core skew, every flop of both levels | 100 ps | 38.6 ps at SS | `make check-flat-timing` |
-| Slew at SS, hoorn_tag | 320 ps | 315.9 ps worst | `signoff run signoff/hoorn_tag.toml --record`, runs/make_signoff_3.rst |
-| Static IR drop, tag_bank | 1% | 0.67% | `signoff run signoff/tag_bank.toml --release` |
-| Static IR drop, hoorn_tag with partitions | 2% (3% in all) | 1.39% VDD, 1.57% VSS | same |
-| DRC, LVS (kit deck and trace) | clean | 0 and clean, both levels | whole sign-off runs |
-| Partition utilization at start | 52% | 52% sized, 62.0% final | runs/tag_bank_signoff_1.rst |
-| Partition aspect | at most 1.4:1 | 1.40:1 (core 95.1 x 68.0 um) | `make tag_bank-floorplan` |
-| Top aspect | about 1.6:1 | 1.68:1 wide, 1.52:1 narrow | `make hoorn_tag-floorplan` |
-| Channels | at most 15 um (9 um narrow) | 8.9 um | `make check-floorplan-hoorn_tag` |
-| SLVT share of cells | at most 25% | 1.8% partition, 3.0% top | placement reports |
-| Coverage, lines and branches | 90% | 100%, both levels | `signoff run --only coverage` |
-| Mutants caught, all / control | 85% / 70% | 100% / 90% top, 100% / 95% partition by its own bench | `signoff run --release`, runs/mutants_2.rst |
+| Target | Limit | Wide | Narrow | Source |
+|---|---|---|---|---|
+| Lookups per cycle, hashed IDs | at least 3.0 | 3.364 | same RTL | bench `+test=workload`, seed 1 |
+| Hit rate of that workload | at least 70% | 73.1% | same RTL | bench `+test=workload` |
+| Latency, request to response | at most 10 cycles | 9 | same RTL | bench `+test=latency` |
+| Setup slack at SS, tag_bank | 0 ps | +16.5 ps | same partition | `signoff run signoff/tag_bank.toml --release`, runs/make_signoff_4.rst |
+| Hold slack, tag_bank | 0 ps | +14.8 ps (FF) | same partition | same |
+| Partition insertion from its pin, SS | 200 +/- 20 ps | 186.7 to 212.1 ps (FF 115.0 to 134.8 ps) | same partition | `make tag_bank-eco`, extracted, runs/make_signoff_3.rst |
+| Partition skew | 40 ps | 25.4 ps | same partition | same |
+| Setup slack at SS, top | 0 ps | +8.4 ps | -0.6 ps after ECO round 1, flow | wide: `signoff run signoff/hoorn_tag.toml --release`, runs/make_signoff_4.rst; narrow: runs/hoorn_tag_narrow_route_2.rst |
+| Hold slack, top | 0 ps | +10.8 ps (FF) | +10.1 ps (FF) after ECO round 1, flow | same |
+| Setup and hold, both levels flat | 0 ps | +3 ps, hold +31 ps (SS) and +11 ps (FF) | not measured | `make check-flat-timing`, runs/make_signoff_4.rst |
+| Core insertion from the corner pin, every flop of both levels | 595 ps | 358.7 to 397.3 ps at SS (mean 378.5), 19,660 flops | top's flops only: 346.7 to 389.7 ps at SS after routing | `make check-flat-timing`; narrow: route stage report |
+| Core skew, every flop of both levels | 100 ps | 38.6 ps at SS | top's flops only: 43.0 ps after routing | same |
+| Slew at SS, top | 320 ps | 315.9 ps worst | 33 misses after ECO round 1 (up to 406 ps), which round 2 takes up | `signoff run signoff/hoorn_tag.toml --record`; narrow: runs/hoorn_tag_narrow_route_2.rst |
+| Static IR drop, tag_bank | 1% | 0.67% | same partition | `signoff run signoff/tag_bank.toml --release` |
+| Static IR drop, top with partitions | 2% (3% in all) | 1.39% VDD, 1.57% VSS | not measured | `signoff run signoff/hoorn_tag.toml --release` |
+| DRC, LVS (kit deck and trace) | clean | 0 and clean, both levels | not run; the router left 1 violation after ECO round 1 | whole sign-off runs |
+| Partition utilization at start | 52% | 52% sized, 62.0% final | same partition | runs/tag_bank_signoff_1.rst |
+| Partition aspect | at most 1.4:1 | 1.40:1 (core 95.1 x 68.0 um) | same partition | `make tag_bank-floorplan` |
+| Top aspect | about 1.6:1 | 1.68:1 | 1.52:1 | `make hoorn_tag-floorplan`, `make hoorn_tag_narrow-floorplan` |
+| Die area, narrow | at most 39,117 um2 | n/a | 39,116.0 um2 | `make hoorn_tag_narrow-floorplan` |
+| Channels | at most 15 um (9 um narrow) | 8.9 um | 8.9 um | `make check-floorplan-LEVEL`, runs/hoorn_tag_narrow_route_1.rst |
+| SLVT share of cells | at most 25% | 1.8% partition, 3.05% top | 3.06% top after routing | `make check-slvt-LEVEL` |
+| Coverage, lines and branches | 90% | 100%, both levels | same RTL | `signoff run --only coverage` |
+| Mutants caught, all / control | 85% / 70% | 100% / 90% top, 100% / 95% partition by its own bench | same RTL | `signoff run --release`, runs/mutants_2.rst |
 
 Figures that rest on the register-file macro's typical-only timing and power
 views are estimates.
@@ -106,9 +120,13 @@ takes `tag_bank` through global placement, runs the early sign-off of both
 levels, holds the placed partition to the floorplan targets and runs the
 project's own checks with their self-tests. `make signoff` rebuilds both levels
 and both top revisions to GDS from a clean checkout and runs the whole sign-off
-of each, every own check and the pin-list comparison. It runs outside CI. Its flow steps took 2 h 30 min (8,978 s) on 8 threads
-for the last rebuild, of which the top's ECO stage took 3,255 s
-(runs/make_signoff_3.rst gives each stage's time).
+of each, every own check and the pin-list comparison. Each level's sign-off
+step runs `signoff --record` and then `signoff --release`. It runs outside
+CI. The wide levels' flow steps took about 2 h 20 min on 8 threads in the
+last rebuild, of which the top's ECO stage took 2,806 s
+(runs/make_signoff_4.rst gives each stage's time); the narrow revision's
+detailed routing took 6,279 s and each of its ECO rounds 45 minutes or more
+(runs/hoorn_tag_narrow_route_2.rst).
 
 The project's own checks stand in for the targets that `signoff` does not
 measure: flat timing with insertion and skew over every flop of both levels, a
