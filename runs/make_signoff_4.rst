@@ -99,3 +99,24 @@ check-slvt-hoorn_tag                pass, 3.05% SLVT (tag_bank 1.83%)
 check-floorplan-hoorn_tag           pass
 check-eco-correlation-hoorn_tag     pass, within 0.8 ps of sign-off
 ==================================  ==========================================
+
+Hand-off views
+==============
+
+``make handoff-hoorn_tag THREADS=4`` then wrote the wide revision's views in
+the same build in 541 s, at commit ``2a90e67``. The first attempt, at
+``0b74813``, wrote every view and then stopped in its manifest, which read
+the database and the sign-off report by paths relative to the project's root
+after changing into the hand-off folder; ``2a90e67`` makes them absolute.
+The manifest names the final database by its sha256 (``b47ea0d0...``), takes
+the parasitics from the sign-off run of that database (verdict PASS), and
+lists 18 views. Every written SDC file, read again in a fresh session, gave
+each of the 444 ports the same setup and hold slack as the writing session
+(worst difference 0.0000 ps, both modes, SS, FF and TT).
+
+Narrow revision
+===============
+
+The narrow revision was not rebuilt in this clone: its detailed routing and
+ECO rounds take longer than the time that was left (runs/hoorn_tag_narrow_route_2.rst).
+Release 1.0 has therefore not been made.
