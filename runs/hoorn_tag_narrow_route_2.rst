@@ -92,6 +92,20 @@ worst path was ``g_bank[0].u_queue.slot_bank[6]_reg`` to ``inval_busy_reg``
 (-10.2 ps), and 12 more endpoints missed by at most 4.3 ps, all in the west
 channel.
 
+The project's checks that read a database were run on this routed database
+(build of this run, commit ``c35690e``)::
+
+   make check-floorplan-hoorn_tag_narrow CHECK_STAGE=route
+   make check-slvt-hoorn_tag_narrow SLVT_STAGE=route
+   make check-pin-lists PIN_NARROW_DB=build/hoorn_tag_narrow/route.odb
+
+All three pass: the floorplan check's 11 items (cells 62.7% of the area
+outside the macros, channels 8.90 um west and east and 8.93 um south, 9
+chains of at most 821 flops, signals on M2 to M7), 2.94% SLVT of 37,154
+cells, and the pin lists against the wide final database (350 west, north
+and south pins unchanged, 96 east pins moved 27.054 um west in the same
+order and spacing).
+
 The picture below shows the routed narrow top after detailed routing, before
 the ECO stage.
 
@@ -138,7 +152,12 @@ Open
   changed nets, would answer that; neither has been tried.
 * Detailed routing leaves one to four spacing violations on M2 and M3 at
   x = 99.31 um, the east edge of the west partitions' abstracts, and spends
-  most of its iterations on them. Their cause (the abstract's blockage or a
-  pin beside it) has not been found.
+  most of its iterations on them (in round 2 each such iteration took about
+  10 minutes on one or two cores). The abstract blocks M1 to M6 up to the
+  partition's edge, and the partition's GDS has M2 and M3 shapes up to
+  31 nm and 36 nm from that edge (read from tag_bank's final GDS with
+  KLayout), so the violations may be real in the merged layout; the
+  sign-off DRC has not been run on it. A routing keep-out on M2 and M3
+  along the partitions' spine edges has not been tried.
 * Sign-off, flat timing, scan shift, IR drop and the hand-off views of the
   narrow revision wait for its final database.

@@ -58,8 +58,9 @@ project's own checks.
   from the start and took 45 minutes or more, and its second round was still
   routing at the last record.
 - The pin lists of the two revisions are compared by `make check-pin-lists`
-  and pass on the narrow routed database of the first run
-  (runs/pin_lists_1.txt).
+  and pass on the narrow routed database of both runs (runs/pin_lists_1.txt,
+  runs/hoorn_tag_narrow_route_2.rst); the comparison of the two final
+  databases waits for the narrow one.
 
 Still open: the narrow revision's ECO stage, sign-off, own checks and
 hand-off views, release 1.0, detailed routing that leaves one to four
@@ -92,8 +93,8 @@ revision has them.
 | Partition aspect | at most 1.4:1 | 1.40:1 (core 95.1 x 68.0 um) | same partition | `make tag_bank-floorplan` |
 | Top aspect | about 1.6:1 | 1.68:1 | 1.52:1 | `make hoorn_tag-floorplan`, `make hoorn_tag_narrow-floorplan` |
 | Die area, narrow | at most 39,117 um2 | n/a | 39,116.0 um2 | `make hoorn_tag_narrow-floorplan` |
-| Channels | at most 15 um (9 um narrow) | 8.9 um | 8.9 um | `make check-floorplan-LEVEL`, runs/hoorn_tag_narrow_route_1.rst |
-| SLVT share of cells | at most 25% | 1.8% partition, 3.05% top | 3.06% top after routing | `make check-slvt-LEVEL` |
+| Channels | at most 15 um (9 um narrow) | 8.9 um | 8.90 um west and east, 8.93 um south | `make check-floorplan-LEVEL`, narrow on its routed database, runs/hoorn_tag_narrow_route_2.rst |
+| SLVT share of cells | at most 25% | 1.8% partition, 3.05% top | 2.94% top after routing | `make check-slvt-LEVEL`, runs/make_signoff_4.rst and runs/hoorn_tag_narrow_route_2.rst |
 | Coverage, lines and branches | 90% | 100%, both levels | same RTL | `signoff run --only coverage` |
 | Mutants caught, all / control | 85% / 70% | 100% / 90% top, 100% / 95% partition by its own bench | same RTL | `signoff run --release`, runs/mutants_2.rst |
 
