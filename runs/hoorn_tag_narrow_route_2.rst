@@ -142,6 +142,59 @@ them. Round 2 repairs those and was at its 53rd router iteration, with 4
 violations, 73 minutes in, when this record was written. The revision
 therefore has no final database yet, and no sign-off run.
 
+Sign-off of the first round's database
+======================================
+
+Since round 2 would not end in the time left, the database that round 1
+wrote was taken through the final stage and a whole sign-off run outside
+the make flow, in a separate build folder whose wide and partition levels
+link to this build's (the signed-off ones)::
+
+   cp <build>/hoorn_tag_narrow/eco.odb eco.spef <probe>/hoorn_tag_narrow/
+   LEVEL=hoorn_tag_narrow BUILD=<probe> THREADS=4 openroad -threads 4 -exit flow/common/final.tcl
+   signoff run signoff/hoorn_tag_narrow.toml -D build=<probe> -j 10 --out <probe>/signoff_narrow
+
+at commit ``4dd1e44``, without ``--record`` or ``--release``. The final stage
+took 47 s. The run gave SIGNOFF FAIL, 27 checks passed, and failed these:
+
+============  ==============================================================
+Check         Finding
+============  ==============================================================
+slack         setup at SS -0.6 ps, one endpoint of 20,544
+              (``g_bank[0].u_queue.slot_valid[1]_reg`` to ``inval_busy_reg``)
+electrical    slew over 320 ps on 27 pins at SS, 17 at TT and 13 at FF,
+              worst ``wire7228/A`` at 406.4 ps (the misses that round 2
+              repairs)
+routing       the router's one M2 spacing miss against ``u_bank0`` at
+              (99.312, 140.625) um
+rebuilt       the probe folder lacked power_sources.toml; with it copied,
+              ``--only rebuilt`` passed
+record        runs/signoff.csv has no row for the narrow revision yet
+============  ==============================================================
+
+Among the checks that passed: frozen (logic and pin order against the wide
+final database, with the except for the new scan chains), lvs, equiv, rtl,
+gatesim, levels, goals (die 39,116 um2), clocks (port skew 23.8 ps at SS
+against 55.6), ir and drc. The kit's DRC deck ran on 85 of the die's 425
+windows, drawn by the run, so it does not show whether the router's miss at
+the partition's edge is one in the layout. Static IR drop at TT was 1.86% on
+VDD (13.0 mV at the miss-list macro ``u_even_high``) and 1.50% on VSS
+(10.5 mV at ``u_bank1``), within the top's 2%. Power was 165.5 mW, and
+hold at FF +10.1 ps.
+
+The project's own checks were run on the same database:
+
+* ``make check-scan-shift-hoorn_tag_narrow BUILD=<probe> SCAN_DB_STAGE=final``
+  passed: 25 chains, 19,771 scan flops, 1,994 clocks. Its first attempt
+  failed on the top's 9 chains because the probe folder lacked the scan
+  stage's chain reports; with them copied it passed.
+* ``make check-flat-timing FLAT_TOP_OUT=<probe>/signoff_narrow`` failed on
+  one item, setup at SS (-1 ps, TNS -1 ps, the same endpoint). Hold was
+  +31 ps at SS and +10 ps at FF, and the core tree's insertion over all
+  19,660 flops of both levels 367.0 to 410.8 ps at SS (mean 386.1, skew
+  43.8 ps) and 220.6 to 254.4 ps at FF (skew 33.9 ps), within 595 ps and
+  100 ps. ``clk_fabric`` had 92.3 to 97.9 ps at SS.
+
 Open
 ====
 
@@ -159,5 +212,7 @@ Open
   KLayout), so the violations may be real in the merged layout; the
   sign-off DRC has not been run on it. A routing keep-out on M2 and M3
   along the partitions' spine edges has not been tried.
-* Sign-off, flat timing, scan shift, IR drop and the hand-off views of the
-  narrow revision wait for its final database.
+* The narrow revision's sign-off with ``--record`` and ``--release``, its
+  flat timing and scan shift in the make flow, and its hand-off views wait
+  for a final database from the ECO stage. The figures above come from the
+  first round's database, taken through the final stage by hand.

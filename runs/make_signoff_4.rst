@@ -1,6 +1,6 @@
-==========================================================
-Release build: both levels from a clean checkout, and narrow
-==========================================================
+=============================================================
+Both wide levels rebuilt and signed off from a clean checkout
+=============================================================
 
 The wide levels were rebuilt from a fresh clone with an empty build folder::
 
@@ -17,7 +17,7 @@ again: synthesis to the scan stage of the partition kept their results by
 their content stamps, and every stage from the partition's tree stage on ran
 again. The sign-off steps and the project's own checks were then run by hand
 with the commands of ``make signoff`` (commit ``0b74813``), level by level,
-so that the narrow revision could be built beside them:
+while the narrow revision was built in another folder::
 
    make signoff-LEVEL SIGNOFF_RECORD=1 SIGNOFF_FLAGS=--release
    make check-... ABSTRACT_STAGE=final SLVT_STAGE=final CHECK_STAGE=final SCAN_DB_STAGE=final

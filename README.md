@@ -57,6 +57,15 @@ project's own checks.
   runs/hoorn_tag_narrow_route_2.rst). Each of its ECO rounds routes globally
   from the start and took 45 minutes or more, and its second round was still
   routing at the last record.
+- The first ECO round's database of the narrow revision, taken through the
+  final stage by hand, gave SIGNOFF FAIL without `--release`: 27 checks
+  passed, among them frozen, LVS, IR drop (1.86% VDD, 1.50% VSS) and the
+  clock checks, and it failed on setup (-0.6 ps at one endpoint), slew
+  (27 pins, round 2 repairs them), one router spacing miss at the west
+  partition's edge, and two findings of the probe's own set-up (the record
+  row and a file it lacked). Scan shift through all 25 chains passed on it,
+  and flat timing failed on that one endpoint only (-1 ps), with insertion
+  and skew within their limits (runs/hoorn_tag_narrow_route_2.rst).
 - The pin lists of the two revisions are compared by `make check-pin-lists`
   and pass on the narrow routed database of both runs (runs/pin_lists_1.txt,
   runs/hoorn_tag_narrow_route_2.rst); the comparison of the two final
@@ -68,8 +77,9 @@ spacing violations at the west partitions' edge in the narrow top, routing
 only the nets that an ECO round changed, and the scan-enable tree's top
 level, which spans half the die. `signoff/pending` is empty. The table
 below compares the specification's targets with the measured results. The
-narrow column gives flow figures (extracted wires, not sign-off) where the
-revision has them.
+narrow column gives the figures of the sign-off run and own checks of the
+first ECO round's database, which is not the revision's final database and
+is not signed off, and flow figures where marked.
 
 | Target | Limit | Wide | Narrow | Source |
 |---|---|---|---|---|
@@ -80,15 +90,15 @@ revision has them.
 | Hold slack, tag_bank | 0 ps | +14.8 ps (FF) | same partition | same |
 | Partition insertion from its pin, SS | 200 +/- 20 ps | 186.7 to 212.1 ps (FF 115.0 to 134.8 ps) | same partition | `make tag_bank-eco`, extracted, runs/make_signoff_3.rst |
 | Partition skew | 40 ps | 25.4 ps | same partition | same |
-| Setup slack at SS, top | 0 ps | +8.4 ps | -0.6 ps after ECO round 1, flow | wide: `signoff run signoff/hoorn_tag.toml --release`, runs/make_signoff_4.rst; narrow: runs/hoorn_tag_narrow_route_2.rst |
-| Hold slack, top | 0 ps | +10.8 ps (FF) | +10.1 ps (FF) after ECO round 1, flow | same |
-| Setup and hold, both levels flat | 0 ps | +3 ps, hold +31 ps (SS) and +11 ps (FF) | not measured | `make check-flat-timing`, runs/make_signoff_4.rst |
-| Core insertion from the corner pin, every flop of both levels | 595 ps | 358.7 to 397.3 ps at SS (mean 378.5), 19,660 flops | top's flops only: 346.7 to 389.7 ps at SS after routing | `make check-flat-timing`; narrow: route stage report |
-| Core skew, every flop of both levels | 100 ps | 38.6 ps at SS | top's flops only: 43.0 ps after routing | same |
-| Slew at SS, top | 320 ps | 315.9 ps worst | 33 misses after ECO round 1 (up to 406 ps), which round 2 takes up | `signoff run signoff/hoorn_tag.toml --record`; narrow: runs/hoorn_tag_narrow_route_2.rst |
+| Setup slack at SS, top | 0 ps | +8.4 ps | -0.6 ps after ECO round 1 (sign-off run without `--release`, one endpoint) | wide: `signoff run signoff/hoorn_tag.toml --release`, runs/make_signoff_4.rst; narrow: runs/hoorn_tag_narrow_route_2.rst |
+| Hold slack, top | 0 ps | +10.8 ps (FF) | +10.1 ps (FF), same run | same |
+| Setup and hold, both levels flat | 0 ps | +3 ps, hold +31 ps (SS) and +11 ps (FF) | -1 ps, hold +31 ps (SS) and +10 ps (FF), ECO round 1 | `make check-flat-timing`, runs/make_signoff_4.rst |
+| Core insertion from the corner pin, every flop of both levels | 595 ps | 358.7 to 397.3 ps at SS (mean 378.5), 19,660 flops | 367.0 to 410.8 ps at SS (mean 386.1), ECO round 1 | `make check-flat-timing`; narrow: runs/hoorn_tag_narrow_route_2.rst |
+| Core skew, every flop of both levels | 100 ps | 38.6 ps at SS | 43.8 ps at SS, ECO round 1 | same |
+| Slew at SS, top | 320 ps | 315.9 ps worst | 406.4 ps worst, 27 pins over, after ECO round 1; round 2 repairs them | `signoff run signoff/hoorn_tag.toml --record`; narrow: runs/hoorn_tag_narrow_route_2.rst |
 | Static IR drop, tag_bank | 1% | 0.67% | same partition | `signoff run signoff/tag_bank.toml --release` |
-| Static IR drop, top with partitions | 2% (3% in all) | 1.39% VDD, 1.57% VSS | not measured | `signoff run signoff/hoorn_tag.toml --release` |
-| DRC, LVS (kit deck and trace) | clean | 0 and clean, both levels | not run; the router left 1 violation after ECO round 1 | whole sign-off runs |
+| Static IR drop, top with partitions | 2% (3% in all) | 1.39% VDD, 1.57% VSS | 1.86% VDD, 1.50% VSS, ECO round 1 | `signoff run signoff/hoorn_tag.toml --release` |
+| DRC, LVS (kit deck and trace) | clean | 0 and clean, both levels | deck 0 on 85 of 425 windows, LVS clean; the router's one spacing miss at the partition edge fails the routing check, ECO round 1 | whole sign-off runs |
 | Partition utilization at start | 52% | 52% sized, 62.0% final | same partition | runs/tag_bank_signoff_1.rst |
 | Partition aspect | at most 1.4:1 | 1.40:1 (core 95.1 x 68.0 um) | same partition | `make tag_bank-floorplan` |
 | Top aspect | about 1.6:1 | 1.68:1 | 1.52:1 | `make hoorn_tag-floorplan`, `make hoorn_tag_narrow-floorplan` |
