@@ -187,11 +187,13 @@ plusargs.
      - The ECO stage routed every signal net again in each of its four rounds,
        4,908 s of a 3 h 24 min rebuild.
      - minor
-     - Rounds stop at the first that changes no net, at most four. Routing only
-       the changed nets is not possible with this router: on a routed
-       database it stops on DRT-1231 even with no wire removed, so it stays
-       open.
-     - runs/hoorn_tag_eco_1.rst, runs/make_signoff_3.rst
+     - Rounds stop at the first that changes no net, at most four. A level
+       may route only the changed nets (``eco_reroute changed``): a round
+       that stops on DRT-1231 lists the stranded pin's net and runs again in
+       a new session with it. The narrow top does so; the partition and the
+       wide top, signed off with full routing, keep it.
+     - runs/hoorn_tag_eco_1.rst, runs/make_signoff_3.rst,
+       runs/eco_incremental_2.rst
    * - S8
      - ``repair_design`` in the ECO stage sized a ``BUFx2`` for a 75 um net,
        which then missed the slew limit at 398 ps, because the nets that repair

@@ -643,6 +643,12 @@ buffers                                      a partition on M7
 Global routing layers            by          resistance-aware for the critical nets, so
                                  congestion  that long nets through the 9 um channels leave
                                              M2 and M3
+Cells beside the partitions'     none        0.432 um kept free beyond the edge taps, so
+spine-facing edges                           that no M2 wire end to a pin breaks spacing to
+                                             the partition's abstract
+Nets routed again in an ECO      every net   only the changed nets, those that the router
+round                                        last reported and those that it finds without
+                                             an access point
 ===============================  ==========  ===============================================
 
 6.8  Outlines
@@ -800,10 +806,14 @@ The following weaknesses are known and not yet answered:
 - In this Icarus, ``$isunknown`` of a concatenation of known bits returns 1. The
   top bench uses it only in Verilator runs, and the four-state check uses a
   reduction instead.
-- The detailed router cannot take up a routed database again (DRT-1231 on the
-  routed partition with no wire removed), so every ECO round that changes a
-  net routes every signal net again.
-- The narrow revision is placed only. On the routing estimate of its placed
-  top the worst path misses by 502.4 ps, a miss buffer's credit count that
-  runs from the south end of the spine to the east channel and back, and the
-  channels hold 37.5% of the top's cell area (runs/hoorn_tag_narrow_place_1.rst).
+- The detailed router stops on a routed database where it finds a kept net's
+  pin without an access point (DRT-1231, seen on scan-enable pins). The
+  partition and the wide top therefore route every signal net again in each
+  ECO round that changes a net. The narrow top routes only the changed nets;
+  a round that meets DRT-1231 lists the net and runs again in a new session,
+  since the router run again in the same session kept about 2,000
+  violations (runs/eco_incremental_2.rst).
+- The narrow revision's level scripts source the wide top's clock.tcl,
+  tree.tcl and eco.tcl, which are not among the narrow stages' stamped
+  inputs: a change to one of them does not rerun the narrow stages by
+  itself.

@@ -206,14 +206,25 @@ $(CLOCKED:%=%-route): %-route: %-grt
 
 # Rounds of repair until one changes no net, at most ECO_ROUNDS, then the
 # timing reports in a session that reads the constraints as sign-off does.
-# After the first, a round repairs only what misses a limit.
-ECO_ROUNDS := 4
+# After the first, a round repairs only what misses a limit. A round that
+# routes only its changed nets fails when the router stops on a kept net's
+# pin without an access point, after listing that net in
+# reports/ecoN_stranded.txt; it is then run again, at most ECO_ATTEMPTS
+# times, as long as each failed attempt adds to that list.
+ECO_ROUNDS   := 4
+ECO_ATTEMPTS := 3
 
 $(CLOCKED:%=%-eco): %-eco: %-route
 	$(call run_stage,$*,eco,$(BUILD)/$*/eco.odb,$(call ECO_INPUTS,$*),\
 	    rm -f $(BUILD)/$*/reports/eco*; \
 	    for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	        ECO_ROUND=$$round $(OPENROAD_RUN) flow/common/eco.tcl || exit 1; \
+	        stranded=$(BUILD)/$*/reports/eco$${round}_stranded.txt; \
+	        for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
+	            listed=$$(cat $$stranded 2>/dev/null | wc -l); \
+	            ECO_ROUND=$$round $(OPENROAD_RUN) flow/common/eco.tcl && break; \
+	            [ $$attempt -lt $(ECO_ATTEMPTS) ] && [ $$(cat $$stranded 2>/dev/null | wc -l) -gt $$listed ] || exit 1; \
+	            echo "ECO round $$round: attempt $$attempt stopped on a pin without an access point; running it again"; \
+	        done; \
 	        grep -Eq '^Nets changed +0$$' $(BUILD)/$*/reports/eco$${round}_violations.txt && break; \
 	    done; \
 	    $(OPENROAD_RUN) flow/common/eco_report.tcl)

@@ -149,42 +149,150 @@ legalize_new_cells
 global_connect
 
 # Nets whose pins, cells or places changed
-set changed 0
+set changed_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
-        incr changed
+        lappend changed_nets $net
     }
 }
+set changed [llength $changed_nets]
 if {[info exists dpl_max_displacement]} {
     route_globally $report_dir/${prefix}_congestion.rpt
 } else {
     global_route -end_incremental -congestion_report_file $report_dir/${prefix}_congestion.rpt
 }
 
-# The detailed router cannot take up a routed database again: on the routed
-# partition, with no wire removed at all, it stopped on a pin that it found
-# without an access point (DRT-1231). Once anything has changed, every
-# signal wire is destroyed instead, and the router starts over from the
-# guides, which the old global routing still holds for every net that kept
-# its pins. A round that changes nothing keeps its wires.
-set rerouted 0
-if {$changed} {
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
+# Which wires are routed again (eco_reroute, set by the level):
+#   all      every signal wire once anything has changed. The detailed
+#            router could not take up a routed database again: on the
+#            routed partition, with no wire removed at all, it stopped on a
+#            pin that it found without an access point (DRT-1231). It then
+#            starts over from the guides. A round that changes nothing
+#            keeps its wires.
+#   changed  only the nets that the round changed, and those that the
+#            router's last report names, so that every other net keeps the
+#            wires (and the extracted delays) that the repair was sized for.
+#            Where the router stops on a kept net's pin without an access
+#            point (DRT-1231), the round fails after listing that net in
+#            ${prefix}_stranded.txt, and the make target runs the round
+#            again with it routed again too. Run again in the same session,
+#            the router kept 2,000 violations that a fresh session took
+#            down to 92 in four passes.
+if {![info exists eco_reroute]} {
+    set eco_reroute all
+}
+
+# Signal nets that the router's report names
+proc nets_in_router_report {report} {
+    global block
+    set nets {}
+    if {![file exists $report]} {
+        return $nets
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "eco: net $name of $report is not in the database"
+        }
+        if {![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Nets of the pins that the router's log names as without an access point
+proc stranded_nets {log} {
+    global block
+    set nets {}
+    foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+        set cut [string last / $pin]
+        set name [string range $pin 0 [expr {$cut - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: instance of $pin is not in the database"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    return $nets
+}
+
+proc destroy_wires {nets} {
+    set count 0
+    foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
-            incr rerouted
+            incr count
         }
     }
+    return $count
 }
+
+set previous_report $report_dir/[expr {$round == 1 ? "route" : "eco[expr {$round - 1}]"}]_drc.rpt
+set stranded_file $report_dir/${prefix}_stranded.txt
+if {$eco_reroute eq "changed"} {
+    set reroute $changed_nets
+    set flagged [nets_in_router_report $previous_report]
+    set stranded {}
+    if {[file exists $stranded_file]} {
+        set channel [open $stranded_file]
+        foreach name [split [string trim [read $channel]] \n] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "eco: net $name of $stranded_file is not in the database"
+            }
+            lappend stranded $net
+        }
+        close $channel
+    }
+    foreach net [concat $flagged $stranded] {
+        if {[lsearch -exact $reroute $net] < 0} { lappend reroute $net }
+    }
+    puts "ECO round $round: [llength $flagged] nets named in [file tail $previous_report] and [llength $stranded] in [file tail $stranded_file] are routed again too"
+} elseif {$changed} {
+    set reroute {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} { lappend reroute $net }
+    }
+} else {
+    set reroute {}
+}
+set destroyed [destroy_wires $reroute]
+set rerouted [expr {$eco_reroute eq "changed" ? [llength $reroute] : $destroyed}]
 puts "ECO round $round: $added new cells, $changed nets changed, $rerouted nets routed again"
 
 file delete -force $report_dir/${prefix}_drc.rpt
 if {$rerouted} {
-    detailed_route -output_drc $report_dir/${prefix}_drc.rpt -verbose 1
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/${prefix}_drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        set stranded [expr {$eco_reroute eq "changed" ? [stranded_nets $log] : {}}]
+        if {[llength $stranded]} {
+            set channel [open $stranded_file a]
+            foreach net $stranded {
+                puts $channel [$net getName]
+            }
+            close $channel
+            puts "ECO round $round: the router found [llength $stranded] pins without an access point; their nets are listed in [file tail $stranded_file] for the next attempt"
+        }
+        error $message
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -126,6 +126,27 @@ foreach {x0 x1} [list $margin_x [expr {$margin_x + $mouth_depth}] \
     $blockage setSoft
 }
 
+# No cell stands within partition_keepout of a partition's spine-facing
+# edge. In the first narrow routing a buffer at the first site beside the
+# edge tap had its pin reached by an M2 wire that ended 13 nm from the
+# partition's abstract, which blocks M2 over the whole footprint; the
+# router left that spacing miss through every iteration, and three more
+# like it along the same edge. The strips are hard blockages over each
+# partition's height, beside the edge taps that the rows start with, since
+# the placement check counts a tap inside a blockage as an overlap.
+set tap_width [[[ord::get_db] findMaster $tap_master] getWidth]
+foreach inst $partitions {
+    set box [$inst getBBox]
+    if {[$box xMax] <= [dbu $spine_x0]} {
+        set x0 [expr {[$box xMax] + $tap_width}]
+        set x1 [expr {[$box xMax] + [dbu $partition_keepout]}]
+    } else {
+        set x0 [expr {[$box xMin] - [dbu $partition_keepout]}]
+        set x1 [expr {[$box xMin] - $tap_width}]
+    }
+    odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]
+}
+
 # The 2 um margins west and east of the partitions hold no rows. Global
 # routing took long nets round the partitions there, where their repair
 # buffers could not be legalized, so the margins are closed to signal

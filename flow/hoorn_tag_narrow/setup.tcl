@@ -39,6 +39,11 @@ set south_reach      40.0
 # placement leaves free
 set mouth_depth      4.0
 
+# Strip beside each partition's spine-facing edge that takes no cell
+# (8 sites), so that no pin stands close enough to the partition's
+# abstract for an M2 wire end to break spacing to it
+set partition_keepout 0.432
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
