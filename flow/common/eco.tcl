@@ -111,7 +111,68 @@ proc legalize_new_cells {} {
     }
 }
 
+# Repair estimates each net that it looks at from placement, so it does not
+# see a net whose routed wire holds far more capacitance than the estimate.
+# A level may name a buffer (eco_split_buffer) with which each net that
+# misses the slew limit on its extracted wires is first split: the loads
+# beyond half of the driver's farthest load are moved behind a buffer
+# halfway between the driver and their centroid. On the narrow top, a 66 um
+# net in a 9 um channel held 44.4 fF extracted against 11.7 fF estimated,
+# and repair left its 630 ps slew through two rounds.
+proc split_slew_nets {report buffer_cell name_prefix} {
+    set channel [open $report]
+    set lines [split [read $channel] \n]
+    close $channel
+    set nets {}
+    set section ""
+    foreach line $lines {
+        if {[regexp {^max (slew|capacitance|fanout)} $line - section]} continue
+        if {$section eq "slew" && [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line - pin]} {
+            set net [get_nets -of_objects [get_pins $pin]]
+            dict set nets [get_full_name $net] $net
+        }
+    }
+    set split 0
+    dict for {name net} $nets {
+        set db_net [sta::sta_to_db_net $net]
+        set driver [$db_net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] - x0 y0
+        set loads {}
+        set reach 0
+        foreach iterm [$db_net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [$iterm getAvgXY] - x y
+            set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+            lappend loads [list $iterm $x $y $distance]
+            set reach [expr {max($reach, $distance)}]
+        }
+        set far {}
+        set sum_x 0
+        set sum_y 0
+        foreach load $loads {
+            lassign $load iterm x y distance
+            if {$distance > $reach / 2.0} {
+                lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+        }
+        if {![llength $far]} continue
+        set x [um [expr {($x0 + $sum_x / [llength $far]) / 2.0}]]
+        set y [um [expr {($y0 + $sum_y / [llength $far]) / 2.0}]]
+        insert_buffer -buffer_cell $buffer_cell -load_pins $far -net $name -location [list $x $y] \
+            -buffer_name ${name_prefix}_$split -net_name ${name_prefix}_net_$split
+        incr split
+    }
+    puts "ECO: [dict size $nets] nets miss the slew limit on their extracted wires, $split split"
+    return $split
+}
+
 if {"design" in $eco_repairs} {
+    if {[info exists eco_split_buffer]} {
+        split_slew_nets $report_dir/${prefix}_electrical_before.txt $eco_split_buffer ${prefix}_split
+    }
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
     # Buffers of long wires can stand over a hardened block, beyond the
@@ -131,7 +192,11 @@ if {![info exists eco_setup_margin]} {
     set eco_setup_margin $setup_margin_cts
 }
 if {"timing" in $eco_repairs} {
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+    # A level may add options to setup repair (eco_setup_options)
+    if {![info exists eco_setup_options]} {
+        set eco_setup_options {}
+    }
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$eco_setup_options
     repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 }
 
