@@ -159,8 +159,8 @@ proc split_slew_nets {report buffer_cell name_prefix} {
             }
         }
         if {![llength $far]} continue
-        set x [um [expr {($x0 + $sum_x / [llength $far]) / 2.0}]]
-        set y [um [expr {($y0 + $sum_y / [llength $far]) / 2.0}]]
+        set x [um [expr {round(($x0 + $sum_x / double([llength $far])) / 2.0)}]]
+        set y [um [expr {round(($y0 + $sum_y / double([llength $far])) / 2.0)}]]
         insert_buffer -buffer_cell $buffer_cell -load_pins $far -net $name -location [list $x $y] \
             -buffer_name ${name_prefix}_$split -net_name ${name_prefix}_net_$split
         incr split
