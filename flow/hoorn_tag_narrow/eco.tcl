@@ -12,10 +12,12 @@ source flow/hoorn_tag/eco.tcl
 set eco_reroute changed
 
 # Nets in the 9 um channels hold up to four times the capacitance that
-# placement estimates, so repair left their slew misses alone: each round
-# first splits every net that misses the slew limit on its extracted wires
-# with this buffer (see flow/common/eco.tcl)
-set eco_split_buffer BUFx4f_ASAP7_75t_L
+# placement estimates, so repair leaves their slew misses alone. Splitting
+# each of them first with a BUFx4f (eco_split_buffer, flow/common/eco.tcl)
+# made it worse: the driver's half of the first split net, 33 um between
+# its pins, came out of routing with 51.2 fF and a 1,023 ps slew, and the
+# round ended at -270.5 ps (runs/hoorn_tag_narrow_route_3.rst). The narrow
+# top does not split.
 
 # Setup repair without pin swaps: in the third round of the first rebuild
 # with routing of the changed nets only, a pin swap crashed the session
