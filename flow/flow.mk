@@ -214,10 +214,15 @@ $(CLOCKED:%=%-route): %-route: %-grt
 ECO_ROUNDS   := 4
 ECO_ATTEMPTS := 3
 
+# The narrow top stops after two rounds: the third crashed in setup repair
+# in both of its runs (signal 11 in a pin swap, then in a buffer removal,
+# each inside the global router's code that the repair called)
+hoorn_tag_narrow_ECO_ROUNDS := 2
+
 $(CLOCKED:%=%-eco): %-eco: %-route
 	$(call run_stage,$*,eco,$(BUILD)/$*/eco.odb,$(call ECO_INPUTS,$*),\
 	    rm -f $(BUILD)/$*/reports/eco*; \
-	    for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    for round in $$(seq 1 $(or $($*_ECO_ROUNDS),$(ECO_ROUNDS))); do \
 	        stranded=$(BUILD)/$*/reports/eco$${round}_stranded.txt; \
 	        for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
 	            listed=$$(cat $$stranded 2>/dev/null | wc -l); \
