@@ -10,12 +10,12 @@ floorplan in plan.rst.
 Two revisions of the top are delivered, wide and narrow. The wide revision is
 signed off, and its measured figures come from the rebuild and sign-off runs of
 runs/make_signoff_3.rst, which runs/make_signoff_4.rst repeated from a clean
-checkout with the same databases and figures. The narrow revision is routed
-and in its ECO stage, but not signed off (runs/hoorn_tag_narrow_route_2.rst).
-Its figures that follow from its construction (outline, pins and bumps) are
-given here. Its measured figures come from the sign-off run and own checks
-of its first ECO round's database, which is not its final database, and are
-marked as such.
+checkout with the same databases and figures, and runs/make_signoff_5.rst
+signed off again. The narrow revision is routed and taken to GDS, but not
+signed off: it misses setup by 1.9 ps at one endpoint and the 320 ps slew
+limit on 22 pins (runs/hoorn_tag_narrow_route_3.rst). Its measured figures
+come from the sign-off run (``--record``) and own checks of its final
+database (runs/make_signoff_5.rst).
 
 
 1  Outline
@@ -68,14 +68,14 @@ is included.
 ===================================  =======================  =======================================
 Figure                               Wide                     Narrow
 ===================================  =======================  =======================================
-``clk_core`` at SS, 19,660 flops     358.7 to 397.3 ps,       367.0 to 410.8 ps, mean 386.1,
-                                     mean 378.5, skew 38.6    skew 43.8 (first ECO round)
-``clk_core`` at FF                   221.9 to 257.2 ps,       220.6 to 254.4 ps, mean 239.6,
-                                     mean 240.9, skew 35.3    skew 33.9 (first ECO round)
-Partition clock pins, SS and FF      177.7 to 181.4 ps,       not measured
-                                     115.9 to 119.2 ps
-``clk_fabric`` at SS, 111 flops      132.4 to 141.2 ps        92.3 to 97.9 ps (first ECO round)
-``clk_fabric`` at FF                 75.9 to 84.6 ps          52.3 to 58.0 ps (first ECO round)
+``clk_core`` at SS, 19,660 flops     358.7 to 397.3 ps,       371.5 to 408.2 ps, mean 385.0,
+                                     mean 378.5, skew 38.6    skew 36.7
+``clk_core`` at FF                   221.9 to 257.2 ps,       224.6 to 253.3 ps, mean 239.8,
+                                     mean 240.9, skew 35.3    skew 28.7
+Partition clock pins, SS and FF      177.7 to 181.4 ps,       183.1 to 183.3 ps,
+                                     115.9 to 119.2 ps        114.6 to 114.7 ps
+``clk_fabric`` at SS, 111 flops      132.4 to 141.2 ps        107.4 to 111.8 ps
+``clk_fabric`` at FF                 75.9 to 84.6 ps          61.8 to 65.8 ps
 ===================================  =======================  =======================================
 
 These figures, and not the timing models' clock tree arcs, serve for balancing
@@ -214,8 +214,8 @@ Grid, columns by rows           8 by 5                    7 by 5
 First bump centre               x = 12.770, y = 10.325    x = 16.743, y = 10.325
 Bumps, VDD and VSS              40, 20 and 20             35, 18 and 17
 Static IR drop at TT (0.70 V)   1.39% VDD, 1.57% VSS      1.86% VDD, 1.50% VSS (13.0 mV
-                                (11.0 mV worst)           worst), first ECO round
-Power in the workload run       165.6 mW                  165.5 mW, first ECO round
+                                (11.0 mV worst)           worst)
+Power in the workload run       165.6 mW                  165.6 mW
 ==============================  ========================  =======================================
 
 Of the 3% drop allowed on each rail, the top takes 2% of the supply from its
@@ -250,15 +250,14 @@ sign-off results are given below.
 =============================  ===========================  =======================================
 Figure                         Wide                         Narrow
 =============================  ===========================  =======================================
-Sign-off                       PASS with ``--release``,     not signed off; the first ECO round's
-                               31 checks                    database gave FAIL without ``--release``
-                                                            (setup, slew, one router miss)
-Setup slack at SS              +8.4 ps                      -0.6 ps in the flow after the first
-                                                            ECO round, not signed off
-Hold slack at FF               +10.8 ps                     +10.1 ps in the flow, same
-Flat timing, both levels       setup +3 ps, hold +11 ps     setup -1 ps, hold +10 ps (first ECO
-                                                            round)
-Placed cells of the top        36,908                       37,154 after detailed routing
+Sign-off                       PASS with ``--release``,     not signed off; FAIL with
+                               31 checks                    ``--record``, 29 checks passed
+                                                            (setup and slew fail)
+Setup slack at SS              +8.4 ps                      -1.9 ps, one endpoint
+Hold slack at FF               +10.8 ps                     +10.5 ps
+Slew at SS                     315.9 ps worst               600.9 ps worst, 22 pins over 320 ps
+Flat timing, both levels       setup +3 ps, hold +11 ps     setup -2 ps, hold +10 ps
+Placed cells of the top        36,908                       37,521
 =============================  ===========================  =======================================
 
 The register-file macro ``fakeregfile_128x64`` has a timing and power view at

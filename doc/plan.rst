@@ -649,6 +649,8 @@ spine-facing edges                           that no M2 wire end to a pin breaks
 Nets routed again in an ECO      every net   only the changed nets, those that the router
 round                                        last reported and those that it finds without
                                              an access point
+ECO rounds                       up to four  two, since the third crashed in setup repair
+Setup repair moves in the ECO    all         no pin swaps, which crashed a round
 ===============================  ==========  ===============================================
 
 6.8  Outlines
@@ -813,6 +815,11 @@ The following weaknesses are known and not yet answered:
   a round that meets DRT-1231 lists the net and runs again in a new session,
   since the router run again in the same session kept about 2,000
   violations (runs/eco_incremental_2.rst).
+- In the narrow top, about 20 nets in the 9 um channels keep slews of 320 to
+  720 ps after the ECO stage. Their routed wires hold up to four times the
+  capacitance that placement estimates, and repair, which estimates each net
+  that it looks at from placement, does not see them; splitting them first
+  made the split nets' driver side worse (runs/hoorn_tag_narrow_route_3.rst).
 - The narrow revision's level scripts source the wide top's clock.tcl,
   tree.tcl and eco.tcl, which are not among the narrow stages' stamped
   inputs: a change to one of them does not rerun the narrow stages by

@@ -106,11 +106,9 @@ cells, and the pin lists against the wide final database (350 west, north
 and south pins unchanged, 96 east pins moved 27.054 um west in the same
 order and spacing).
 
-The picture below shows the routed narrow top after detailed routing, before
-the ECO stage.
-
-.. image:: ../doc/images/hoorn_tag_narrow_route.png
-   :width: 600
+The picture of this run's routed narrow top, after detailed routing and
+before the ECO stage, is doc/images/hoorn_tag_narrow_route.png as of commit
+``93c1aa4``; the file now shows run 3 (runs/hoorn_tag_narrow_route_3.rst).
 
 ECO stage
 =========

@@ -96,4 +96,32 @@ level.
 C: as A, setup repair without pin swaps (``5d6be22``)
 ------------------------------------------------------
 
-(in progress)
+=====  =========  =======  ========  ==========  =================  =============  ==============
+Round  New cells  Nets     Stopped   Router      SS after (ps)      FF hold after  Slew misses
+                  changed  (DRT-     violations                     (ps)           after (worst)
+                           1231)
+=====  =========  =======  ========  ==========  =================  =============  ==============
+1      159        454      once      0           -3.1 (TNS -3.7)    +11.2          23 (719.8 ps)
+2      9          33       no        0           -1.9 (TNS -1.9)    +10.5          22 (600.9 ps)
+3      crashed in setup repair (signal 11 in a buffer removal's slew estimate, in the global router's pin grid)
+=====  =========  =======  ========  ==========  =================  =============  ==============
+
+Round 1 stopped on the same pin as in A and ran again. Since the third round
+crashed in both runs that reached it, each time inside the global router's
+code that setup repair called, the narrow top now stops after two rounds
+(``hoorn_tag_narrow_ECO_ROUNDS`` in flow/flow.mk, commit ``74d6a25``).
+
+The failed stage left round 2's database and extraction in the build. Its
+report session (flow/common/eco_report.tcl) and the final stage
+(flow/common/final.tcl) were run by hand on them, with the stage's commands,
+and that final database is the one signed off and checked below. To show
+that the committed flow makes the same database, a second build folder with
+the same stages up to detailed routing ran ``make hoorn_tag_narrow-final``
+at ``74d6a25``.
+
+The picture below shows this run's routed narrow top after detailed
+routing, before the ECO stage (the stage's own picture,
+reports/route_route.png).
+
+.. image:: ../doc/images/hoorn_tag_narrow_route.png
+   :width: 600

@@ -56,4 +56,11 @@ Dec 25     both       flat         +3         0          +11 FF    n/a       n/a
 Dec 25     narrow     grt          -8.4       -14.6      +10.4 FF  0         n/a    243.5 x 160.7 um   hoorn_tag_narrow_route_2.rst
 Dec 25     narrow     route        -10.2      -42.2      +6.4 FF   0         4      243.5 x 160.7 um   hoorn_tag_narrow_route_2.rst
 Dec 25     narrow     eco 1        -0.6       -0.6       +10.1 FF  n/a       1      243.5 x 160.7 um   hoorn_tag_narrow_route_2.rst
+Dec 25     narrow     grt          -7.2       -74.4      +8.9 FF   0         n/a    243.5 x 160.7 um   hoorn_tag_narrow_route_3.rst
+Dec 25     narrow     route        -41.3      -126.0     +2.7 FF   0         0      243.5 x 160.7 um   hoorn_tag_narrow_route_3.rst
+Dec 25     narrow     eco 2        -1.9       -1.9       +10.5 FF  n/a       0      243.5 x 160.7 um   hoorn_tag_narrow_route_3.rst
+Dec 25     tag_bank   signoff      +16.5      0          +14.8 FF  0         0      97.3 x 70.2 um     make_signoff_5.rst
+Dec 25     hoorn_tag  signoff      +8.4       0          +10.8 FF  0         0      270.5 x 160.7 um   make_signoff_5.rst
+Dec 25     narrow     signoff      -1.9       -1.9       +10.5 FF  0         0      243.5 x 160.7 um   make_signoff_5.rst
+Dec 25     narrow     flat         -2         -2         +10 FF    n/a       n/a    n/a                make_signoff_5.rst
 =========  =========  ===========  =========  =========  ========  ========  =====  =================  ===============================

@@ -20,66 +20,65 @@ doc/images/tag_bank_route.png.
 ## Status
 
 Both levels of the wide revision are signed off, each with `signoff run
---release`. The narrow revision (`hoorn_tag_narrow`) is routed and in its ECO
-stage, but has no final database yet and is not signed off
-(runs/hoorn_tag_narrow_route_2.rst). Release 1.0 has not been made, since
-the narrow revision is not finished. The RTL is frozen at commit `d604557`
+--release`. The narrow revision (`hoorn_tag_narrow`) is routed, repaired and
+taken to GDS, but is not signed off: it misses setup by 1.9 ps at one
+endpoint and the slew limit on about 20 channel nets, and these two items
+stand in `signoff/pending` with their cause. Release 1.0 has not been made:
+the narrow revision is not signed off, and no single `make signoff` has run
+from a clean checkout (see below). The RTL is frozen at commit `d604557`
 (runs/rtl_freeze.rst).
 
-The wide figures below come from runs/make_signoff_4.rst: a fresh clone,
-brought to commit `54f245f` for the flow stages and run with the sign-off
-commands of commit `0b74813`, rebuilt both wide levels from an empty build
-folder, and every database equals the earlier signed-off build byte for byte
-(one 3-byte difference in the partition's scan stage settles at its tree
-stage). Its sign-off steps ran by hand with the commands of `make signoff`,
-each level first with `--record` and then with `--release`, followed by the
-project's own checks.
+The figures below come from the build of runs/make_signoff_5.rst, a clone
+of this repository in which the wide levels were rebuilt from an empty
+build folder (runs/make_signoff_4.rst) and the narrow revision from its
+floorplan on (runs/hoorn_tag_narrow_route_3.rst). Later flow changes that
+the wide levels read (flow/common/eco.tcl) made their ECO stages run again
+there; both gave databases equal byte for byte to the signed-off ones, so
+every later stage kept its result. Each sign-off step ran by hand with the
+commands of `make signoff`: `--record`, then `--release`, then the project's
+own checks.
 
 - `tag_bank` gives SIGNOFF PASS with `--release`, 29 checks passed. Its own
   bench is its design bench, with a workload matched to one bank of the top's
   (runs/tag_bank_workload.rst).
 - `hoorn_tag` (wide revision) gives SIGNOFF PASS with `--release`, 31 checks
-  passed. Its hand-off views (`make handoff-hoorn_tag`) were written in the
-  same build.
+  passed (runs/make_signoff_5.rst).
 - The ECO stage times its repairs on the same parasitics and constraints as
   sign-off: its final report lies within 5 ps of the sign-off run at every
-  corner, which `make signoff` checks (runs/hoorn_tag_eco_1.rst). Each round
-  that changes a net still routes every signal net again, because the
-  detailed router stops on a routed database (DRT-1231), also when the wires
-  of the cells beside the changed ones are destroyed (runs/eco_incremental_1.rst).
+  corner, which `make signoff` checks (runs/hoorn_tag_eco_1.rst). The
+  partition and the wide top route every signal net again in each round that
+  changes one; the narrow top routes only the changed nets, and a round that
+  stops on a pin without an access point (DRT-1231) runs again in a new
+  session (runs/eco_incremental_2.rst).
 - The narrow revision is the wide top's netlist placed, buffered and routed
   again in an outline 27.054 um narrower, guided by the rules of plan.rst,
-  section 6.7. With the router's resistance-aware layer assignment, which
-  keeps its long nets off M2 and M3 in the 9 um channels, it reached global
-  routing at -8.4 ps, detailed routing at -10.2 ps and the end of its first
-  ECO round at -0.6 ps at SS (hold +10.1 ps at FF), against -220.8, -155.2
-  and -133.5 ps without it (runs/hoorn_tag_narrow_route_1.rst and
-  runs/hoorn_tag_narrow_route_2.rst). Each of its ECO rounds routes globally
-  from the start and took 45 minutes or more, and its second round was still
-  routing at the last record.
-- The first ECO round's database of the narrow revision, taken through the
-  final stage by hand, gave SIGNOFF FAIL without `--release`: 27 checks
-  passed, among them frozen, LVS, IR drop (1.86% VDD, 1.50% VSS) and the
-  clock checks, and it failed on setup (-0.6 ps at one endpoint), slew
-  (27 pins, round 2 repairs them), one router spacing miss at the west
-  partition's edge, and two findings of the probe's own set-up (the record
-  row and a file it lacked). Scan shift through all 25 chains passed on it,
-  and flat timing failed on that one endpoint only (-1 ps), with insertion
-  and skew within their limits (runs/hoorn_tag_narrow_route_2.rst).
-- The pin lists of the two revisions are compared by `make check-pin-lists`
-  and pass on the narrow routed database of both runs (runs/pin_lists_1.txt,
-  runs/hoorn_tag_narrow_route_2.rst); the comparison of the two final
-  databases waits for the narrow one.
+  section 6.7. Its third build kept cells 0.432 um off the partitions'
+  spine-facing edges, which took detailed routing from 105 minutes with four
+  violations to 27 minutes with none, and reached -41.3 ps after routing and
+  -1.9 ps after two ECO rounds (runs/hoorn_tag_narrow_route_3.rst).
+- `hoorn_tag_narrow` gives SIGNOFF FAIL without `--release`: 29 checks
+  passed, among them frozen, LVS, equivalence, routing (0 router violations),
+  DRC, IR drop (1.86% VDD, 1.50% VSS) and the clock checks. It fails on setup
+  (-1.9 ps at SS, one endpoint, `ctrl_lane_en[0]_reg` to
+  `lane_finished[2]_reg`) and on slew (22 pins over 320 ps, worst 600.9 ps at
+  SS), both listed in `signoff/pending`. Scan shift through all 25 chains,
+  the floorplan and scan targets and the SLVT share (2.98%) pass on its
+  final database. Flat timing of both levels fails on the same setup miss
+  (-2 ps) only: hold +22 ps at SS and +10 ps at FF, insertion 371.5 to 408.2
+  ps at SS with 36.7 ps of skew over 19,660 flops (runs/make_signoff_5.rst).
+  The committed flow made the same ECO and final databases again, byte for
+  byte, in a second build folder (runs/hoorn_tag_narrow_route_3.rst).
+- The pin lists of the two revisions' final databases are compared by `make
+  check-pin-lists` and pass: 350 west, north and south pins unchanged, 96
+  east pins moved 27.054 um west in the same order and spacing
+  (runs/pin_lists_2.txt).
 
-Still open: the narrow revision's ECO stage, sign-off, own checks and
-hand-off views, release 1.0, detailed routing that leaves one to four
-spacing violations at the west partitions' edge in the narrow top, routing
-only the nets that an ECO round changed, and the scan-enable tree's top
-level, which spans half the die. `signoff/pending` is empty. The table
-below compares the specification's targets with the measured results. The
-narrow column gives the figures of the sign-off run and own checks of the
-first ECO round's database, which is not the revision's final database and
-is not signed off, and flow figures where marked.
+Still open: the narrow revision's setup and slew misses (three attempts,
+runs/hoorn_tag_narrow_route_2.rst and runs/hoorn_tag_narrow_route_3.rst),
+its ECO stage, which stops after two rounds because the third crashes in
+setup repair, a `make signoff` from a clean checkout, release 1.0, and the
+scan-enable tree's top level, which spans half the die. The table below
+compares the specification's targets with the measured results.
 
 | Target | Limit | Wide | Narrow | Source |
 |---|---|---|---|---|
@@ -90,21 +89,21 @@ is not signed off, and flow figures where marked.
 | Hold slack, tag_bank | 0 ps | +14.8 ps (FF) | same partition | same |
 | Partition insertion from its pin, SS | 200 +/- 20 ps | 186.7 to 212.1 ps (FF 115.0 to 134.8 ps) | same partition | `make tag_bank-eco`, extracted, runs/make_signoff_3.rst |
 | Partition skew | 40 ps | 25.4 ps | same partition | same |
-| Setup slack at SS, top | 0 ps | +8.4 ps | -0.6 ps after ECO round 1 (sign-off run without `--release`, one endpoint) | wide: `signoff run signoff/hoorn_tag.toml --release`, runs/make_signoff_4.rst; narrow: runs/hoorn_tag_narrow_route_2.rst |
-| Hold slack, top | 0 ps | +10.8 ps (FF) | +10.1 ps (FF), same run | same |
-| Setup and hold, both levels flat | 0 ps | +3 ps, hold +31 ps (SS) and +11 ps (FF) | -1 ps, hold +31 ps (SS) and +10 ps (FF), ECO round 1 | `make check-flat-timing`, runs/make_signoff_4.rst |
-| Core insertion from the corner pin, every flop of both levels | 595 ps | 358.7 to 397.3 ps at SS (mean 378.5), 19,660 flops | 367.0 to 410.8 ps at SS (mean 386.1), ECO round 1 | `make check-flat-timing`; narrow: runs/hoorn_tag_narrow_route_2.rst |
-| Core skew, every flop of both levels | 100 ps | 38.6 ps at SS | 43.8 ps at SS, ECO round 1 | same |
-| Slew at SS, top | 320 ps | 315.9 ps worst | 406.4 ps worst, 27 pins over, after ECO round 1; round 2 repairs them | `signoff run signoff/hoorn_tag.toml --record`; narrow: runs/hoorn_tag_narrow_route_2.rst |
+| Setup slack at SS, top | 0 ps | +8.4 ps | -1.9 ps at one endpoint (FAIL, pending) | `signoff run signoff/LEVEL.toml`, wide with `--release`, narrow `--record`; runs/make_signoff_5.rst |
+| Hold slack, top | 0 ps | +10.8 ps (FF) | +10.5 ps (FF), +27.2 ps (SS) | same |
+| Setup and hold, both levels flat | 0 ps | +3 ps, hold +31 ps (SS) and +11 ps (FF) | -2 ps (FAIL), hold +22 ps (SS) and +10 ps (FF) | `make check-flat-timing`, runs/make_signoff_5.rst |
+| Core insertion from the corner pin, every flop of both levels | 595 ps | 358.7 to 397.3 ps at SS (mean 378.5), 19,660 flops | 371.5 to 408.2 ps at SS (mean 385.0), 19,660 flops | `make check-flat-timing`, runs/make_signoff_5.rst |
+| Core skew, every flop of both levels | 100 ps | 38.6 ps at SS | 36.7 ps at SS | same |
+| Slew at SS, top | 320 ps | 315.9 ps worst | 600.9 ps worst, 22 pins over (FAIL, pending) | `signoff run signoff/LEVEL.toml --record`, runs/make_signoff_5.rst |
 | Static IR drop, tag_bank | 1% | 0.67% | same partition | `signoff run signoff/tag_bank.toml --release` |
-| Static IR drop, top with partitions | 2% (3% in all) | 1.39% VDD, 1.57% VSS | 1.86% VDD, 1.50% VSS, ECO round 1 | `signoff run signoff/hoorn_tag.toml --release` |
-| DRC, LVS (kit deck and trace) | clean | 0 and clean, both levels | deck 0 on 85 of 425 windows, LVS clean; the router's one spacing miss at the partition edge fails the routing check, ECO round 1 | whole sign-off runs |
+| Static IR drop, top with partitions | 2% (3% in all) | 1.39% VDD, 1.57% VSS | 1.86% VDD, 1.50% VSS | `signoff run signoff/LEVEL.toml`, runs/make_signoff_5.rst |
+| DRC, LVS (kit deck and trace) | clean | 0 and clean, both levels | 0 router violations, deck 0 on 85 of 425 windows, LVS clean | whole sign-off runs, runs/make_signoff_5.rst |
 | Partition utilization at start | 52% | 52% sized, 62.0% final | same partition | runs/tag_bank_signoff_1.rst |
 | Partition aspect | at most 1.4:1 | 1.40:1 (core 95.1 x 68.0 um) | same partition | `make tag_bank-floorplan` |
 | Top aspect | about 1.6:1 | 1.68:1 | 1.52:1 | `make hoorn_tag-floorplan`, `make hoorn_tag_narrow-floorplan` |
 | Die area, narrow | at most 39,117 um2 | n/a | 39,116.0 um2 | `make hoorn_tag_narrow-floorplan` |
-| Channels | at most 15 um (9 um narrow) | 8.9 um | 8.90 um west and east, 8.93 um south | `make check-floorplan-LEVEL`, narrow on its routed database, runs/hoorn_tag_narrow_route_2.rst |
-| SLVT share of cells | at most 25% | 1.8% partition, 3.05% top | 2.94% top after routing | `make check-slvt-LEVEL`, runs/make_signoff_4.rst and runs/hoorn_tag_narrow_route_2.rst |
+| Channels | at most 15 um (9 um narrow) | 8.9 um | 8.90 um west and east, 8.93 um south | `make check-floorplan-LEVEL` on the final databases, runs/make_signoff_5.rst |
+| SLVT share of cells | at most 25% | 1.8% partition, 3.05% top | 2.98% top | `make check-slvt-LEVEL`, runs/make_signoff_4.rst and runs/make_signoff_5.rst |
 | Coverage, lines and branches | 90% | 100%, both levels | same RTL | `signoff run --only coverage` |
 | Mutants caught, all / control | 85% / 70% | 100% / 90% top, 100% / 95% partition by its own bench | same RTL | `signoff run --release`, runs/mutants_2.rst |
 
@@ -136,8 +135,9 @@ step runs `signoff --record` and then `signoff --release`. It runs outside
 CI. The wide levels' flow steps took about 2 h 20 min on 8 threads in the
 last rebuild, of which the top's ECO stage took 2,806 s
 (runs/make_signoff_4.rst gives each stage's time); the narrow revision's
-detailed routing took 6,279 s and each of its ECO rounds 45 minutes or more
-(runs/hoorn_tag_narrow_route_2.rst).
+stages from the floorplan to detailed routing took about 50 minutes and its
+ECO stage 2,646 s (runs/hoorn_tag_narrow_route_3.rst). A top's sign-off run
+takes 25 to 45 minutes, most of it in the DRC deck.
 
 The project's own checks stand in for the targets that `signoff` does not
 measure: flat timing with insertion and skew over every flop of both levels, a
