@@ -69,11 +69,13 @@ signoff:
 # SIGNOFF_FLAGS. With SIGNOFF_RECORD=1 a run of its own first renews the
 # level's figures in runs/signoff.csv, since a release run compares its
 # figures with that record and may not write it. make signoff does both,
-# the second with the release bars.
+# the second with the release bars. The step's verdict is the second run's:
+# a record run that fails still writes its figures, and the release run
+# then runs too.
 SIGNOFF_FLAGS  ?=
 SIGNOFF_RECORD ?=
 signoff-tag_bank signoff-hoorn_tag signoff-hoorn_tag_narrow: signoff-%:
-	$(if $(SIGNOFF_RECORD),$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --record \
+	$(if $(SIGNOFF_RECORD),-$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --record \
 	    --out $(BUILD)/signoff-record/$*)
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
