@@ -12,6 +12,11 @@ commands of ``make signoff``::
    make tag_bank-final hoorn_tag-final THREADS=8 ABSTRACT_STAGE=final \
         SLVT_STAGE=final CHECK_STAGE=final SCAN_DB_STAGE=final
    make signoff-LEVEL SIGNOFF_RECORD=1 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=N
+
+The narrow top's record run failed, and the make target then stopped before
+its release run, which ran by hand (``signoff run
+signoff/hoorn_tag_narrow.toml -j 4 --release``). Commit ``a07889f`` makes
+the target go on to the release run after a failed record run.
    make check-... ABSTRACT_STAGE=final SLVT_STAGE=final CHECK_STAGE=final SCAN_DB_STAGE=final
 
 Flow stages
@@ -39,7 +44,7 @@ Sign-off
 Run                  tag_bank              hoorn_tag             hoorn_tag_narrow
 ===================  ====================  ====================  ==========================================
 ``--record``         PASS, 28 passed       PASS, 30 passed       FAIL, 29 passed; slack and electrical
-``--release``        PASS, 29 passed       RELEASE_WIDE          RELEASE_NARROW
+``--release``        PASS, 29 passed       PASS, 31 passed       FAIL, 30 passed; slack and electrical
 Setup, SS (ps)       +16.5                 +8.4                  -1.9, one endpoint
 Hold, FF (ps)        +14.8                 +10.8                 +10.5 (+27.2 at SS)
 Slew misses          0                     0                     22 pins, worst 600.9 ps at SS
@@ -69,11 +74,13 @@ check-four-state                      pass
 check-scan-shift-hoorn_tag            pass, 25 chains, 1,994 clocks
 check-slvt-hoorn_tag                  pass
 check-floorplan-hoorn_tag             pass
+check-eco-correlation-hoorn_tag       pass, worst paths within 0.8 ps of sign-off
 check-flat-timing (wide)              pass: setup +3 ps, hold +31 ps SS and +11 ps FF; insertion
                                       358.7 to 397.3 ps at SS, skew 38.6 ps, 19,660 flops
 check-scan-shift-hoorn_tag_narrow     pass, 25 chains, 1,994 clocks, 19,771 scan flops
 check-slvt-hoorn_tag_narrow           pass, 2.98% SLVT
 check-floorplan-hoorn_tag_narrow      pass, channels 8.90, 8.90 and 8.93 um
+eco correlation, narrow              pass, worst paths within 0.4 ps of sign-off
 check-flat-timing (narrow)            FAIL on setup only: -2 ps at SS (func), the endpoint that
                                       sign-off reports; hold +22 ps SS and +10 ps FF; insertion
                                       371.5 to 408.2 ps at SS, skew 36.7 ps, 19,660 flops
@@ -87,4 +94,15 @@ writing build/signoff/LEVEL at the time; the final databases are the same.
 Hand-off views
 ==============
 
-HANDOFF
+``make handoff-LEVEL`` wrote 18 views for each revision into
+build/handoff/LEVEL (nothing generated is committed):
+
+* ``hoorn_tag``: 547 s at commit ``a07889f``, after the wide release run,
+  with that run's extraction as the parasitics. A first attempt, started
+  while the release run was emptying build/signoff/hoorn_tag, stopped on the
+  missing TT extraction.
+* ``hoorn_tag_narrow``: 673 s, before any sign-off run of the final
+  database, so its parasitics are the flow's ECO extraction, as its manifest
+  says; the manifest names commit ``5d6be22-dirty``, since signoff/pending was
+  not yet committed. Its views were not written again from the sign-off
+  extraction.

@@ -42,7 +42,8 @@ own checks.
   bench is its design bench, with a workload matched to one bank of the top's
   (runs/tag_bank_workload.rst).
 - `hoorn_tag` (wide revision) gives SIGNOFF PASS with `--release`, 31 checks
-  passed (runs/make_signoff_5.rst).
+  passed (runs/make_signoff_5.rst). `make handoff-LEVEL` wrote the 18
+  hand-off views of each revision in the same build.
 - The ECO stage times its repairs on the same parasitics and constraints as
   sign-off: its final report lies within 5 ps of the sign-off run at every
   corner, which `make signoff` checks (runs/hoorn_tag_eco_1.rst). The
@@ -56,9 +57,9 @@ own checks.
   spine-facing edges, which took detailed routing from 105 minutes with four
   violations to 27 minutes with none, and reached -41.3 ps after routing and
   -1.9 ps after two ECO rounds (runs/hoorn_tag_narrow_route_3.rst).
-- `hoorn_tag_narrow` gives SIGNOFF FAIL without `--release`: 29 checks
-  passed, among them frozen, LVS, equivalence, routing (0 router violations),
-  DRC, IR drop (1.86% VDD, 1.50% VSS) and the clock checks. It fails on setup
+- `hoorn_tag_narrow` gives SIGNOFF FAIL with `--release` (30 checks passed)
+  and with `--record` (29 passed). The checks that pass include frozen, LVS,
+  equivalence, routing (0 router violations), DRC, IR drop (1.86% VDD, 1.50% VSS) and the clock checks. It fails on setup
   (-1.9 ps at SS, one endpoint, `ctrl_lane_en[0]_reg` to
   `lane_finished[2]_reg`) and on slew (22 pins over 320 ps, worst 600.9 ps at
   SS), both listed in `signoff/pending`. Scan shift through all 25 chains,
