@@ -181,7 +181,7 @@ ROUTE_INPUTS = $(BUILD)/$(1)/grt.odb $(call LATE_COMMON,$(1)) flow/common/corner
                flow/common/route.tcl flow/common/names.tcl flow/$(1)/clock.tcl flow/common/stage_image.tcl
 ECO_INPUTS   = $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route.spef $(call LATE_COMMON,$(1)) \
                flow/common/corners.tcl flow/common/eco.tcl flow/common/eco_report.tcl \
-               flow/common/names.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/eco.tcl)
+               flow/common/names.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/eco.tcl flow/$(1)/eco_swap.tcl)
 FINAL_INPUTS = $(BUILD)/$(1)/eco.odb $(COMMON) flow/common/checks.tcl flow/common/final.tcl \
                flow/common/names.tcl \
                flow/$(1)/setup.tcl $($(1)_STAGE_INPUTS) $($(1)_GDS_INPUTS)
@@ -210,7 +210,9 @@ $(CLOCKED:%=%-route): %-route: %-grt
 # routes only its changed nets fails when the router stops on a kept net's
 # pin without an access point, after listing that net in
 # reports/ecoN_stranded.txt; it is then run again, at most ECO_ATTEMPTS
-# times, as long as each failed attempt adds to that list.
+# times, as long as each failed attempt adds to that list. A level with an
+# eco_swap.tcl then swaps cells for others of the same size on the last
+# round's extracted wires, which changes no wire.
 ECO_ROUNDS   := 4
 ECO_ATTEMPTS := 3
 
@@ -232,6 +234,7 @@ $(CLOCKED:%=%-eco): %-eco: %-route
 	        done; \
 	        grep -Eq '^Nets changed +0$$' $(BUILD)/$*/reports/eco$${round}_violations.txt && break; \
 	    done; \
+	    if [ -f flow/$*/eco_swap.tcl ]; then $(OPENROAD_RUN) flow/$*/eco_swap.tcl || exit 1; fi; \
 	    $(OPENROAD_RUN) flow/common/eco_report.tcl)
 
 $(CLOCKED:%=%-final): %-final: %-eco

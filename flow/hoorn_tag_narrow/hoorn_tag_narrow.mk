@@ -19,8 +19,11 @@ NARROW_VIEWS   := $(BUILD)/tag_bank/views/tag_bank.lef \
                   $(BUILD)/tag_bank/views/tag_bank_fast.lib \
                   $(BUILD)/tag_bank/views/tag_bank_typical.lib
 
+# The narrow scripts source the wide top's scripts of the same name, which
+# are therefore inputs of every narrow stage
 hoorn_tag_narrow_STAGE_INPUTS = $(NARROW_VIEWS) \
                                 flow/hoorn_tag/setup.tcl flow/pins/hoorn_tag.pins \
+                                flow/hoorn_tag/clock.tcl flow/hoorn_tag/tree.tcl flow/hoorn_tag/eco.tcl \
                                 constraints/hoorn_tag.func.sdc constraints/hoorn_tag.shift.sdc \
                                 flow/hoorn_tag_narrow/hoorn_tag_narrow.mk
 hoorn_tag_narrow_GDS_INPUTS   = $(BUILD)/tag_bank/final.gds
@@ -41,8 +44,10 @@ NARROW_FLOOR_INPUTS = $(filter-out flow/pins/hoorn_tag_narrow.pins flow/hoorn_ta
                           $(call FLOOR_INPUTS,hoorn_tag_narrow)) \
                       flow/hoorn_tag/pdn.tcl flow/hoorn_tag/bumps.tcl $(NARROW_WIDE_DB)
 
-# Pins are compared with the signed-off wide top's database
-NARROW_WIDE_DB ?= $(BUILD)/hoorn_tag/final.odb
+# Pins are compared with the wide top's floorplan, whose pins no later
+# stage moves, so that both revisions can be built side by side. The final
+# databases of both are compared by check-pin-lists.
+NARROW_WIDE_DB ?= $(BUILD)/hoorn_tag/floorplan.odb
 
 .PHONY: hoorn_tag_narrow-congestion check-floorplan-hoorn_tag_narrow
 
