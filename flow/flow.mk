@@ -161,7 +161,9 @@ $(HARDENED:%=%-abstract): %-abstract: %-$(ABSTRACT_STAGE)
 # BACKEND_THREADS, so that a thread count given for them alone leaves the
 # stamps of the earlier stages as they are.
 CLOCKED := $(patsubst flow/%/clock.tcl,%,$(wildcard flow/*/clock.tcl))
-BACKEND_THREADS ?= $(THREADS)
+# Expanded here, once: the stages' own THREADS below refers to it, and a
+# recursive reference would point back at that THREADS itself
+BACKEND_THREADS := $(or $(BACKEND_THREADS),$(THREADS))
 BACKEND_TARGETS := $(foreach level,$(CLOCKED),$(level)-scan $(level)-cts $(level)-grt $(level)-route \
                      $(level)-eco $(level)-final)
 
