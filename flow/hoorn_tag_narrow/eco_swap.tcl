@@ -92,12 +92,19 @@ puts $log [format "%-48s %-28s %-28s %10s %10s" Endpoint Cell "New master" "Befo
 set swapped 0
 set tried {}
 while {1} {
-    set paths [find_timing_paths -path_delay max -scenes $slow -group_path_count 100 \
-                   -endpoint_path_count 1 -slack_max $swap_target -sort_by_slack]
+    # Endpoints first: a swap updates the timing, after which the path
+    # objects of an earlier search are stale (reading one crashed the timer)
+    set endpoints [lmap path [find_timing_paths -path_delay max -scenes $slow -group_path_count 100 \
+                                  -endpoint_path_count 1 -slack_max $swap_target -sort_by_slack] {
+        get_property $path endpoint
+    }]
     set progress 0
-    foreach path $paths {
-        set endpoint [get_property $path endpoint]
-        set before [endpoint_slack $endpoint $slow]
+    foreach endpoint $endpoints {
+        set paths [find_timing_paths -path_delay max -scenes $slow -to $endpoint -group_path_count 1]
+        if {![llength $paths]} continue
+        set path [lindex $paths 0]
+        set before [sta::time_sta_ui [$path slack]]
+        if {$before >= $swap_target} continue
         # The path's cells, slowest first, by the time from input to output
         set stages {}
         set last_arrival ""
