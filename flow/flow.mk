@@ -54,7 +54,7 @@ COMMON       := flow/common/platform.tcl flow/common/openroad.tcl
 
 # A level's files for the stages after placement, which the floorplan
 # never reads
-LATE_LEVEL_FILES := abstract.tcl clock.tcl tree.tcl eco.tcl
+LATE_LEVEL_FILES := abstract.tcl clock.tcl tree.tcl eco.tcl eco_swap.tcl
 
 SYNTH_INPUTS  = $(wildcard rtl/*.v) flow/common/platform.tcl flow/common/synth.tcl \
                 flow/$(1)/setup.tcl $($(1)_SYNTH_INPUTS)
