@@ -7,15 +7,14 @@ accelerator. These notes give what the chip around it must provide and what it
 receives. The ports and registers are specified in interface.rst and the
 floorplan in plan.rst.
 
-Two revisions of the top are delivered, wide and narrow. The wide revision is
-signed off, and its measured figures come from the rebuild and sign-off runs of
-runs/make_signoff_3.rst, which runs/make_signoff_4.rst repeated from a clean
-checkout with the same databases and figures, and runs/make_signoff_5.rst
-signed off again. The narrow revision is routed and taken to GDS, but not
-signed off: it misses setup by 1.9 ps at one endpoint and the 320 ps slew
-limit on 22 pins (runs/hoorn_tag_narrow_route_3.rst). Its measured figures
-come from the sign-off run (``--record``) and own checks of its final
-database (runs/make_signoff_5.rst).
+Two revisions of the top are delivered, wide and narrow, in release 1.0
+(the commit tagged ``v1.0``). Their measured figures come from the sign-off
+runs and own checks of one ``make signoff`` from a clean checkout
+(runs/make_signoff_6.rst). The wide revision is signed off. The narrow revision is
+routed, repaired and taken to GDS, and passes every check but one: it misses
+the 320 ps slew limit on 22 pins of seven nets, five of which global routing
+sent round a partition for want of capacity in the 9 um channels
+(runs/hoorn_tag_narrow_grt_4.rst). It is therefore not signed off.
 
 
 1  Outline
@@ -250,13 +249,13 @@ sign-off results are given below.
 =============================  ===========================  =======================================
 Figure                         Wide                         Narrow
 =============================  ===========================  =======================================
-Sign-off                       PASS with ``--release``,     not signed off; FAIL with
-                               31 checks                    ``--record``, 29 checks passed
-                                                            (setup and slew fail)
-Setup slack at SS              +8.4 ps                      -1.9 ps, one endpoint
+Sign-off                       PASS with ``--release``,     not signed off; FAIL with ``--release``
+                               31 checks                    (31 passed, slew fails), OPEN with
+                                                            ``--record``
+Setup slack at SS              +8.4 ps                      +7.5 ps
 Hold slack at FF               +10.8 ps                     +10.5 ps
 Slew at SS                     315.9 ps worst               600.9 ps worst, 22 pins over 320 ps
-Flat timing, both levels       setup +3 ps, hold +11 ps     setup -2 ps, hold +10 ps
+Flat timing, both levels       setup +3 ps, hold +11 ps     setup +7 ps, hold +10 ps
 Placed cells of the top        36,908                       37,521
 =============================  ===========================  =======================================
 

@@ -815,12 +815,18 @@ The following weaknesses are known and not yet answered:
   a round that meets DRT-1231 lists the net and runs again in a new session,
   since the router run again in the same session kept about 2,000
   violations (runs/eco_incremental_2.rst).
-- In the narrow top, about 20 nets in the 9 um channels keep slews of 320 to
-  720 ps after the ECO stage. Their routed wires hold up to four times the
-  capacitance that placement estimates, and repair, which estimates each net
-  that it looks at from placement, does not see them; splitting them first
-  made the split nets' driver side worse (runs/hoorn_tag_narrow_route_3.rst).
-- The narrow revision's level scripts source the wide top's clock.tcl,
-  tree.tcl and eco.tcl, which are not among the narrow stages' stamped
-  inputs: a change to one of them does not rerun the narrow stages by
-  itself.
+- In the narrow top, 22 pins on seven nets keep slews of 370 to 601 ps
+  after the ECO stage. Five of the nets run between the spine and cells in a
+  9 um channel, and global routing, which reaches 0 overflow only by moving
+  nets onto longer paths, sent them round a partition through the strip at
+  the die edge (up to 300 um of wire for 61 to 90 um of pins); the other two
+  are top-level nets of the scan-enable tree. The largest driver brings the
+  worst to 493 ps only, and a layer adjustment of 0.15 in place of 0.25
+  straightened these nets but detoured others
+  (runs/hoorn_tag_narrow_grt_4.rst). The channels' capacity, set by the
+  floorplan and by the top's logic placed in them, is the cause.
+- The ECO rounds repair setup on placement estimates of the nets that they
+  change. The narrow top's last round left -1.9 ps on a path whose last net
+  was slower once routed; a swap step timed on the extracted wires
+  (flow/hoorn_tag_narrow/eco_swap.tcl) mends such paths with SLVT cells of
+  the same size, which change no wire. It covers setup only.

@@ -17,21 +17,17 @@ Trying each driver at every larger size of its cell, on the extracted wires,
 brought the worst pin no further than 493.3 ps (``net3592`` with BUFx24 in
 place of BUFx3): the slew comes from the wire, not the driver.
 
-========================  =========  ==========  ==========  ===========================
-Net                       Pins (um)  Routed      Worst slew  Route
-                          half per.  (um)        (ps)
-========================  =========  ==========  ==========  ===========================
-``net3592``               83.4       273.7       600.9       up the spine, along the
-                                                             die's north edge and down
-                                                             its east edge
-``net3593``               90.0       275.6       516.2       the same
-``net3602``               83.0       288.5       470.2       the same, on M7 up the spine
-``_06613_``               67.1       299.9       588.5       round the north-west
-                                                             partition
-``_06582_``               60.7       296.4       506.8       the same
-``scan_enable_1_274_out`` 154.6      218.5       416.8       scan-enable tree, top level
-``scan_enable_1_290_out`` 141.8      222.3       374.6       the same
-========================  =========  ==========  ==========  ===========================
+===========================  ==========================  ============  ================  ===============================================================
+Net                          Pins, half perimeter (um)   Routed (um)   Worst slew (ps)   Route
+===========================  ==========================  ============  ================  ===============================================================
+``net3592``                  83.4                        273.7         600.9             up the spine, along the die's north edge and down its east edge
+``net3593``                  90.0                        275.6         516.2             the same
+``net3602``                  83.0                        288.5         470.2             the same, on M7 up the spine
+``_06613_``                  67.1                        299.9         588.5             round the north-west partition
+``_06582_``                  60.7                        296.4         506.8             the same
+``scan_enable_1_274_out``    154.6                       218.5         416.8             scan-enable tree, top level
+``scan_enable_1_290_out``    141.8                       222.3         374.6             the same
+===========================  ==========================  ============  ================  ===============================================================
 
 The first five run between the spine and cells in the 9 um channel between
 two partitions (x 140 to 223 um at y 85 um for ``net3592``). Their guides

@@ -63,4 +63,11 @@ Dec 25     tag_bank   signoff      +16.5      0          +14.8 FF  0         0  
 Dec 25     hoorn_tag  signoff      +8.4       0          +10.8 FF  0         0      270.5 x 160.7 um   make_signoff_5.rst
 Dec 25     narrow     signoff      -1.9       -1.9       +10.5 FF  0         0      243.5 x 160.7 um   make_signoff_5.rst
 Dec 25     narrow     flat         -2         -2         +10 FF    n/a       n/a    n/a                make_signoff_5.rst
+Dec 25     narrow     grt trial    -5.2       -17.8      +8.7 FF   0         n/a    243.5 x 160.7 um   hoorn_tag_narrow_grt_4.rst
+Dec 25     tag_bank   signoff      +16.5      0          +14.8 FF  0         0      97.3 x 70.2 um     make_signoff_6.rst
+Dec 25     hoorn_tag  signoff      +8.4       0          +10.8 FF  0         0      270.5 x 160.7 um   make_signoff_6.rst
+Dec 25     both       flat         +3         0          +11 FF    n/a       n/a    n/a                make_signoff_6.rst
+Dec 25     narrow     eco swap     +7.5       0          +10.5 FF  n/a       0      243.5 x 160.7 um   make_signoff_6.rst
+Dec 25     narrow     signoff      +7.5       0          +10.5 FF  0         0      243.5 x 160.7 um   make_signoff_6.rst
+Dec 25     narrow     flat         +7         0          +10 FF    n/a       n/a    n/a                make_signoff_6.rst
 =========  =========  ===========  =========  =========  ========  ========  =====  =================  ===============================

@@ -29,7 +29,7 @@ hoorn_tag_narrow,hold_slack_ns,0.010471
 hoorn_tag_narrow,max_delays_ns,1.111
 hoorn_tag_narrow,period_ns,1.111
 hoorn_tag_narrow,power_mw,165.637
-hoorn_tag_narrow,setup_slack_ns,-0.001904
+hoorn_tag_narrow,setup_slack_ns,0.007459
 hoorn_tag_narrow,synth_cells,34629
 hoorn_tag_narrow,timed_endpoints,34815
 hoorn_tag_narrow,wire_length_um,319063

@@ -19,92 +19,94 @@ doc/images/tag_bank_route.png.
 
 ## Status
 
-Both levels of the wide revision are signed off, each with `signoff run
---release`. The narrow revision (`hoorn_tag_narrow`) is routed, repaired and
-taken to GDS, but is not signed off: it misses setup by 1.9 ps at one
-endpoint and the slew limit on about 20 channel nets, and these two items
-stand in `signoff/pending` with their cause. Release 1.0 has not been made:
-the narrow revision is not signed off, and no single `make signoff` has run
-from a clean checkout (see below). The RTL is frozen at commit `d604557`
-(runs/rtl_freeze.rst).
-
-The figures below come from the build of runs/make_signoff_5.rst, a clone
-of this repository in which the wide levels were rebuilt from an empty
-build folder (runs/make_signoff_4.rst) and the narrow revision from its
-floorplan on (runs/hoorn_tag_narrow_route_3.rst). Later flow changes that
-the wide levels read (flow/common/eco.tcl) made their ECO stages run again
-there; both gave databases equal byte for byte to the signed-off ones, so
-every later stage kept its result. Each sign-off step ran by hand with the
-commands of `make signoff`: `--record`, then `--release`, then the project's
-own checks.
+Release 1.0 is the commit tagged `v1.0`. Its figures come from one `make
+signoff` from a clean checkout of commit `83c3df5`, in which the narrow
+revision's steps ran again at commit `41d0a4d` after its ECO stage's last
+step had crashed (runs/make_signoff_6.rst). The RTL is frozen at commit
+`d604557` (runs/rtl_freeze.rst).
 
 - `tag_bank` gives SIGNOFF PASS with `--release`, 29 checks passed. Its own
   bench is its design bench, with a workload matched to one bank of the top's
   (runs/tag_bank_workload.rst).
-- `hoorn_tag` (wide revision) gives SIGNOFF PASS with `--release`, 31 checks
-  passed (runs/make_signoff_5.rst). `make handoff-LEVEL` wrote the 18
-  hand-off views of each revision in the same build.
+- `hoorn_tag` (wide revision) gives SIGNOFF PASS with `--release`, 31
+  checks passed.
+- `hoorn_tag_narrow` (narrow revision) gives SIGNOFF FAIL with `--release`, 31 checks
+  passed, and SIGNOFF OPEN with `--record`, 30 passed: it fails only on slew,
+  22 pins over 320 ps (worst 600.9 ps at SS), which stands in
+  `signoff/pending` with its cause. Setup is +7.5 ps at SS and hold +10.5 ps
+  at FF; IR drop 1.86% VDD and 1.50% VSS; frozen, LVS, equivalence, routing
+  and DRC pass. Its own checks all pass: flat timing of both levels (setup
+  +7 ps, hold +22 ps at SS and +10 ps at FF, insertion 371.5 to 408.2 ps at
+  SS with 36.7 ps of skew over 19,660 flops), scan shift through all 25
+  chains, the floorplan and scan targets, the SLVT share (2.98%) and the ECO
+  correlation.
+- Every database of the partition and the wide top equals, byte for byte,
+  the one signed off before (runs/make_signoff_4.rst and
+  runs/make_signoff_5.rst), and so does every narrow database up to
+  routing, whose ECO rounds then wrote the same reports
+  (runs/hoorn_tag_narrow_route_3.rst).
 - The ECO stage times its repairs on the same parasitics and constraints as
   sign-off: its final report lies within 5 ps of the sign-off run at every
   corner, which `make signoff` checks (runs/hoorn_tag_eco_1.rst). The
   partition and the wide top route every signal net again in each round that
   changes one; the narrow top routes only the changed nets, and a round that
   stops on a pin without an access point (DRT-1231) runs again in a new
-  session (runs/eco_incremental_2.rst).
+  session (runs/eco_incremental_2.rst). The narrow top then swaps cells on
+  paths still under 2 ps of slack to the SLVT cell of the same size, timed on
+  the extracted wires, which changes no wire: one swap took its last setup
+  miss from -1.9 ps to +15.7 ps.
 - The narrow revision is the wide top's netlist placed, buffered and routed
   again in an outline 27.054 um narrower, guided by the rules of plan.rst,
-  section 6.7. Its third build kept cells 0.432 um off the partitions'
-  spine-facing edges, which took detailed routing from 105 minutes with four
-  violations to 27 minutes with none, and reached -41.3 ps after routing and
-  -1.9 ps after two ECO rounds (runs/hoorn_tag_narrow_route_3.rst).
-- `hoorn_tag_narrow` gives SIGNOFF FAIL with `--release` (30 checks passed)
-  and with `--record` (29 passed). The checks that pass include frozen, LVS,
-  equivalence, routing (0 router violations), DRC, IR drop (1.86% VDD, 1.50% VSS) and the clock checks. It fails on setup
-  (-1.9 ps at SS, one endpoint, `ctrl_lane_en[0]_reg` to
-  `lane_finished[2]_reg`) and on slew (22 pins over 320 ps, worst 600.9 ps at
-  SS), both listed in `signoff/pending`. Scan shift through all 25 chains,
-  the floorplan and scan targets and the SLVT share (2.98%) pass on its
-  final database. Flat timing of both levels fails on the same setup miss
-  (-2 ps) only: hold +22 ps at SS and +10 ps at FF, insertion 371.5 to 408.2
-  ps at SS with 36.7 ps of skew over 19,660 flops (runs/make_signoff_5.rst).
-  The committed flow made the same ECO and final databases again, byte for
-  byte, in a second build folder (runs/hoorn_tag_narrow_route_3.rst).
+  section 6.7 (runs/hoorn_tag_narrow_route_3.rst).
 - The pin lists of the two revisions' final databases are compared by `make
-  check-pin-lists` and pass: 350 west, north and south pins unchanged, 96
-  east pins moved 27.054 um west in the same order and spacing
-  (runs/pin_lists_2.txt).
+  check-pin-lists`: it passes, with 350 west, north and south pins
+  unchanged and 96 east pins moved 27.054 um west in the same order and
+  spacing (runs/pin_lists_3.txt).
 
-Still open: the narrow revision's setup and slew misses (three attempts,
-runs/hoorn_tag_narrow_route_2.rst and runs/hoorn_tag_narrow_route_3.rst),
-its ECO stage, which stops after two rounds because the third crashes in
-setup repair, a `make signoff` from a clean checkout, release 1.0, and the
-scan-enable tree's top level, which spans half the die. The table below
-compares the specification's targets with the measured results.
+Open:
+
+- The narrow revision's 22 slew misses. Four attempts are recorded:
+  resistance-aware global routing (runs/hoorn_tag_narrow_route_2.rst), a
+  keep-out by the partitions with ECO rounds that route only the changed
+  nets (runs/hoorn_tag_narrow_route_3.rst), splitting the nets in the ECO
+  (the same record), and a smaller global-routing layer adjustment
+  (runs/hoorn_tag_narrow_grt_4.rst). The cause is the 9 um channels'
+  capacity: five of the seven nets are routed round a partition. The release
+  goes on from the best routed database, and the miss stands in
+  `signoff/pending`.
+- The narrow ECO stops after two rounds, since a third crashed in setup
+  repair (signal 11 inside the global router's code) in both runs that
+  reached it.
+- The scan-enable tree's top level spans half the die; two of the narrow
+  revision's slew misses are on it.
+
+The table below compares the specification's targets with the measured
+results. Unless it says otherwise, a figure comes from runs/make_signoff_6.rst.
 
 | Target | Limit | Wide | Narrow | Source |
 |---|---|---|---|---|
-| Lookups per cycle, hashed IDs | at least 3.0 | 3.364 | same RTL | bench `+test=workload`, seed 1 |
+| Lookups per cycle, hashed IDs | at least 3.0 | 3.364 | same RTL | bench `+test=workload`, seed 1, in the sign-off run |
 | Hit rate of that workload | at least 70% | 73.1% | same RTL | bench `+test=workload` |
 | Latency, request to response | at most 10 cycles | 9 | same RTL | bench `+test=latency` |
-| Setup slack at SS, tag_bank | 0 ps | +16.5 ps | same partition | `signoff run signoff/tag_bank.toml --release`, runs/make_signoff_4.rst |
+| Setup slack at SS, tag_bank | 0 ps | +16.5 ps | same partition | `signoff run signoff/tag_bank.toml --release` |
 | Hold slack, tag_bank | 0 ps | +14.8 ps (FF) | same partition | same |
-| Partition insertion from its pin, SS | 200 +/- 20 ps | 186.7 to 212.1 ps (FF 115.0 to 134.8 ps) | same partition | `make tag_bank-eco`, extracted, runs/make_signoff_3.rst |
+| Partition insertion from its pin, SS | 200 +/- 20 ps | 186.7 to 212.1 ps (FF 115.0 to 134.8 ps) | same partition | `make tag_bank-eco`, extracted, runs/make_signoff_3.rst (same database) |
 | Partition skew | 40 ps | 25.4 ps | same partition | same |
-| Setup slack at SS, top | 0 ps | +8.4 ps | -1.9 ps at one endpoint (FAIL, pending) | `signoff run signoff/LEVEL.toml`, wide with `--release`, narrow `--record`; runs/make_signoff_5.rst |
+| Setup slack at SS, top | 0 ps | +8.4 ps | +7.5 ps | `signoff run signoff/LEVEL.toml --release` |
 | Hold slack, top | 0 ps | +10.8 ps (FF) | +10.5 ps (FF), +27.2 ps (SS) | same |
-| Setup and hold, both levels flat | 0 ps | +3 ps, hold +31 ps (SS) and +11 ps (FF) | -2 ps (FAIL), hold +22 ps (SS) and +10 ps (FF) | `make check-flat-timing`, runs/make_signoff_5.rst |
-| Core insertion from the corner pin, every flop of both levels | 595 ps | 358.7 to 397.3 ps at SS (mean 378.5), 19,660 flops | 371.5 to 408.2 ps at SS (mean 385.0), 19,660 flops | `make check-flat-timing`, runs/make_signoff_5.rst |
+| Setup and hold, both levels flat | 0 ps | +3 ps, hold +31 ps (SS) and +11 ps (FF) | +7 ps, hold +22 ps (SS) and +10 ps (FF) | `make check-flat-timing`, `check-flat-timing-hoorn_tag_narrow` |
+| Core insertion from the corner pin, every flop of both levels | 595 ps | 358.7 to 397.3 ps at SS (mean 378.5), 19,660 flops | 371.5 to 408.2 ps at SS (mean 385.0), 19,660 flops | same |
 | Core skew, every flop of both levels | 100 ps | 38.6 ps at SS | 36.7 ps at SS | same |
-| Slew at SS, top | 320 ps | 315.9 ps worst | 600.9 ps worst, 22 pins over (FAIL, pending) | `signoff run signoff/LEVEL.toml --record`, runs/make_signoff_5.rst |
+| Slew at SS, top | 320 ps | 315.9 ps worst | 600.9 ps worst, 22 pins over (open, in `signoff/pending`) | `signoff run signoff/LEVEL.toml --release` |
 | Static IR drop, tag_bank | 1% | 0.67% | same partition | `signoff run signoff/tag_bank.toml --release` |
-| Static IR drop, top with partitions | 2% (3% in all) | 1.39% VDD, 1.57% VSS | 1.86% VDD, 1.50% VSS | `signoff run signoff/LEVEL.toml`, runs/make_signoff_5.rst |
-| DRC, LVS (kit deck and trace) | clean | 0 and clean, both levels | 0 router violations, deck 0 on 85 of 425 windows, LVS clean | whole sign-off runs, runs/make_signoff_5.rst |
+| Static IR drop, top with partitions | 2% (3% in all) | 1.39% VDD, 1.57% VSS | 1.86% VDD, 1.50% VSS | `signoff run signoff/LEVEL.toml --release` |
+| DRC, LVS (kit deck and trace) | clean | 0 and clean, both levels | 0 router violations, deck 0 on 85 of 425 windows, LVS clean | same |
 | Partition utilization at start | 52% | 52% sized, 62.0% final | same partition | runs/tag_bank_signoff_1.rst |
 | Partition aspect | at most 1.4:1 | 1.40:1 (core 95.1 x 68.0 um) | same partition | `make tag_bank-floorplan` |
 | Top aspect | about 1.6:1 | 1.68:1 | 1.52:1 | `make hoorn_tag-floorplan`, `make hoorn_tag_narrow-floorplan` |
 | Die area, narrow | at most 39,117 um2 | n/a | 39,116.0 um2 | `make hoorn_tag_narrow-floorplan` |
-| Channels | at most 15 um (9 um narrow) | 8.9 um | 8.90 um west and east, 8.93 um south | `make check-floorplan-LEVEL` on the final databases, runs/make_signoff_5.rst |
-| SLVT share of cells | at most 25% | 1.8% partition, 3.05% top | 2.98% top | `make check-slvt-LEVEL`, runs/make_signoff_4.rst and runs/make_signoff_5.rst |
+| Channels | at most 15 um (9 um narrow) | 8.90 um west and east, 8.93 um south | 8.90 um west and east, 8.93 um south | `make check-floorplan-LEVEL` on the final databases |
+| SLVT share of cells | at most 25% | 1.8% partition, 3.05% top | 2.98% top | `make check-slvt-LEVEL` |
 | Coverage, lines and branches | 90% | 100%, both levels | same RTL | `signoff run --only coverage` |
 | Mutants caught, all / control | 85% / 70% | 100% / 90% top, 100% / 95% partition by its own bench | same RTL | `signoff run --release`, runs/mutants_2.rst |
 
@@ -131,14 +133,16 @@ takes `tag_bank` through global placement, runs the early sign-off of both
 levels, holds the placed partition to the floorplan targets and runs the
 project's own checks with their self-tests. `make signoff` rebuilds both levels
 and both top revisions to GDS from a clean checkout and runs the whole sign-off
-of each, every own check and the pin-list comparison. Each level's sign-off
-step runs `signoff --record` and then `signoff --release`. It runs outside
-CI. The wide levels' flow steps took about 2 h 20 min on 8 threads in the
-last rebuild, of which the top's ECO stage took 2,806 s
-(runs/make_signoff_4.rst gives each stage's time); the narrow revision's
-stages from the floorplan to detailed routing took about 50 minutes and its
-ECO stage 2,646 s (runs/hoorn_tag_narrow_route_3.rst). A top's sign-off run
-takes 25 to 45 minutes, most of it in the DRC deck.
+of each, every own check and the pin-list comparison, up to three steps side
+by side as their inputs allow. Each level's sign-off step runs `signoff
+--record` and then `signoff --release`. It runs outside CI: in runs/make_signoff_6.rst it
+took 11,741 s (3 h 16 min) with 8 threads a stage on 15 cores: 40 minutes
+for the partition, then the two top revisions side by side (89 minutes for
+the wide one to GDS) and the sign-off runs, 18 minutes for the partition and
+55 to 61 minutes for each top (record and release). The narrow revision's
+steps, run again after its ECO stage was mended, took 38 minutes to GDS
+from routing and 55 minutes of sign-off. `make handoff` then writes the
+hand-off views of both revisions (7 and about 11 minutes).
 
 The project's own checks stand in for the targets that `signoff` does not
 measure: flat timing with insertion and skew over every flop of both levels, a
