@@ -140,6 +140,8 @@ Hand-off views
 ==============
 
 ``make handoff-hoorn_tag`` (441 s) and ``make handoff-hoorn_tag_narrow``
-wrote the 18 views of each revision into build/handoff/LEVEL, after each
-revision's release run, with that run's extraction as the parasitics.
+(435 s) wrote the 18 views of each revision into build/handoff/LEVEL, after
+each revision's release run, with that run's extraction as the parasitics.
+Their manifests name the commit as ``41d0a4d-dirty``: the one file changed in
+the clone was runs/signoff.csv, which the narrow record run had renewed.
 

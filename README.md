@@ -62,6 +62,10 @@ step had crashed (runs/make_signoff_6.rst). The RTL is frozen at commit
   check-pin-lists`: it passes, with 350 west, north and south pins
   unchanged and 96 east pins moved 27.054 um west in the same order and
   spacing (runs/pin_lists_3.txt).
+- `make handoff` wrote the 18 hand-off views of each revision (GDS, LEF,
+  Liberty models and SPEF at SS, FF and TT, SDC by mode and corner, netlist,
+  pin list) from its final database and its release run's extraction;
+  doc/integration.rst gives what the integration owner needs of each.
 
 Open:
 
@@ -142,7 +146,7 @@ the wide one to GDS) and the sign-off runs, 18 minutes for the partition and
 55 to 61 minutes for each top (record and release). The narrow revision's
 steps, run again after its ECO stage was mended, took 38 minutes to GDS
 from routing and 55 minutes of sign-off. `make handoff` then writes the
-hand-off views of both revisions (7 and about 11 minutes).
+hand-off views of both revisions (441 and 435 s).
 
 The project's own checks stand in for the targets that `signoff` does not
 measure: flat timing with insertion and skew over every flop of both levels, a
