@@ -8,7 +8,7 @@ receives. The ports and registers are specified in interface.rst and the
 floorplan in plan.rst.
 
 Two revisions of the top are delivered, wide and narrow, in release 1.0
-(the commit tagged ``v1.0``). Their measured figures come from the sign-off
+(commit ``e84d203``, tagged ``v1.0``). Their measured figures come from the sign-off
 runs and own checks of one ``make signoff`` from a clean checkout
 (runs/make_signoff_6.rst). The wide revision is signed off. The narrow revision is
 routed, repaired and taken to GDS, and passes every check but one: it misses

@@ -19,7 +19,7 @@ doc/images/tag_bank_route.png.
 
 ## Status
 
-Release 1.0 is the commit tagged `v1.0`. Its figures come from one `make
+Release 1.0 is commit `e84d203`, tagged `v1.0`. Its figures come from one `make
 signoff` from a clean checkout of commit `83c3df5`, in which the narrow
 revision's steps ran again at commit `41d0a4d` after its ECO stage's last
 step had crashed (runs/make_signoff_6.rst). The RTL is frozen at commit
