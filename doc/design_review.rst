@@ -8,7 +8,9 @@ fix now in the specification or the reason for none, and the run or check that
 covers it. Rows R1 to R9 come from the review of the plan before design work.
 Rows S1 to S5 come from a second review of the reset and register scheme, whose
 decisions replace part of the fix for R5. Rows S6 to S11 come from a review of
-the signed-off wide layout and its flow. No target was relaxed.
+the signed-off wide layout and its flow. Rows P1 to P12 come from a review of the
+narrow revision's placement plan (plan.rst, section 6.7) against the
+specification and the plan alone. No target was relaxed.
 
 
 1  Findings
@@ -225,3 +227,105 @@ plusargs.
        (interface.rst, section 4.3): software polls ``STATUS`` until a read
        ends OKAY. It stays a known weakness (plan.rst, section 8.3).
      - ``+test=resets`` (a read during the walk must end ERROR)
+   * - P1
+     - ``u_miss_list`` was planned in the east channel, while its four macros
+       stand in the spine with their pins on their west edge. Its 320 write and
+       read data nets would cross the channel's spine end (243 tracks after the
+       adjustment) beside 120 miss-buffer and 14 fill nets, and then go round
+       the macro column.
+     - serious
+     - The miss list's write ports, pointers and read side are placed in the
+       spine beside the macros' pin edge. Only the miss-stream port registers
+       and the fill-done port stay in the east channel.
+     - ``region_units`` of ``check-floorplan-hoorn_tag_narrow``
+   * - P2
+     - One column of four macros fits the 44.9 um spine, at x = 123.8 to
+       132.1 um, and stands across the operation ports of ``u_bank1`` and
+       ``u_bank3`` (169 port nets each).
+     - serious
+     - None in the floorplan. The column stands 12 um clear of the east pair,
+       which holds the east banks' port logic and its wires, and the macros
+       block M1 to M4 only, so that wires cross the column on M5 to M7. The
+       column's place and the layers are now stated in section 6.7.
+     - global routing overflow, runs/hoorn_tag_narrow_regions_1.rst
+   * - P3
+     - The spine's free area of 4,870 um2 could not be reproduced: without cells
+       in the 12 um beside the east pair it is at most 4,368 um2.
+     - minor
+     - The rows in that strip take cells. The free area is the spine's rows
+       above the south channel (6,728 um2) less the column with its halo
+       (1,752 um2) and the keep-outs beside the partitions, as stated now.
+     - ``region_density`` of ``check-floorplan-hoorn_tag_narrow``
+   * - P4
+     - The track budget counted only the channel mouths. At the spine end of the
+       west channel the intake's outputs to the bank queues (at least 154 nets)
+       and the invalidation ID (32) cross the spine's edge in the same 243
+       tracks.
+     - serious
+     - The demand at both ends is now stated. The intake stands near the
+       spine's end of the channel, so the request bus runs the channel and the
+       intake's outputs cross the spine's edge once.
+     - global-routing detours, runs/hoorn_tag_narrow_regions_1.rst
+   * - P5
+     - The spine stood at 83% at global placement with no room for the
+       8 to 24% that repair, the tree and hold buffers add. Global routing of
+       the tree stage's database then ended with an overflow of 17,566.
+     - serious
+     - The west and east fences stop 40 um short of the spine, so that the
+       spine's cells may spill into the channels' spine ends, and the
+       densities are checked again on the final database.
+     - runs/hoorn_tag_narrow_regions_1.rst
+   * - P6
+     - The fences hold only during global placement, and repair, stitching,
+       the tree and the ECO rounds may then move or add cells anywhere.
+     - serious
+     - None in the flow: new cells must be legalized beside their drivers, and
+       legalization reaches 27 um. The floorplan check runs on the final
+       database and fails on a unit with more than the stated share outside
+       its region or a region over its density limit.
+     - ``check-floorplan-hoorn_tag_narrow`` in ``make signoff``
+   * - P7
+     - The south channel's rows reach 40 um beyond the spine on each side,
+       which gives 713 um2, not 830.
+     - minor
+     - The rows under the spine count too (45 um by 6.8 um), as now stated.
+     - ``region_density``
+   * - P8
+     - The clock trunk runs from the pin at the south-west corner, but the
+       south channel's rows start at x = 59 um.
+     - minor
+     - None. The trunk's first buffer stands in the first row, and the
+       sign-off insertion and skew of the narrow top are within their limits.
+     - ``check-flat-timing-hoorn_tag_narrow``
+   * - P9
+     - The south channel carries no through bus, yet holds the bridge and
+       registers, and ``minibatch_ctrl`` is missing from the table.
+     - minor
+     - The AHB-Lite pins lie under the spine, so the south channel's part under
+       the spine is the one above those pins (section 5.5). The table now names
+       every unit of section 2.1.
+     - plan.rst, section 6.7
+   * - P10
+     - The ``close`` register of the core reset gates ``rsp_valid``,
+       ``req_ready``, ``miss_valid`` and ``fill_ready`` on three edges, and
+       would stand 150 um or more from them in the south channel.
+     - minor
+     - ``core_close`` is placed in the spine, nearer the three interfaces.
+     - port budgets in the sign-off timing
+   * - P11
+     - The regions held 5,192 um2 against the 5,302 um2 stated, and 5,302 is
+       11.6% above section 6.1's 4,751 um2.
+     - minor
+     - The rest stands in the spare row above the north pair. The 5,302 um2
+       count the scan flops, which are larger than the flops of synthesis, and
+       the port buffers.
+     - ``region_density``
+   * - P12
+     - Section 6.1 gives the die height as 2 M + 2 H_p + 2 C, over the
+       160.65 um of the die, and the spine as 44.9 um against 44.98 um from
+       M = 2 um.
+     - minor
+     - The height is M + 2 H_p + 2 C and a spare row, since the south channel
+       starts at the die edge. M is 2.052 um on the site grid, which gives the
+       spine of 44.874 um.
+     - plan.rst, sections 6.1 and 6.8

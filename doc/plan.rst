@@ -506,7 +506,7 @@ sections name its symbols only, so that the figures change in this one place.
    Channel                        C       at most 15 um wide, 9 um narrow     8.9 um        8.9 um
    Spine width                    S       chosen                              71.9 um       44.9 um
    Die width                      D_w     2 M + 2 W_p + S                     270.5 um      243.5 um
-   Die height                     D_h     2 M + 2 H_p + 2 C and a spare row   160.7 um      160.7 um
+   Die height                     D_h     M + 2 H_p + 2 C and a spare row     160.7 um      160.7 um
    Die aspect                             D_w / D_h, about 1.6                1.68          1.52
    East strip given up                    10% of the wide D_w                 none          27.1 um
    Spine utilization                      placed cells over free spine area   40%           about 90%
@@ -621,8 +621,74 @@ strip, and the east pins move with the edge in the same order and spacing. West,
 north and south pins keep their coordinates. The top is placed, buffered and
 routed again within the narrower spine, with channels of 9 um at most.
 
-The narrow spine holds less free area than the top's cells take, so the
-channels carry over a third of them, and the placement is guided by the rules
+The narrow spine's free area is its rows above the south channel (6,728 um2)
+less the miss-list column with its halo (1,752 um2) and the keep-outs beside the
+partitions, 4,870 um2. The column stands at x = 123.8 to 132.1 um, 12 um clear of
+the east pair, whose port logic and wires take that strip, and its macros block
+M1 to M4, so that wires cross it on M5 to M7. At global placement the top's
+cells take 5,302 um2 (the synthesized 4,751 um2 with scan flops and port
+buffers), so part of the top must stand in the channels. Which part is fixed by
+data flow, unit by unit, as given in the table below. A channel takes the units
+of the interface that runs through it, and the spine takes the rest, arranged by
+the partition ports that each unit faces. The registers of a unit keep its name
+in the flat netlist, and every other cell belongs to the region that most cells
+on its nets belong to.
+
+.. table:: Regions of the narrow top's units
+
+   ========================================  ==============  =============================================
+   Unit                                      Region          Reason
+   ========================================  ==============  =============================================
+   Lane intake and the request port          west channel    The request lanes enter at the west mouth.
+   buffers
+   Miss-stream port of the miss list,        east channel    The miss stream and fill-done leave and enter
+   fill-done router                                          at the east mouth.
+   Register bridge, counters, control        south channel   The AHB-Lite pins lie on the south edge under
+   registers, reset synchronizers                            the spine, so the channel's part under the
+                                                             spine is the one above them (section 5.5).
+   Reorder buffers, response registers       spine, north    The response pins lie on the north edge.
+                                             part
+   Miss buffers of ``u_bank0`` and           spine, north    Their partitions' results leave between
+   ``u_bank1``                               part            y = 119 and 145 um.
+   Bank queues and miss buffers of           spine, south    Their partitions' operations enter between
+   ``u_bank2`` and ``u_bank3``               part            y = 50 and 65 um, their results leave between
+                                                             y = 22 and 48 um.
+   Bank queues of ``u_bank0`` and            spine           Between the intake and the north partitions'
+   ``u_bank1``, crossbar slots                               operation ports (y = 102 to 118 um).
+   Miss list (write ports, pointers, read    spine           Beside the macros' pin edge.
+   side)
+   Minibatch control, invalidation, the      spine           They serve every interface; ``core_close``
+   core's ``close`` register                                 gates outputs on three edges.
+   ========================================  ==============  =============================================
+
+The north and south parts of the spine lie beside the north and south
+partitions. At global placement the regions hold the cell areas below
+(runs/hoorn_tag_narrow_regions_1.rst). Each channel is 8.91 um high and offers
+185 M4 and 139 M6 tracks, 243 after the routing adjustment of 25%. The west
+channel's request bus takes 140 of them at its mouth (58%) and the east
+channel's miss and fill-done buses 96 (40%), so the rest remain for the units'
+own nets. The south channel carries no through bus.
+
+.. table:: Region densities at global placement
+
+   ==============  ========  ============  ========================================
+   Region          Free um2  Density       Holds
+   ==============  ========  ============  ========================================
+   West channel    840       29%           intake, 246 um2
+   East channel    840       48%           miss list and fill-done, 400 um2
+   South channel   830       60%           bridge, registers, counters, 497 um2
+   Spine           4,870     83%           the rest, 4,049 um2
+   ==============  ========  ============  ========================================
+
+Global placement holds the channel units in their channels with exclusive
+regions (``flow/hoorn_tag_narrow/regions.tcl``), which no other cell may
+enter. The spine's units are not fenced: every cell starts from a seed in its
+region, and global placement runs from there without its own initial
+placement. The regions are taken off after global placement, so that repair,
+scan stitching and the clock tree place their cells freely.
+``scripts/check_floorplan.tcl`` reports each unit's share of registers outside
+its region and each region's density, and fails beyond the limits that
+``regions.tcl`` gives. The other rules of the narrow placement are listed
 below (runs/hoorn_tag_narrow_place_1.rst and runs/hoorn_tag_narrow_route_1.rst
 give the runs that led to them).
 
@@ -631,26 +697,24 @@ Rule                             Wide        Narrow
 ===============================  ==========  ===============================================
 Miss-list column clear of the    6 um        12 um, so that the east partitions' ports and
 east partitions                              the east channel's mouth route without overflow
-South channel rows               full width  within 40 um of the spine on each side, so that
-                                             the south banks' miss buffers stay beside their
-                                             ports
+South channel rows               full width  within 40 um of the spine on each side
 Pin mouths of the west and east  none        4 um kept free in global placement, for the
 channels                                     port and hold buffers
 Placement padding                1 site      none, since the cells fill over 80% of the
-                                             free area
-Legalization reach of repair     27 um       80 um, for buffers of long nets that cross
-buffers                                      a partition on M7
+                                             spine
+Legalization reach of repair     27 um       27 um
+buffers
 Global routing layers            by          resistance-aware for the critical nets, so
                                  congestion  that long nets through the 9 um channels leave
                                              M2 and M3
 Cells beside the partitions'     none        0.432 um kept free beyond the edge taps, so
 spine-facing edges                           that no M2 wire end to a pin breaks spacing to
                                              the partition's abstract
+Scan-enable tree above its       by groups   a trunk of repeaters up the spine, no net over
+first level                                  50 um of half perimeter
 Nets routed again in an ECO      every net   only the changed nets, those that the router
 round                                        last reported and those that it finds without
                                              an access point
-ECO rounds                       up to four  two, since the third crashed in setup repair
-Setup repair moves in the ECO    all         no pin swaps, which crashed a round
 ===============================  ==========  ===============================================
 
 6.8  Outlines

@@ -54,7 +54,7 @@ COMMON       := flow/common/platform.tcl flow/common/openroad.tcl
 
 # A level's files for the stages after placement, which the floorplan
 # never reads
-LATE_LEVEL_FILES := abstract.tcl clock.tcl tree.tcl eco.tcl eco_swap.tcl
+LATE_LEVEL_FILES := abstract.tcl clock.tcl tree.tcl scan_enable.tcl eco.tcl eco_swap.tcl
 
 SYNTH_INPUTS  = $(wildcard rtl/*.v) flow/common/platform.tcl flow/common/synth.tcl \
                 flow/$(1)/setup.tcl $($(1)_SYNTH_INPUTS)
@@ -175,7 +175,7 @@ LATE_COMMON  = $(COMMON) flow/common/checks.tcl flow/$(1)/setup.tcl \
 SCAN_INPUTS  = $(BUILD)/$(1)/place.odb $(call LATE_COMMON,$(1)) flow/common/scan.tcl \
                flow/common/shift_check.tcl
 CTS_INPUTS   = $(BUILD)/$(1)/scan.odb $(call LATE_COMMON,$(1)) flow/common/corners.tcl flow/common/cts.tcl \
-               flow/common/tree.tcl $(wildcard flow/$(1)/tree.tcl) \
+               flow/common/tree.tcl $(wildcard flow/$(1)/tree.tcl flow/$(1)/scan_enable.tcl) \
                flow/$(1)/clock.tcl flow/common/stage_image.tcl
 GRT_INPUTS   = $(BUILD)/$(1)/cts.odb $(call LATE_COMMON,$(1)) flow/common/corners.tcl flow/common/grt.tcl \
                flow/$(1)/clock.tcl flow/common/stage_image.tcl
@@ -217,11 +217,6 @@ $(CLOCKED:%=%-route): %-route: %-grt
 # round's extracted wires, which changes no wire.
 ECO_ROUNDS   := 4
 ECO_ATTEMPTS := 3
-
-# The narrow top stops after two rounds: the third crashed in setup repair
-# in both of its runs (signal 11 in a pin swap, then in a buffer removal,
-# each inside the global router's code that the repair called)
-hoorn_tag_narrow_ECO_ROUNDS := 2
 
 $(CLOCKED:%=%-eco): %-eco: %-route
 	$(call run_stage,$*,eco,$(BUILD)/$*/eco.odb,$(call ECO_INPUTS,$*),\

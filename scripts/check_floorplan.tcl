@@ -218,6 +218,36 @@ if {$top} {
 }
 
 # ----------------------------------------------------------------------------
+# Placement regions
+# ----------------------------------------------------------------------------
+
+# A level that places its units by region (flow/LEVEL/regions.tcl) has each
+# unit's registers mostly inside its region and each region within its
+# density limit
+if {[file exists flow/$level/regions.tcl]} {
+    if {![info exists ::env(THREADS)]} { set ::env(THREADS) 1 }
+    source flow/common/openroad.tcl
+    source flow/$level/regions.tcl
+    lassign [region_report] - unit_results region_results
+    set strays {}
+    dict for {unit result} $unit_results {
+        lassign $result region share
+        if {$share > $region_share_limit} { lappend strays [format "%s %.1f%% outside %s" $unit $share $region] }
+    }
+    item region_units [expr {[dict size $unit_results] && ![llength $strays]}] \
+        [expr {[llength $strays] ? [join $strays ", "] : "[dict size $unit_results] units with at most $region_share_limit% of their registers outside their regions"}]
+    set dense {}
+    set densities {}
+    dict for {region limit} $region_density_limits {
+        set density [lindex [dict get $region_results $region] 2]
+        lappend densities [format "%s %.1f%%" $region $density]
+        if {$density > $limit} { lappend dense [format "%s %.1f%% (at most %.0f%%)" $region $density $limit] }
+    }
+    item region_density [expr {![llength $dense]}] \
+        [expr {[llength $dense] ? [join $dense ", "] : [join $densities ", "]}]
+}
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 

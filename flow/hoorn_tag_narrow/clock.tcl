@@ -6,10 +6,13 @@
 # branch buffer on each side of the spine and a tree for each region.
 source flow/hoorn_tag/clock.tcl
 
-# Long nets cross the partitions on M7, and repair buffers them over a
-# partition, up to 72 um from the nearest free site. Legalization may carry
-# a cell 80 um each way (in um; DPL-0036 at the tool's 27 um and at 54).
-set dpl_max_displacement {80 80}
+# Legalization after repair keeps the tool's reach of 27 um each way (in
+# um), the same as the wide top's. Giving it explicitly makes repair run
+# without the router's incremental mode: in that mode every buffer that
+# repair_design inserted routed its dirty nets again by maze routing, and
+# the tree stage's repair had not finished its first pass after 20 minutes.
+set dpl_max_displacement {27 27}
+
 
 # Long nets of the narrow spine run through channels of 9 um, where the
 # router put them on M2 and M3 at about three times the resistance per um

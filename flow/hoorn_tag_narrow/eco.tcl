@@ -19,8 +19,34 @@ set eco_reroute changed
 # round ended at -270.5 ps (runs/hoorn_tag_narrow_route_3.rst). The narrow
 # top does not split.
 
-# Setup repair without pin swaps: in the third round of the first rebuild
-# with routing of the changed nets only, a pin swap crashed the session
-# (signal 11 in the global router's dirty-net update, which this flow does
-# not use in the narrow top's ECO rounds)
-set eco_setup_options -skip_pin_swap
+# Electrical repair judges each net that it examines on the global
+# router's wire for it, which the router takes from the database's guides
+# in its incremental mode, and not on a placement estimate. On the release
+# 1.0 database the channel net _06613_ read 11.7 fF placed, 51.6 fF on its
+# global route and 44.5 fF extracted, and repair left its 630 ps slew.
+rename repair_design repair_design_in_tool
+proc repair_design {args} {
+    global_route -start_incremental
+    est::set_parasitics_src global_routing
+    repair_design_in_tool {*}$args
+    global_route -end_incremental
+    est::set_parasitics_src placement
+}
+
+# repair_timing switches itself to routed parasitics when every net has a
+# wire, and then reads the global router's data, which these rounds do not
+# build. In the third round of release 1.0 nothing was left for
+# repair_design, and OpenROAD crashed in setup repair (SIGSEGV in
+# grt::GlobalRouter::getPinGridPositions), so repair_timing is told that
+# the design is not routed.
+rename repair_timing repair_timing_in_tool
+proc repair_timing {args} {
+    rename design_is_routed design_is_routed_in_tool
+    proc design_is_routed {args} { return 0 }
+    try {
+        repair_timing_in_tool {*}$args
+    } finally {
+        rename design_is_routed ""
+        rename design_is_routed_in_tool design_is_routed
+    }
+}

@@ -40,7 +40,9 @@ $(BUILD)/tag_bank/views/tag_bank.lef:
 
 # The wide top's pin table serves both outlines (east pins hang from the
 # channel anchor and the east edge), so no pin table of its own is read.
-NARROW_FLOOR_INPUTS = $(filter-out flow/pins/hoorn_tag_narrow.pins flow/hoorn_tag_narrow/congestion.tcl,\
+NARROW_FLOOR_INPUTS = $(filter-out flow/pins/hoorn_tag_narrow.pins flow/hoorn_tag_narrow/congestion.tcl \
+                                     flow/hoorn_tag_narrow/gpl.tcl flow/hoorn_tag_narrow/regions.tcl \
+                                     flow/hoorn_tag_narrow/grt_table.tcl,\
                           $(call FLOOR_INPUTS,hoorn_tag_narrow)) \
                       flow/hoorn_tag/pdn.tcl flow/hoorn_tag/bumps.tcl $(NARROW_WIDE_DB)
 
@@ -61,9 +63,12 @@ hoorn_tag_narrow-floorplan: hoorn_tag_narrow-synth | $(firstword $(NARROW_VIEWS)
 	    $(OPENROAD_RUN) flow/common/modes.tcl && \
 	    WIDE_DB=$(NARROW_WIDE_DB) $(OPENROAD_RUN) flow/hoorn_tag_narrow/pin_moves.tcl && $(OPENROAD_IMAGE))
 
+# Global placement holds the channel units in their channels
+# (flow/hoorn_tag_narrow/regions.tcl)
 hoorn_tag_narrow-gpl: hoorn_tag_narrow-floorplan
-	$(call run_stage,hoorn_tag_narrow,gpl,$(BUILD)/hoorn_tag_narrow/gpl.odb,$(call GPL_INPUTS,hoorn_tag_narrow),\
-	    $(OPENROAD_RUN) flow/common/gpl.tcl)
+	$(call run_stage,hoorn_tag_narrow,gpl,$(BUILD)/hoorn_tag_narrow/gpl.odb,\
+	    $(call GPL_INPUTS,hoorn_tag_narrow) flow/hoorn_tag_narrow/gpl.tcl flow/hoorn_tag_narrow/regions.tcl,\
+	    $(OPENROAD_RUN) flow/hoorn_tag_narrow/gpl.tcl)
 
 hoorn_tag_narrow-place: hoorn_tag_narrow-gpl
 	$(call run_stage,hoorn_tag_narrow,place,$(BUILD)/hoorn_tag_narrow/place.odb,$(call PLACE_INPUTS,hoorn_tag_narrow),\
@@ -93,3 +98,18 @@ hoorn_tag_narrow-congestion: hoorn_tag_narrow-place
 check-floorplan-hoorn_tag_narrow:
 	LEVEL=hoorn_tag_narrow DESIGN_DB=$(BUILD)/hoorn_tag_narrow/$(CHECK_STAGE).odb SCAN_STAGE=$(SCAN_STAGE) \
 	    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Judgement at global routing
+# ----------------------------------------------------------------------------
+
+# Overflow, detours, regions, timing and slew on the global route of the
+# tree stage's repaired database, before any detailed routing
+.PHONY: hoorn_tag_narrow-grt-table
+NARROW_GRT_TABLE_INPUTS = $(BUILD)/hoorn_tag_narrow/grt.odb $(call LATE_COMMON,hoorn_tag_narrow) \
+                          flow/common/corners.tcl flow/hoorn_tag/clock.tcl flow/hoorn_tag_narrow/clock.tcl \
+                          flow/hoorn_tag_narrow/regions.tcl flow/hoorn_tag_narrow/grt_table.tcl
+
+hoorn_tag_narrow-grt-table: hoorn_tag_narrow-grt
+	$(call run_stage,hoorn_tag_narrow,grt_table,$(BUILD)/hoorn_tag_narrow/reports/grt_table.txt,\
+	    $(NARROW_GRT_TABLE_INPUTS),$(OPENROAD_RUN) flow/hoorn_tag_narrow/grt_table.tcl)
