@@ -648,8 +648,10 @@ on its nets belong to.
                                                              spine is the one above them (section 5.5).
    Reorder buffers, response registers       spine, north    The response pins lie on the north edge.
                                              part
-   Miss buffers of ``u_bank0`` and           spine, north    Their partitions' results leave between
-   ``u_bank1``                               part            y = 119 and 145 um.
+   Miss buffers of ``u_bank0`` and           spine           Their partitions' results leave between
+   ``u_bank1``                                               y = 119 and 145 um. They start in the north
+                                                             part, which cannot hold them beside the
+                                                             reorder buffers at the spine's density.
    Bank queues and miss buffers of           spine, south    Their partitions' operations enter between
    ``u_bank2`` and ``u_bank3``               part            y = 50 and 65 um, their results leave between
                                                              y = 22 and 48 um.
@@ -662,33 +664,46 @@ on its nets belong to.
    ========================================  ==============  =============================================
 
 The north and south parts of the spine lie beside the north and south
-partitions. At global placement the regions hold the cell areas below
-(runs/hoorn_tag_narrow_regions_1.rst). Each channel is 8.91 um high and offers
-185 M4 and 139 M6 tracks, 243 after the routing adjustment of 25%. The west
-channel's request bus takes 140 of them at its mouth (58%) and the east
-channel's miss and fill-done buses 96 (40%), so the rest remain for the units'
-own nets. The south channel carries no through bus.
+partitions. The west and east channels end 40 um short of the spine, and their
+last stretch belongs to the spine, whose cells may spill there. With the channels
+held up to the spine, the spine stood at 84% after global placement, and global
+routing after the tree ended with an overflow of 17,566
+(runs/hoorn_tag_narrow_regions_1.rst). At global placement the regions hold
+the cell areas below (runs/make_signoff_7.rst).
 
 .. table:: Region densities at global placement
 
-   ==============  ========  ============  ========================================
-   Region          Free um2  Density       Holds
-   ==============  ========  ============  ========================================
-   West channel    840       29%           intake, 246 um2
-   East channel    840       48%           miss list and fill-done, 400 um2
-   South channel   830       60%           bridge, registers, counters, 497 um2
-   Spine           4,870     83%           the rest, 4,049 um2
-   ==============  ========  ============  ========================================
+   ====================================  ========  ========  =======
+   Region                                Free um2  Cells um2 Density
+   ====================================  ========  ========  =======
+   West channel, outer 57 um             495       233       47%
+   East channel, outer 57 um             495       221       45%
+   South channel                         830       440       53%
+   Spine with the channels' spine ends   5,562     4,273     77%
+   North part of the spine               2,241     1,726     77%
+   South part of the spine               2,233     1,704     76%
+   ====================================  ========  ========  =======
+
+Each channel is 8.91 um high and offers 185 M4 and 139 M6 tracks, 243 after the
+routing adjustment of 25%. The west channel's request bus takes 140 of them at
+its mouth (58%), and at the spine's edge the intake's outputs to the bank queues
+and the invalidation operations take about 190 (78%). The east channel's miss and
+fill-done buses take 96 (40%). The south channel carries no through bus.
 
 Global placement holds the channel units in their channels with exclusive
 regions (``flow/hoorn_tag_narrow/regions.tcl``), which no other cell may
 enter. The spine's units are not fenced: every cell starts from a seed in its
 region, and global placement runs from there without its own initial
-placement. The regions are taken off after global placement, so that repair,
-scan stitching and the clock tree place their cells freely.
+placement, at a density penalty that starts above the tool's default so that
+the units spread from their seeds. The regions are taken off after global
+placement, so that repair, scan stitching, the tree and the ECO rounds place
+their cells beside their drivers, within the legalizer's reach of 27 um.
 ``scripts/check_floorplan.tcl`` reports each unit's share of registers outside
-its region and each region's density, and fails beyond the limits that
-``regions.tcl`` gives. The other rules of the narrow placement are listed
+its region and each region's density, and ``make signoff`` runs it on the final
+database. It fails when a unit has more than 10% of its registers outside its
+region, or a region exceeds its density limit: 75% for each channel and 95% for
+the spine, which allows for the 8 to 24% of cell area that repair, the tree and
+hold buffers add. The other rules of the narrow placement are listed
 below (runs/hoorn_tag_narrow_place_1.rst and runs/hoorn_tag_narrow_route_1.rst
 give the runs that led to them).
 

@@ -79,12 +79,17 @@ foreach {- amount} [regexp -all -inline {overflow:(\d+)} $congestion] {
 # Nets over 290 ps are listed, 30 ps inside the library's 320 ps limit, by
 # lowering the limit in this session only
 set_max_transition 290 [current_design]
-set slew_lines [split [report_check_types -max_slew -violators -scene $slow] \n]
+report_check_types -max_slew -violators -scenes $slow > $report_dir/grt_table_slew.txt
+set channel [open $report_dir/grt_table_slew.txt]
+set slew_lines [split [read $channel] \n]
+close $channel
 set slow_nets {}
 set worst_slew 0.0
 foreach line $slew_lines {
     if {[regexp {^(\S+)\s+(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line - pin limit slew slack]} {
-        set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+        set object [get_pins -quiet $pin]
+        if {$object eq ""} { set object [get_ports $pin] }
+        set net [get_full_name [get_nets -of_objects $object]]
         if {![dict exists $slow_nets $net] || [dict get $slow_nets $net] < $slew} {
             dict set slow_nets $net $slew
         }
@@ -102,9 +107,10 @@ set channel [open $file w]
 puts $channel [format "%-52s %s" "Global-routing overflow" $overflow]
 puts $channel [format "%-52s %d" "Nets with guides over 2x pins and 150 um" $detours_long]
 puts $channel [format "%-52s %d" "Nets over 20 um with guides over 2x pins" $detours_span]
-puts $channel [format "%-52s %.1f ps" "WNS at $slow on global-route parasitics" [expr {1e12 * [sta::worst_slack_cmd max]}]]
-puts $channel [format "%-52s %.1f ns" "TNS at $slow on global-route parasitics" [expr {1e9 * [sta::total_negative_slack_cmd max]}]]
-puts $channel [format "%-52s %.1f ps" "Worst hold slack, both corners" [expr {1e12 * [sta::worst_slack_cmd min]}]]
+puts $channel [format "%-52s %s ps" "WNS at $slow on global-route parasitics" [worst_slack_at $slow max]]
+puts $channel [format "%-52s %s ps" "TNS at $slow on global-route parasitics" [negative_slack_at $slow max]]
+puts $channel [format "%-52s %s ps" "Worst hold slack at $slow" [worst_slack_at $slow min]]
+puts $channel [format "%-52s %s ps" "Worst hold slack at $fast" [worst_slack_at $fast min]]
 puts $channel [format "%-52s %d" "Nets over 290 ps slew at $slow" [dict size $slow_nets]]
 puts $channel [format "%-52s %.1f ps" "Worst slew at $slow" [expr {$worst_slew}]]
 puts $channel ""
@@ -120,4 +126,6 @@ foreach entry [lrange [lsort -real -decreasing -index 2 $detour_list] 0 29] {
     puts $channel [format "%-40s %12.1f %12.1f" {*}$entry]
 }
 close $channel
-puts [read [open $file]]
+set channel [open $file]
+puts [read $channel]
+close $channel

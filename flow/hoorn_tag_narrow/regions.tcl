@@ -60,11 +60,11 @@ set region_units {
 
 # The regions that global placement fences. The spine's parts are not
 # fenced: their cells start from seeds in their part instead (see
-# seed_regions). The west and east fences stop short of the spine by
-# channel_spill (um), where the spine's cells may spill into the channel.
-# With the channels fenced up to the spine, the spine's cells stood at 84%
-# after global placement, and global routing of the tree stage's database
-# ended with an overflow of 17,566, 12,302 of it on M2 and M3.
+# seed_regions). The west and east channels end channel_spill um short of
+# the spine, whose cells may spill into the channels' last stretch. With
+# the channels fenced up to the spine, the spine's cells stood at 84% after
+# global placement, and global routing of the tree stage's database ended
+# with an overflow of 17,566, 12,302 of it on M2 and M3.
 set fenced_regions {west_channel east_channel south_channel}
 set channel_spill  40.0
 
@@ -91,8 +91,8 @@ set region_report_units {
     g_bank[1].u_queue        g_bank?1?.u_queue.*       spine
     g_bank[2].u_queue        g_bank?2?.u_queue.*       spine_south
     g_bank[3].u_queue        g_bank?3?.u_queue.*       spine_south
-    g_bank[0].u_miss_buffer  g_bank?0?.u_miss_buffer.*      spine_north
-    g_bank[1].u_miss_buffer  g_bank?1?.u_miss_buffer.*      spine_north
+    g_bank[0].u_miss_buffer  g_bank?0?.u_miss_buffer.*      spine
+    g_bank[1].u_miss_buffer  g_bank?1?.u_miss_buffer.*      spine
     g_bank[2].u_miss_buffer  g_bank?2?.u_miss_buffer.*      spine_south
     g_bank[3].u_miss_buffer  g_bank?3?.u_miss_buffer.*      spine_south
     crossbar                 g_bank?0?.u_queue.slot_*    spine
@@ -121,11 +121,12 @@ set region_net_limit 16
 
 # Boxes in database units, from the partitions and the core. The spine runs
 # between the partition pairs from the south channel to the core's top, and
-# its north and south parts lie beside the north and south pairs. The south
-# channel runs under both south partitions and the spine, where its rows
-# reach.
+# its north and south parts lie beside the north and south pairs. The west
+# and east channels' last channel_spill um before the spine belong to the
+# spine. The south channel runs under both south partitions and the spine,
+# where its rows reach.
 proc region_boxes {} {
-    global partition_master
+    global partition_master channel_spill
     set block [ord::get_db_block]
     set core  [$block getCoreArea]
     set partitions {}
@@ -151,13 +152,17 @@ proc region_boxes {} {
     set floor    [$southwest yMax]
     set ceiling  [$northwest yMin]
     set south_y  [$southwest yMin]
+    set west_end [expr {$spine_x0 - [dbu $channel_spill]}]
+    set east_end [expr {$spine_x1 + [dbu $channel_spill]}]
     return [dict create \
-        west_channel  [list [list $x0 $floor $spine_x0 $ceiling]] \
-        east_channel  [list [list $spine_x1 $floor $x1 $ceiling]] \
+        west_channel  [list [list $x0 $floor $west_end $ceiling]] \
+        east_channel  [list [list $east_end $floor $x1 $ceiling]] \
         south_channel [list [list $x0 $y0 $x1 $south_y]] \
         spine_north   [list [list $spine_x0 $ceiling $spine_x1 $y1]] \
         spine_south   [list [list $spine_x0 $south_y $spine_x1 $floor]] \
-        spine         [list [list $spine_x0 $south_y $spine_x1 $y1]]]
+        spine         [list [list $spine_x0 $south_y $spine_x1 $y1] \
+                            [list $west_end $floor $spine_x0 $ceiling] \
+                            [list $spine_x1 $floor $east_end $ceiling]]]
 }
 
 proc in_boxes {boxes x y} {
@@ -332,6 +337,19 @@ proc halton {index base} {
     return $value
 }
 
+# Seeds spread over the whole of each channel, and over the spine without
+# the channels' spine ends
+proc seed_boxes {} {
+    set boxes [region_boxes]
+    lassign [dict get $boxes spine] spine west_end east_end
+    lassign [lindex [dict get $boxes west_channel] 0] x0 y0 - y1
+    dict set boxes west_channel [list [list $x0 $y0 [lindex $west_end 2] $y1]]
+    lassign [lindex [dict get $boxes east_channel] 0] - y0 x1 y1
+    dict set boxes east_channel [list [list [lindex $east_end 0] $y0 $x1 $y1]]
+    dict set boxes spine [list $spine]
+    return $boxes
+}
+
 proc seed_regions {labels boxes keep_outs} {
     set block [ord::get_db_block]
     set pieces {}
@@ -367,19 +385,17 @@ proc seed_regions {labels boxes keep_outs} {
 }
 
 proc fence_regions {} {
-    global fenced_regions channel_spill
+    global fenced_regions
     set block  [ord::get_db_block]
     set boxes  [region_boxes]
     set keep_outs [keep_out_boxes]
     set labels [cell_regions]
-    seed_regions $labels $boxes $keep_outs
+    seed_regions $labels [seed_boxes] $keep_outs
     set groups {}
     foreach region $fenced_regions {
         set db_region [odb::dbRegion_create $block $region]
         $db_region setRegionType EXCLUSIVE
         foreach box [dict get $boxes $region] {
-            if {$region eq "west_channel"} { lset box 2 [expr {[lindex $box 2] - [dbu $channel_spill]}] }
-            if {$region eq "east_channel"} { lset box 0 [expr {[lindex $box 0] + [dbu $channel_spill]}] }
             foreach piece [fence_boxes $box $keep_outs] {
                 odb::dbBox_create $db_region {*}$piece
             }
