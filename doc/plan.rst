@@ -697,7 +697,7 @@ region, and global placement runs from there without its own initial
 placement, at a density penalty that starts above the tool's default so that
 the units spread from their seeds. The regions are taken off after global
 placement, so that repair, scan stitching, the tree and the ECO rounds place
-their cells beside their drivers, within the legalizer's reach of 27 um.
+their cells beside their drivers, within the legalizer's reach.
 ``scripts/check_floorplan.tcl`` reports each unit's share of registers outside
 its region and each region's density, and ``make signoff`` runs it on the final
 database. It fails when a unit has more than 10% of its registers outside its
@@ -717,8 +717,8 @@ Pin mouths of the west and east  none        4 um kept free in global placement,
 channels                                     port and hold buffers
 Placement padding                1 site      none, since the cells fill over 80% of the
                                              spine
-Legalization reach of repair     27 um       27 um
-buffers
+Legalization reach of repair     27 um       80 um, since at 27 um a buffer that repair
+buffers                                      put on a long wire found no site (DPL-0036)
 Global routing layers            by          resistance-aware for the critical nets, so
                                  congestion  that long nets through the 9 um channels leave
                                              M2 and M3

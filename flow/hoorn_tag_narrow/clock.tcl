@@ -6,13 +6,14 @@
 # branch buffer on each side of the spine and a tree for each region.
 source flow/hoorn_tag/clock.tcl
 
-# Legalization after repair keeps the tool's reach of 27 um each way (in
-# um), the same as the wide top's. Giving it explicitly makes repair run
-# without the router's incremental mode: in that mode every buffer that
-# repair_design inserted routed its dirty nets again by maze routing, and
+# Legalization after repair may carry a cell 80 um each way (in um). With
+# the tool's and the wide top's 27 um, one of the 81 buffers that the tree
+# stage's repair put on long wires (wire7073) found no site (DPL-0036), as
+# did buffers at 27 and 54 um in earlier placements. Giving the reach also
+# keeps repair out of the router's incremental mode, in which every buffer
+# that repair_design inserted routed its dirty nets again by maze routing:
 # the tree stage's repair had not finished its first pass after 20 minutes.
-set dpl_max_displacement {27 27}
-
+set dpl_max_displacement {80 80}
 
 # Long nets of the narrow spine run through channels of 9 um, where the
 # router put them on M2 and M3 at about three times the resistance per um
