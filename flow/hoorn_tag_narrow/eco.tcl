@@ -26,6 +26,9 @@ set eco_reroute changed
 # global route and 44.5 fF extracted, and repair left its 630 ps slew.
 rename repair_design repair_design_in_tool
 proc repair_design {args} {
+    global min_routing_layer max_routing_layer routing_adjustment clock_routing_layers
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
     global_route -start_incremental
     est::set_parasitics_src global_routing
     repair_design_in_tool {*}$args
