@@ -19,23 +19,6 @@ set eco_reroute changed
 # round ended at -270.5 ps (runs/hoorn_tag_narrow_route_3.rst). The narrow
 # top does not split.
 
-# Electrical repair judges each net that it examines on the global
-# router's wire for it, which the router takes from the database's guides
-# in its incremental mode, and not on a placement estimate. On the release
-# 1.0 database the channel net _06613_ read 11.7 fF placed, 51.6 fF on its
-# global route and 44.5 fF extracted, and repair left its 630 ps slew.
-rename repair_design repair_design_in_tool
-proc repair_design {args} {
-    global min_routing_layer max_routing_layer routing_adjustment clock_routing_layers
-    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
-    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-    global_route -start_incremental
-    est::set_parasitics_src global_routing
-    repair_design_in_tool {*}$args
-    global_route -end_incremental
-    est::set_parasitics_src placement
-}
-
 # repair_timing switches itself to routed parasitics when every net has a
 # wire, and then reads the global router's data, which these rounds do not
 # build. In the third round of release 1.0 nothing was left for
