@@ -502,14 +502,16 @@ sections name its symbols only, so that the figures change in this one place.
                                                                               um
    Partition aspect                       W_p / H_p, at most 1.4              1.40          frozen
    Macro row                              4 macros, alleys of 15.4 um         89 um         frozen
-   Edge margin                    M       partition edge to die edge          2 um          2 um
+   Edge margin                    M       2 um on the site grid               2.052 um      2.052 um
    Channel                        C       at most 15 um wide, 9 um narrow     8.9 um        8.9 um
    Spine width                    S       chosen                              71.9 um       44.9 um
    Die width                      D_w     2 M + 2 W_p + S                     270.5 um      243.5 um
    Die height                     D_h     M + 2 H_p + 2 C and a spare row     160.7 um      160.7 um
    Die aspect                             D_w / D_h, about 1.6                1.68          1.52
    East strip given up                    10% of the wide D_w                 none          27.1 um
-   Spine utilization                      placed cells over free spine area   40%           about 90%
+   Spine utilization                      placed cells over free spine area   40%           77%, with the
+                                          at global placement                               channels'
+                                                                                            spine ends
    Flops in a partition           F_p     synthesized                         3,274         frozen
    Flops of the top               F_c     synthesized, both domains           6,675         same netlist
    Chain lengths                          F_p / 4, top core flops / 8,        819, 820,     same

@@ -80,12 +80,13 @@ pointer. A pin swap in the same state crashed in
 fault is the tool's: it dereferences the missing net instead of reporting it.
 The same round with ``design_is_routed`` answering 0 completed (2 cells
 resized, 2 hold buffers, 8 nets routed again, no routing violation). The
-narrow ECO now does so around ``repair_timing``, the cap of two rounds and
-the rule against pin swaps are gone, and ``repair_design`` runs on the global
-router's wires (flow/hoorn_tag_narrow/eco.tcl).
+narrow ECO now does so around ``repair_timing``, and the cap of two rounds
+and the rule against pin swaps are gone (flow/hoorn_tag_narrow/eco.tcl).
 
-The channel net ``_06613_`` of release 1.0, read in the same way on the routed
-database, has these wire capacitances:
+``repair_design`` in the ECO estimates each net that it examines from
+placement. On release 1.0's routed database, the global router's incremental
+mode rebuilds every net's route from the guides, and the channel net
+``_06613_`` then has these wire capacitances:
 
 ======================================  =============
 Source                                  Wire (fF)
@@ -107,6 +108,14 @@ had no regions, both failed, as they must::
                          g_bank[1].u_queue 36.8% outside spine, g_bank[3].u_miss_buffer 68.0%
                          outside spine_south, crossbar 61.2% outside spine
    FAIL region_density   west_channel 82.6% (at most 75%), south_channel 81.6% (at most 75%)
+
+Run with that source, ``repair_design`` stopped at once on another net::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place2399/Y' and
+   net 'net2399' at grid (39615, 86925): found route to 1 pins, expected 3
+
+so the ECO keeps the placement estimate, and a net whose route runs far
+from its pins is still repaired on a short estimate.
 
 Not checked
 ===========

@@ -70,4 +70,9 @@ Dec 25     both       flat         +3         0          +11 FF    n/a       n/a
 Dec 25     narrow     eco swap     +7.5       0          +10.5 FF  n/a       0      243.5 x 160.7 um   make_signoff_6.rst
 Dec 25     narrow     signoff      +7.5       0          +10.5 FF  0         0      243.5 x 160.7 um   make_signoff_6.rst
 Dec 25     narrow     flat         +7         0          +10 FF    n/a       n/a    n/a                make_signoff_6.rst
+Dec 26     narrow     grt trial    n/a        n/a        n/a       17,566    n/a    243.5 x 160.7 um   hoorn_tag_narrow_regions_1.rst
+Dec 26     narrow     grt trial    n/a        n/a        n/a       197       n/a    243.5 x 160.7 um   hoorn_tag_narrow_regions_1.rst
+Dec 26     tag_bank   signoff      +16.5      0          +14.8 FF  0         0      97.3 x 70.2 um     make_signoff_7.rst
+Dec 26     narrow     grt          -5.6       -17.3      +8.3 FF   0         n/a    243.5 x 160.7 um   make_signoff_7.rst
+Dec 26     narrow     grt table    -12.0      -32.6      +6.6 FF   0         n/a    243.5 x 160.7 um   make_signoff_7.rst
 =========  =========  ===========  =========  =========  ========  ========  =====  =================  ===============================

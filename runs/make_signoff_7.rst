@@ -1,0 +1,121 @@
+=================================================================
+Release 1.1: make signoff from a clean checkout, both revisions
+=================================================================
+
+A fresh clone with an empty build folder (``/var/cache/hoorn/rel7``, 8 threads
+a stage) was started at commit ``d10fe5f`` with the partition's and the wide
+top's steps of ``make signoff``, run as the make targets that ``make signoff``
+gives them::
+
+   make -j3 signoff-step-tag_bank-final signoff-step-hoorn_tag-floorplan \
+        signoff-step-hoorn_tag-final signoff-step-signoff-tag_bank \
+        signoff-step-signoff-hoorn_tag signoff-step-check-flat-timing ...
+
+None of their inputs changed afterwards. The clone was then brought to the
+commits of the narrow revision's placement by region, and its steps were run
+with the same variables::
+
+   make -j2 hoorn_tag_narrow-grt-table hoorn_tag_narrow-final \
+        ABSTRACT_STAGE=final SLVT_STAGE=final CHECK_STAGE=final SCAN_DB_STAGE=final
+
+Partition and wide top
+======================
+
+Every database of the partition and of the wide top equals, byte for byte,
+the one of release 1.0 (runs/make_signoff_6.rst), from synthesis to the final
+database. The GDS files differ only in their header's date. The stage times,
+with the two tops and the sign-off runs side by side, are given below.
+
+==========================  ==============  ==============
+Stage                       tag_bank (s)    hoorn_tag (s)
+==========================  ==============  ==============
+synthesis                   17              n/a (copy)
+floorplan                   23              124 (step)
+global placement            59              228
+placement and repair        23              76
+scan stitching              28              80
+clock tree                  109             365
+global routing              64              255
+detailed routing            960             1,150
+ECO rounds                  1,085           2,544
+filler and GDS              22              74
+==========================  ==============  ==============
+
+Narrow top at global routing
+============================
+
+The narrow top's stages ran on the same clone from commit ``b3e914c`` on;
+the tree stage and those after it ran again at ``5223824``, which gave
+legalization its reach of 80 um back (flow/hoorn_tag_narrow/clock.tcl).
+Global placement held the channel units in their channels and seeded the
+spine's units in their parts (plan.rst, section 6.7). The first global route
+of the tree stage ended without overflow after 19 extra iterations (33.9% of
+the resources used), and the stage ended at -5.6 ps (TNS -17.3 ps) at SS and
++8.3 ps of hold at FF. ``make hoorn_tag_narrow-grt-table`` then routed the
+stage's database globally again and read it, before any detailed routing::
+
+   Global-routing overflow                              0
+   Nets with guides over 2x pins and 150 um             345
+   Nets over 20 um with guides over 2x pins             1054
+   WNS at SS on global-route parasitics                 -12.0 ps
+   TNS at SS on global-route parasitics                 -32.6 ps
+   Worst hold slack at SS                               8.6 ps
+   Worst hold slack at FF                               6.6 ps
+   Nets over 290 ps slew at SS                          10
+   Worst slew at SS                                     928.1 ps
+
+The same table on release 1.0's tree-stage database gave no overflow, 286
+and 1,027 detoured nets, -4.9 ps, 40 nets over 290 ps and 836.5 ps worst.
+The regions at global routing are given below.
+
+========================  ===============  =====  =======  ===================
+Unit                      Region           Flops  Outside  Mean place (um)
+========================  ===============  =====  =======  ===================
+``u_intake``              west channel     270    0.0%     (34.8, 83.6)
+miss-stream port          east channel     243    0.0%     (215.1, 83.7)
+fill-done port            east channel     14     0.0%     (189.8, 86.4)
+``u_bridge``              south channel    109    0.0%     (96.2, 3.7)
+``u_regs``                south channel    371    0.0%     (127.8, 5.6)
+``g_lane[0-3].u_rob``     spine, north     290    0 to     (110.0 to 138.2,
+                                           each   1.7%     119.1 to 148.6)
+``g_bank[0].u_queue``     spine            633    0.0%     (97.6, 89.2)
+``g_bank[1].u_queue``     spine            476    0.0%     (129.5, 88.9)
+``g_bank[2].u_queue``     spine, south     476    0.0%     (106.0, 50.1)
+``g_bank[3].u_queue``     spine, south     476    0.0%     (123.1, 51.8)
+``g_bank[0].u_miss_buf``  spine            497    0.0%     (121.0, 108.9)
+``g_bank[1].u_miss_buf``  spine            494    0.0%     (159.8, 83.8)
+``g_bank[2].u_miss_buf``  spine, south     494    0.0%     (110.3, 20.3)
+``g_bank[3].u_miss_buf``  spine, south     494    0.0%     (138.7, 29.3)
+crossbar slots            spine            139    0.0%     (76.1, 83.5)
+``u_miss_list``           spine            180    0.0%     (131.2, 70.9)
+========================  ===============  =====  =======  ===================
+
+==============================  ========  =========  =======
+Region                          Free um2  Cells um2  Density
+==============================  ========  =========  =======
+West channel, outer part        494.7     268.6      54.3%
+East channel, outer part        494.7     234.7      47.4%
+South channel                   829.7     469.5      56.6%
+Spine with the channels' ends   5,561.6   4,515.2    81.2%
+North part of the spine         2,241.4   1,822.6    81.3%
+South part of the spine         2,232.8   1,810.5    81.1%
+==============================  ========  =========  =======
+
+Of the ten nets over 290 ps, the three worst (928.1, 909.4 and 752.6 ps) are
+inputs of bank 1's miss buffer, ``g_bank[1].u_miss_buffer.res_tag[9]``,
+``[13]`` and ``[4]``: the buffer stands in the east channel's spine end at
+(159.8, 83.8) um, beside the east pair's south-west corner, and its inputs come
+from ``u_bank1``'s result ports between y = 119 and 145 um, whose wires global
+routing took round through the crowded strip east of the macro column (guides
+of 315 um for 72 um of pins). The longest detours are the miss list's read
+data from its macros' pins to the miss-stream register in the east channel
+(guides of 312 to 334 um). Detailed routing was started together with this
+table, for lack of time, and went on although the list was not empty. Setup,
+at -12.0 ps, was within the 20 ps that the rule allows.
+
+Narrow top after global routing
+===============================
+
+The narrow top's detailed routing, ECO rounds, sign-off and own checks are
+not part of this record yet: detailed routing was still running, at 2 router
+violations in its 53rd iteration.

@@ -67,6 +67,19 @@ step had crashed (runs/make_signoff_6.rst). The RTL is frozen at commit
   pin list) from its final database and its release run's extraction;
   doc/integration.rst gives what the integration owner needs of each.
 
+Since release 1.0 the narrow revision is placed by unit and region (plan.rst,
+section 6.7): global placement holds the intake, the miss-stream and
+fill-done ports and the AHB-Lite bridge and registers in their channels and
+starts the spine's units from seeds in their parts, the scan-enable tree
+above its first level is a trunk of repeaters up the spine, and the ECO's
+setup repair no longer reaches the tool's empty global-router state that
+crashed its third round, so the rounds are no longer capped
+(runs/hoorn_tag_narrow_regions_1.rst). Judged at global routing, the narrow
+top has no overflow, 10 nets over 290 ps of slew against 40 before, and
+-12.0 ps of setup on the global route's parasitics (runs/make_signoff_7.rst).
+The partition and the wide top were rebuilt from a clean checkout and equal
+release 1.0 byte for byte.
+
 Open:
 
 - The narrow revision's 22 slew misses. Four attempts are recorded:
@@ -78,11 +91,10 @@ Open:
   capacity: five of the seven nets are routed round a partition. The release
   goes on from the best routed database, and the miss stands in
   `signoff/pending`.
-- The narrow ECO stops after two rounds, since a third crashed in setup
-  repair (signal 11 inside the global router's code) in both runs that
-  reached it.
-- The scan-enable tree's top level spans half the die; two of the narrow
-  revision's slew misses are on it.
+- The ECO's `repair_design` still estimates each net that it examines from
+  placement. On the global router's wires rebuilt from the guides it
+  stopped on a net whose route reached one of its three pins (RSZ-0074), so
+  that change was taken back.
 
 The table below compares the specification's targets with the measured
 results. Unless it says otherwise, a figure comes from runs/make_signoff_6.rst.
@@ -169,6 +181,7 @@ The main make targets are listed below.
 | `make check-floorplan-LEVEL`, `check-floorplan-selftest` | floorplan and scan targets |
 | `make check-eco-correlation-LEVEL`, `-selftest` | the ECO stage's worst paths against the sign-off run, within 5 ps |
 | `make hoorn_tag_narrow-STAGE`, `check-*-hoorn_tag_narrow` | the narrow revision's stages from the floorplan on, on the frozen netlist and partition views, and its own checks |
+| `make hoorn_tag_narrow-grt-table` | the narrow top judged on the global route of its tree stage: overflow, detours, regions, timing and the nets over 290 ps |
 | `make check-pin-lists`, `-selftest` | pin lists of both revisions from their final databases, compared |
 | `make handoff`, `handoff-LEVEL` | hand-off views of each revision from its final database |
 
