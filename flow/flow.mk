@@ -54,7 +54,7 @@ COMMON       := flow/common/platform.tcl flow/common/openroad.tcl
 
 # A level's files for the stages after placement, which the floorplan
 # never reads
-LATE_LEVEL_FILES := abstract.tcl clock.tcl tree.tcl scan_enable.tcl eco.tcl eco_swap.tcl
+LATE_LEVEL_FILES := abstract.tcl clock.tcl tree.tcl scan_enable.tcl router.tcl eco.tcl eco_swap.tcl
 
 SYNTH_INPUTS  = $(wildcard rtl/*.v) flow/common/platform.tcl flow/common/synth.tcl \
                 flow/$(1)/setup.tcl $($(1)_SYNTH_INPUTS)
@@ -180,10 +180,11 @@ CTS_INPUTS   = $(BUILD)/$(1)/scan.odb $(call LATE_COMMON,$(1)) flow/common/corne
 GRT_INPUTS   = $(BUILD)/$(1)/cts.odb $(call LATE_COMMON,$(1)) flow/common/corners.tcl flow/common/grt.tcl \
                flow/$(1)/clock.tcl flow/common/stage_image.tcl
 ROUTE_INPUTS = $(BUILD)/$(1)/grt.odb $(call LATE_COMMON,$(1)) flow/common/corners.tcl \
-               flow/common/route.tcl flow/common/names.tcl flow/$(1)/clock.tcl flow/common/stage_image.tcl
+               flow/common/route.tcl flow/common/names.tcl flow/$(1)/clock.tcl flow/common/stage_image.tcl \
+               $(wildcard flow/$(1)/router.tcl)
 ECO_INPUTS   = $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route.spef $(call LATE_COMMON,$(1)) \
                flow/common/corners.tcl flow/common/eco.tcl flow/common/eco_report.tcl \
-               flow/common/names.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/eco.tcl flow/$(1)/eco_swap.tcl)
+               flow/common/names.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/eco.tcl flow/$(1)/eco_swap.tcl flow/$(1)/router.tcl)
 FINAL_INPUTS = $(BUILD)/$(1)/eco.odb $(COMMON) flow/common/checks.tcl flow/common/final.tcl \
                flow/common/names.tcl \
                flow/$(1)/setup.tcl $($(1)_STAGE_INPUTS) $($(1)_GDS_INPUTS)

@@ -41,6 +41,15 @@ ECO rounds                  1,085           2,544
 filler and GDS              22              74
 ==========================  ==============  ==============
 
+``tag_bank`` gives SIGNOFF PASS with ``--release`` (29 checks, setup
++16.5 ps, hold +14.8 ps) and ``hoorn_tag`` gives SIGNOFF PASS with
+``--release`` (31 checks, setup +8.4 ps at SS, hold +10.8 ps at FF), as in
+release 1.0. Their own checks pass: flat timing of the wide top with both
+levels (setup +3 ps, hold +31 ps at SS and +11 ps at FF, insertion 358.7 to
+397.3 ps at SS with 38.6 ps of skew over 19,660 flops), scan shift, SLVT
+share, floorplan targets and the ECO correlation. The partition's sign-off
+took 998 s and the wide top's 3,496 s (record and release).
+
 Narrow top at global routing
 ============================
 

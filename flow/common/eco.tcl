@@ -22,6 +22,12 @@ if {[file exists flow/$level/eco.tcl]} {
     source flow/$level/eco.tcl
 }
 
+# A level may bound the detailed router (flow/LEVEL/router.tcl)
+set detailed_route_options {}
+if {[file exists flow/$level/router.tcl]} {
+    source flow/$level/router.tcl
+}
+
 load_corner_stage $input $clock_corners 1 $out_dir/$input.spef
 set_dont_use $dont_use_cells
 
@@ -344,7 +350,7 @@ puts "ECO round $round: $added new cells, $changed nets changed, $rerouted nets 
 file delete -force $report_dir/${prefix}_drc.rpt
 if {$rerouted} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/${prefix}_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $report_dir/${prefix}_drc.rpt -verbose 1 {*}$detailed_route_options} message]
     set log [utl::teeStringEnd]
     if {$failed} {
         set stranded [expr {$eco_reroute eq "changed" ? [stranded_nets $log] : {}}]

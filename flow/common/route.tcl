@@ -19,7 +19,13 @@ set_dont_use $dont_use_cells
 if {![grt::have_routes]} {
     error "route: grt.odb holds no global routes"
 }
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+
+# A level may bound the detailed router (flow/LEVEL/router.tcl)
+set detailed_route_options {}
+if {[file exists flow/$level/router.tcl]} {
+    source flow/$level/router.tcl
+}
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 {*}$detailed_route_options
 
 # ----------------------------------------------------------------------------
 # Checks and reports
