@@ -729,6 +729,8 @@ spine-facing edges                           that no M2 wire end to a pin breaks
                                              the partition's abstract
 Scan-enable tree above its       by groups   a trunk of repeaters up the spine, no net over
 first level                                  50 um of half perimeter
+Detailed routing iterations      up to 64    16, and the ECO rounds route again the nets
+                                             left with a violation
 Nets routed again in an ECO      every net   only the changed nets, those that the router
 round                                        last reported and those that it finds without
                                              an access point

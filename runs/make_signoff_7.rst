@@ -125,6 +125,22 @@ at -12.0 ps, was within the 20 ps that the rule allows.
 Narrow top after global routing
 ===============================
 
-The narrow top's detailed routing, ECO rounds, sign-off and own checks are
-not part of this record yet: detailed routing was still running, at 2 router
-violations in its 53rd iteration.
+The first detailed routing of the narrow top reached 6 violations at its
+16th iteration and 2 at its 46th, and then held them: its 53rd iteration ran
+for over 20 minutes. It was stopped, and commit ``cd84191`` lets a level bound
+the router (``flow/LEVEL/router.tcl``, read by flow/common/route.tcl and
+flow/common/eco.tcl). The narrow top stops it after 16 iterations and leaves
+the rest to the ECO rounds, which route again the nets that the router last
+reported. The partition and the wide top have no such file and route as
+before, but their routing and ECO stages were not run again after that
+commit, whose change of those two scripts would make them run again.
+
+The routed database had 6 router violations, all at the spine-facing edge
+of ``u_bank2``, -50.0 ps of setup at SS (TNS -114.2 ps) and +5.9 ps of hold
+at FF on the extracted wires, and 6 pins over the 320 ps slew limit, the worst
+at 393.5 ps (``_37309_/A2``). The first ECO round repaired every slew miss
+(none left before the second round) and 155 hold endpoints, and left the
+router 4 violations. Its setup repair, on placement estimates of the nets
+that it changed, took the worst path to +10.4 ps, and the routed round came
+out at -51.3 ps (TNS -55.0 ps) on ``u_intake.ready_q[3]_reg/D``, the lane
+ready register of the intake in the west channel's outer part.
