@@ -7,14 +7,14 @@ accelerator. These notes give what the chip around it must provide and what it
 receives. The ports and registers are specified in interface.rst and the
 floorplan in plan.rst.
 
-Two revisions of the top are delivered, wide and narrow, in release 1.0
-(commit ``e84d203``, tagged ``v1.0``). Their measured figures come from the sign-off
-runs and own checks of one ``make signoff`` from a clean checkout
-(runs/make_signoff_6.rst). The wide revision is signed off. The narrow revision is
-routed, repaired and taken to GDS, and passes every check but one: it misses
-the 320 ps slew limit on 22 pins of seven nets, five of which global routing
-sent round a partition for want of capacity in the 9 um channels
-(runs/hoorn_tag_narrow_grt_4.rst). It is therefore not signed off.
+Two revisions of the top are delivered, wide and narrow, in release 1.1
+(tagged ``v1.1``). Their measured figures come from the sign-off runs and own
+checks of one ``make signoff`` from a clean checkout, run in steps
+(runs/make_signoff_7.rst). The wide revision is signed off. The narrow revision
+is routed, repaired and taken to GDS, and passes every check but one: the
+detailed router left 4 spacing violations between top-level wires and the
+abstract of ``u_bank2`` at its spine-facing edge. It is therefore not signed
+off.
 
 
 1  Outline
@@ -212,7 +212,7 @@ Figure                          Wide                      Narrow
 Grid, columns by rows           8 by 5                    7 by 5
 First bump centre               x = 12.770, y = 10.325    x = 16.743, y = 10.325
 Bumps, VDD and VSS              40, 20 and 20             35, 18 and 17
-Static IR drop at TT (0.70 V)   1.39% VDD, 1.57% VSS      1.86% VDD, 1.50% VSS (13.0 mV
+Static IR drop at TT (0.70 V)   1.39% VDD, 1.57% VSS      1.84% VDD, 1.50% VSS (12.9 mV
                                 (11.0 mV worst)           worst)
 Power in the workload run       165.6 mW                  165.6 mW
 ==============================  ========================  =======================================
@@ -250,13 +250,13 @@ sign-off results are given below.
 Figure                         Wide                         Narrow
 =============================  ===========================  =======================================
 Sign-off                       PASS with ``--release``,     not signed off; FAIL with ``--release``
-                               31 checks                    (31 passed, slew fails), OPEN with
-                                                            ``--record``
-Setup slack at SS              +8.4 ps                      +7.5 ps
-Hold slack at FF               +10.8 ps                     +10.5 ps
-Slew at SS                     315.9 ps worst               600.9 ps worst, 22 pins over 320 ps
+                               31 checks                    (routing fails: 4 spacing violations
+                                                            at ``u_bank2``'s edge)
+Setup slack at SS              +8.4 ps                      +3.6 ps
+Hold slack at FF               +10.8 ps                     +12.0 ps
+Slew at SS                     315.9 ps worst               312.7 ps worst
 Flat timing, both levels       setup +3 ps, hold +11 ps     setup +7 ps, hold +10 ps
-Placed cells of the top        36,908                       37,521
+Placed cells of the top        36,908                       36,632
 =============================  ===========================  =======================================
 
 The register-file macro ``fakeregfile_128x64`` has a timing and power view at

@@ -75,4 +75,10 @@ Dec 26     narrow     grt trial    n/a        n/a        n/a       197       n/a
 Dec 26     tag_bank   signoff      +16.5      0          +14.8 FF  0         0      97.3 x 70.2 um     make_signoff_7.rst
 Dec 26     narrow     grt          -5.6       -17.3      +8.3 FF   0         n/a    243.5 x 160.7 um   make_signoff_7.rst
 Dec 26     narrow     grt table    -12.0      -32.6      +6.6 FF   0         n/a    243.5 x 160.7 um   make_signoff_7.rst
+Dec 26     hoorn_tag  signoff      +8.4       0          +10.8 FF  0         0      270.5 x 160.7 um   make_signoff_7.rst
+Dec 26     both       flat         +3         0          +11 FF    n/a       n/a    n/a                make_signoff_7.rst
+Dec 26     narrow     route        -50.0      -114.2     +5.9 FF   0         6      243.5 x 160.7 um   make_signoff_7.rst
+Dec 26     narrow     eco 4        -41.8      -41.8      +12.0 FF  n/a       4      243.5 x 160.7 um   make_signoff_7.rst
+Dec 26     narrow     eco swap     +3.6       0          +12.0 FF  n/a       4      243.5 x 160.7 um   make_signoff_7.rst
+Dec 26     narrow     signoff      +3.6       0          +12.0 FF  0         4      243.5 x 160.7 um   make_signoff_7.rst
 =========  =========  ===========  =========  =========  ========  ========  =====  =================  ===============================
