@@ -67,14 +67,14 @@ is included.
 ===================================  =======================  =======================================
 Figure                               Wide                     Narrow
 ===================================  =======================  =======================================
-``clk_core`` at SS, 19,660 flops     358.7 to 397.3 ps,       371.5 to 408.2 ps, mean 385.0,
-                                     mean 378.5, skew 38.6    skew 36.7
-``clk_core`` at FF                   221.9 to 257.2 ps,       224.6 to 253.3 ps, mean 239.8,
-                                     mean 240.9, skew 35.3    skew 28.7
-Partition clock pins, SS and FF      177.7 to 181.4 ps,       183.1 to 183.3 ps,
-                                     115.9 to 119.2 ps        114.6 to 114.7 ps
-``clk_fabric`` at SS, 111 flops      132.4 to 141.2 ps        107.4 to 111.8 ps
-``clk_fabric`` at FF                 75.9 to 84.6 ps          61.8 to 65.8 ps
+``clk_core`` at SS, 19,660 flops     358.7 to 397.3 ps,       368.3 to 401.4 ps, mean 381.5,
+                                     mean 378.5, skew 38.6    skew 33.1
+``clk_core`` at FF                   221.9 to 257.2 ps,       223.4 to 250.9 ps, mean 236.7,
+                                     mean 240.9, skew 35.3    skew 27.5
+Partition clock pins, SS and FF      177.7 to 181.4 ps,       179.9 to 181.7 ps,
+                                     115.9 to 119.2 ps        111.6 to 113.7 ps
+``clk_fabric`` at SS, 111 flops      132.4 to 141.2 ps        81.2 to 86.6 ps
+``clk_fabric`` at FF                 75.9 to 84.6 ps          47.3 to 52.5 ps
 ===================================  =======================  =======================================
 
 These figures, and not the timing models' clock tree arcs, serve for balancing
@@ -250,12 +250,12 @@ sign-off results are given below.
 Figure                         Wide                         Narrow
 =============================  ===========================  =======================================
 Sign-off                       PASS with ``--release``,     not signed off; FAIL with ``--release``
-                               31 checks                    (routing fails: 4 spacing violations
-                                                            at ``u_bank2``'s edge)
+                               31 checks                    (31 passed, routing fails: 4 spacing
+                                                            violations at ``u_bank2``'s edge)
 Setup slack at SS              +8.4 ps                      +3.6 ps
 Hold slack at FF               +10.8 ps                     +12.0 ps
 Slew at SS                     315.9 ps worst               312.7 ps worst
-Flat timing, both levels       setup +3 ps, hold +11 ps     setup +7 ps, hold +10 ps
+Flat timing, both levels       setup +3 ps, hold +11 ps     setup +4 ps, hold +12 ps
 Placed cells of the top        36,908                       36,632
 =============================  ===========================  =======================================
 

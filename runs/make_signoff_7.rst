@@ -110,6 +110,14 @@ North part of the spine         2,241.4   1,822.6    81.3%
 South part of the spine         2,232.8   1,810.5    81.1%
 ==============================  ========  =========  =======
 
+The placed database and the congestion of the stage's global route are
+pictured below: the channels' outer parts hold only their interfaces' units,
+and the spine runs at 81%.
+
+.. image:: ../doc/images/hoorn_tag_narrow_regions_place.png
+
+.. image:: ../doc/images/hoorn_tag_narrow_regions_grt.png
+
 Of the ten nets over 290 ps, the three worst (928.1, 909.4 and 752.6 ps) are
 inputs of bank 1's miss buffer, ``g_bank[1].u_miss_buffer.res_tag[9]``,
 ``[13]`` and ``[4]``: the buffer stands in the east channel's spine end at
@@ -144,6 +152,10 @@ router 4 violations. Its setup repair, on placement estimates of the nets
 that it changed, took the worst path to +10.4 ps, and the routed round came
 out at -51.3 ps (TNS -55.0 ps) on ``u_intake.ready_q[3]_reg/D``, the lane
 ready register of the intake in the west channel's outer part.
+
+The routed database, before the ECO rounds:
+
+.. image:: ../doc/images/hoorn_tag_narrow_regions_route.png
 
 The ECO ran its four rounds. Each repaired that path on the estimates and
 came back from routing short of it, by less each time, and the router kept 4
@@ -213,4 +225,14 @@ the old file::
 
    signoff run signoff/hoorn_tag_narrow.toml -j 8 --release
 
-The release run had not ended when this record was written.
+It gave SIGNOFF FAIL with 31 checks passed and only routing failed, on the
+same 4 violations. With ``--record`` and the new pending row the verdict
+would be OPEN, but that run was not repeated.
+
+Own checks after the sign-off: flat timing of both levels passes (setup
++4 ps, hold +24 ps at SS and +12 ps at FF; ``clk_core`` insertion 368.3 to
+401.4 ps at SS, mean 381.5, with 33.1 ps of skew over 19,660 flops, and 223.4
+to 250.9 ps at FF; the partitions' clock pins at 179.9 to 181.7 ps at SS), and
+the ECO correlation passes (every worst path within 0.4 ps of sign-off). The
+scan shift through all 25 chains passed (331 s).
+

@@ -81,4 +81,5 @@ Dec 26     narrow     route        -50.0      -114.2     +5.9 FF   0         6  
 Dec 26     narrow     eco 4        -41.8      -41.8      +12.0 FF  n/a       4      243.5 x 160.7 um   make_signoff_7.rst
 Dec 26     narrow     eco swap     +3.6       0          +12.0 FF  n/a       4      243.5 x 160.7 um   make_signoff_7.rst
 Dec 26     narrow     signoff      +3.6       0          +12.0 FF  0         4      243.5 x 160.7 um   make_signoff_7.rst
+Dec 26     narrow     flat         +4         0          +12 FF    n/a       n/a    n/a                make_signoff_7.rst
 =========  =========  ===========  =========  =========  ========  ========  =====  =================  ===============================

@@ -30,15 +30,18 @@ to `cd84191` (runs/make_signoff_7.rst). The RTL is frozen at commit `d604557`
   (runs/tag_bank_workload.rst).
 - `hoorn_tag` (wide revision) gives SIGNOFF PASS with `--release`, 31
   checks passed.
-- `hoorn_tag_narrow` (narrow revision) gives SIGNOFF FAIL with `--release`: it
-  fails only on routing, with 4 spacing violations between top-level wires and
+- `hoorn_tag_narrow` (narrow revision) gives SIGNOFF FAIL with `--release`, 31
+  checks passed: it fails only on routing, with 4 spacing violations between top-level wires and
   the abstract of `u_bank2` at its spine-facing edge, which stand in
   `signoff/pending` with their cause. It meets the slew limit (0 pins over
   320 ps, worst 312.7 ps at SS, against 22 pins and 600.9 ps in release 1.0).
   Setup is +3.6 ps at SS and hold +26.5 ps at SS and +12.0 ps at FF; IR drop
   1.84% VDD and 1.50% VSS; frozen, LVS, equivalence and DRC pass. Its own
-  checks pass: the floorplan and scan targets with its regions, scan shift
-  through all 25 chains, the SLVT share (3.38%) and the pin lists.
+  checks pass: flat timing of both levels (setup +4 ps, hold +24 ps at SS
+  and +12 ps at FF, insertion 368.3 to 401.4 ps at SS with 33.1 ps of skew
+  over 19,660 flops), the floorplan and scan targets with its regions, scan
+  shift through all 25 chains, the SLVT share (3.38%), the ECO correlation
+  and the pin lists.
 - Every database of the partition and the wide top equals, byte for byte,
   the one of release 1.0. Their routing and ECO scripts changed afterwards
   only by a hook that reads a level's `router.tcl`, which neither level has,
@@ -81,8 +84,6 @@ Open:
 - The narrow top's worst setup path, from the reorder lanes to the intake's
   ready register in the west channel's outer part, closes only through the
   swap step, by 3.6 ps.
-- The narrow flat timing, ECO correlation and hand-off views of release 1.1
-  are listed in runs/make_signoff_7.rst with what was run.
 
 The table below compares the specification's targets with the measured
 results. Unless it says otherwise, a figure comes from runs/make_signoff_7.rst.
@@ -98,9 +99,9 @@ results. Unless it says otherwise, a figure comes from runs/make_signoff_7.rst.
 | Partition skew | 40 ps | 25.4 ps | same partition | same |
 | Setup slack at SS, top | 0 ps | +8.4 ps | +3.6 ps | `signoff run signoff/LEVEL.toml --release` |
 | Hold slack, top | 0 ps | +10.8 ps (FF) | +12.0 ps (FF), +26.5 ps (SS) | same |
-| Setup and hold, both levels flat | 0 ps | +3 ps, hold +31 ps (SS) and +11 ps (FF) | +7 ps, hold +22 ps (SS) and +10 ps (FF) | `make check-flat-timing`, `check-flat-timing-hoorn_tag_narrow` |
-| Core insertion from the corner pin, every flop of both levels | 595 ps | 358.7 to 397.3 ps at SS (mean 378.5), 19,660 flops | 371.5 to 408.2 ps at SS (mean 385.0), 19,660 flops | same |
-| Core skew, every flop of both levels | 100 ps | 38.6 ps at SS | 36.7 ps at SS | same |
+| Setup and hold, both levels flat | 0 ps | +3 ps, hold +31 ps (SS) and +11 ps (FF) | +4 ps, hold +24 ps (SS) and +12 ps (FF) | `make check-flat-timing`, `check-flat-timing-hoorn_tag_narrow` |
+| Core insertion from the corner pin, every flop of both levels | 595 ps | 358.7 to 397.3 ps at SS (mean 378.5), 19,660 flops | 368.3 to 401.4 ps at SS (mean 381.5), 19,660 flops | same |
+| Core skew, every flop of both levels | 100 ps | 38.6 ps at SS | 33.1 ps at SS | same |
 | Slew at SS, top | 320 ps | 315.9 ps worst | 312.7 ps worst | `signoff run signoff/LEVEL.toml --release` |
 | Static IR drop, tag_bank | 1% | 0.67% | same partition | `signoff run signoff/tag_bank.toml --release` |
 | Static IR drop, top with partitions | 2% (3% in all) | 1.39% VDD, 1.57% VSS | 1.84% VDD, 1.50% VSS | `signoff run signoff/LEVEL.toml --release` |
