@@ -236,3 +236,8 @@ to 250.9 ps at FF; the partitions' clock pins at 179.9 to 181.7 ps at SS), and
 the ECO correlation passes (every worst path within 0.4 ps of sign-off). The
 scan shift through all 25 chains passed (331 s).
 
+``make handoff-hoorn_tag_narrow`` then wrote the narrow revision's 18
+hand-off views from its final database and the release run's extraction
+(479 s). The wide revision's views were not written again, since its
+databases are those of release 1.0.
+
