@@ -54,7 +54,7 @@ COMMON       := flow/common/platform.tcl flow/common/openroad.tcl
 
 # A level's files for the stages after placement, which the floorplan
 # never reads
-LATE_LEVEL_FILES := abstract.tcl clock.tcl tree.tcl scan_enable.tcl router.tcl eco.tcl eco_swap.tcl
+LATE_LEVEL_FILES := abstract.tcl clock.tcl tree.tcl scan_enable.tcl router.tcl eco.tcl eco_swap.tcl drc.tcl
 
 SYNTH_INPUTS  = $(wildcard rtl/*.v) flow/common/platform.tcl flow/common/synth.tcl \
                 flow/$(1)/setup.tcl $($(1)_SYNTH_INPUTS)
@@ -164,8 +164,12 @@ CLOCKED := $(patsubst flow/%/clock.tcl,%,$(wildcard flow/*/clock.tcl))
 # Expanded here, once: the stages' own THREADS below refers to it, and a
 # recursive reference would point back at that THREADS itself
 BACKEND_THREADS := $(or $(BACKEND_THREADS),$(THREADS))
+# A level with a drc.tcl also has a trial stage on the ECO's database that
+# routes again the nets that the router left with a violation. The final
+# stage does not read its database.
+DRC_LEVELS := $(patsubst flow/%/drc.tcl,%,$(wildcard flow/*/drc.tcl))
 BACKEND_TARGETS := $(foreach level,$(CLOCKED),$(level)-scan $(level)-cts $(level)-grt $(level)-route \
-                     $(level)-eco $(level)-final)
+                     $(level)-eco $(level)-final) $(DRC_LEVELS:%=%-drc)
 
 .PHONY: $(BACKEND_TARGETS)
 $(BACKEND_TARGETS): private THREADS = $(BACKEND_THREADS)
@@ -185,6 +189,9 @@ ROUTE_INPUTS = $(BUILD)/$(1)/grt.odb $(call LATE_COMMON,$(1)) flow/common/corner
 ECO_INPUTS   = $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route.spef $(call LATE_COMMON,$(1)) \
                flow/common/corners.tcl flow/common/eco.tcl flow/common/eco_report.tcl \
                flow/common/names.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/eco.tcl flow/$(1)/eco_swap.tcl flow/$(1)/router.tcl)
+DRC_INPUTS   = $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.spef $(call LATE_COMMON,$(1)) \
+               flow/common/corners.tcl flow/common/drc.tcl flow/common/names.tcl flow/$(1)/clock.tcl \
+               flow/$(1)/drc.tcl $(wildcard flow/$(1)/router.tcl)
 FINAL_INPUTS = $(BUILD)/$(1)/eco.odb $(COMMON) flow/common/checks.tcl flow/common/final.tcl \
                flow/common/names.tcl \
                flow/$(1)/setup.tcl $($(1)_STAGE_INPUTS) $($(1)_GDS_INPUTS)
@@ -234,6 +241,22 @@ $(CLOCKED:%=%-eco): %-eco: %-route
 	    done; \
 	    if [ -f flow/$*/eco_swap.tcl ]; then $(OPENROAD_RUN) flow/$*/eco_swap.tcl || exit 1; fi; \
 	    $(OPENROAD_RUN) flow/common/eco_report.tcl)
+
+# Routing again, on new global routes, the nets that the last ECO round's
+# router report names (flow/common/drc.tcl). Later rounds, each in a new
+# session, take the nets that the round before left with a violation, until
+# one leaves none, at most DRC_ROUNDS. The stage writes drc.odb, which no
+# later stage reads: it is a trial of the repair, not a step to the final
+# database.
+DRC_ROUNDS := 2
+
+$(DRC_LEVELS:%=%-drc): %-drc: %-eco
+	$(call run_stage,$*,drc,$(BUILD)/$*/drc.odb,$(call DRC_INPUTS,$*),\
+	    rm -f $(BUILD)/$*/reports/drc*; \
+	    for round in $$(seq 1 $(DRC_ROUNDS)); do \
+	        DRC_ROUND=$$round $(OPENROAD_RUN) flow/common/drc.tcl || exit 1; \
+	        grep -Eq '^Router violations +0$$' $(BUILD)/$*/reports/drc$${round}_violations.txt && break; \
+	    done)
 
 $(CLOCKED:%=%-final): %-final: %-eco
 	$(call run_stage,$*,final,$(BUILD)/$*/final.gds,$(call FINAL_INPUTS,$*),\

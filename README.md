@@ -170,6 +170,7 @@ The main make targets are listed below.
 | `make check-floorplan-LEVEL`, `check-floorplan-selftest` | floorplan and scan targets |
 | `make check-eco-correlation-LEVEL`, `-selftest` | the ECO stage's worst paths against the sign-off run, within 5 ps |
 | `make hoorn_tag_narrow-STAGE`, `check-*-hoorn_tag_narrow` | the narrow revision's stages from the floorplan on, on the frozen netlist and partition views, and its own checks |
+| `make hoorn_tag_narrow-drc` | trial repair of the narrow top's routing violations on the ECO's database: their nets routed again on new global routes kept out of the corridor beside the partitions' spine-facing edges (flow/common/drc.tcl); the final stage does not read its database |
 | `make hoorn_tag_narrow-grt-table` | the narrow top judged on the global route of its tree stage: overflow, detours, regions, timing and the nets over 290 ps |
 | `make check-pin-lists`, `-selftest` | pin lists of both revisions from their final databases, compared |
 | `make handoff`, `handoff-LEVEL` | hand-off views of each revision from its final database |
