@@ -245,9 +245,10 @@ $(CLOCKED:%=%-eco): %-eco: %-route
 # Routing again, on new global routes, the nets that the last ECO round's
 # router report names (flow/common/drc.tcl). Later rounds, each in a new
 # session, take the nets that the round before left with a violation, until
-# one leaves none, at most DRC_ROUNDS. The stage writes drc.odb, which no
-# later stage reads: it is a trial of the repair, not a step to the final
-# database.
+# one leaves none, at most DRC_ROUNDS. Violations that the last round
+# leaves do not fail the stage, as in the route stage. The stage writes
+# drc.odb, which no later stage reads: it is a trial of the repair, not a
+# step to the final database.
 DRC_ROUNDS := 2
 
 $(DRC_LEVELS:%=%-drc): %-drc: %-eco
@@ -256,7 +257,7 @@ $(DRC_LEVELS:%=%-drc): %-drc: %-eco
 	    for round in $$(seq 1 $(DRC_ROUNDS)); do \
 	        DRC_ROUND=$$round $(OPENROAD_RUN) flow/common/drc.tcl || exit 1; \
 	        grep -Eq '^Router violations +0$$' $(BUILD)/$*/reports/drc$${round}_violations.txt && break; \
-	    done)
+	    done; true)
 
 $(CLOCKED:%=%-final): %-final: %-eco
 	$(call run_stage,$*,final,$(BUILD)/$*/final.gds,$(call FINAL_INPUTS,$*),\

@@ -25,7 +25,9 @@
 # metal or cut layers beside the edge, did not serve: the router put vias
 # into a cut keep-out where it found no other way, and a metal one took the
 # tracks that the ports' wires need. On the release 1.1 ECO database this
-# stage left 2 of the 4 violations (runs/hoorn_tag_narrow_drc_1.rst).
+# stage cleared one of the three nets and left 3 of the 4 violations in two
+# rounds; development copies with 64 router iterations left 2
+# (runs/hoorn_tag_narrow_drc_1.rst).
 set drc_corridor_width  0.5
 set drc_corridor_layers {M3 M7}
 set drc_corner_length   3.0

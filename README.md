@@ -77,7 +77,22 @@ Open:
 
 - The narrow revision's 4 routing violations at `u_bank2`'s edge. The
   detailed router left 6 after 16 iterations and 2 after 46, and the four ECO
-  rounds that routed those nets again left 4.
+  rounds that routed those nets again left 4. Their cause is the corridor of
+  five M3 tracks between the west partitions' edge and the narrow top's M5
+  supply stripes: a wire on its first track that turns onto M2 or M6 puts
+  the via's enclosure 11 to 13 nm from the partition's abstract. Keep-outs
+  for the router, in the route stage or after the ECO, left 6 to 147; new
+  global routes kept out of the corridor cleared one net and left 3
+  violations (2 with 64 router iterations) on two west-channel nets that
+  turn at the partition's corner (runs/hoorn_tag_narrow_drc_1.rst). That
+  repair is the trial stage `make hoorn_tag_narrow-drc`, which the final
+  stage does not read.
+- The ECO stage looks up the nets of the route stage's router report by the
+  names that the router knew. A net that the stage renamed afterwards
+  (suffix `_net`) stops the first ECO round; the release build's reports
+  named none, and a trial with a keep-out in the route stage met one.
+- `make signoff` has not yet been run as one command from a clean checkout
+  with both revisions: release 1.1 ran its steps at two commits.
 - The ECO's `repair_design` still estimates each net that it examines from
   placement. On the global router's wires rebuilt from the guides it
   stopped on a net whose route reached one of its three pins (RSZ-0074).
