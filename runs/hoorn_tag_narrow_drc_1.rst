@@ -148,6 +148,19 @@ every earlier narrow stage up to date, 8 threads, 1,500 s for both rounds::
    Metal Spacing            net:net2961 inst:u_bank2  (99.3170, 77.8560) M6
    Lef58SpacingEndOfLine    net:net2961 inst:u_bank2  (99.3170, 77.8560) M6
 
+.. image:: ../doc/images/hoorn_tag_narrow_drc_corner.png
+
+The picture shows the trial database from x = 98.3 to 102.3 um and
+y = 72.5 to 80.5 um, top straps on M8 and M9 hidden: ``u_bank2``'s corner at
+the left (its abstract drawn dark, the channel above it), ``net7231`` in
+green and ``net2961`` in yellow, both coming over the partition's margin
+and turning south down the corridor beside the M5 stripes. It was drawn
+by scripts/corner_image.tcl::
+
+   LEVEL=hoorn_tag_narrow BUILD=build STAGE=drc AREA="98.3 72.5 102.3 80.5" \
+   NETS="net7231 net2961" IMAGE=doc/images/hoorn_tag_narrow_drc_corner.png \
+   QT_QPA_PLATFORM=offscreen openroad -gui -no_splash scripts/corner_image.tcl
+
 ``res_tag[10]`` routed clean; setup, hold and the electrical report (no
 slew or capacitance violator) are as after the ECO. The make target
 returned failure after the second round, although both rounds had written
