@@ -83,5 +83,6 @@ Dec 26     narrow     eco swap     +3.6       0          +12.0 FF  n/a       4  
 Dec 26     narrow     signoff      +3.6       0          +12.0 FF  0         4      243.5 x 160.7 um   make_signoff_7.rst
 Dec 26     narrow     flat         +4         0          +12 FF    n/a       n/a    n/a                make_signoff_7.rst
 Dec 26     narrow     route trial  -48.3      -108.9     +5.9 FF   0         13     243.5 x 160.7 um   hoorn_tag_narrow_drc_1.rst
+Dec 26     tag_bank   rebuild      n/a        n/a        n/a       n/a       n/a    97.3 x 70.2 um     rebuild_check_2.rst
 Dec 26     narrow     drc trial    +3.6       0          +12.0 FF  n/a       3      243.5 x 160.7 um   hoorn_tag_narrow_drc_1.rst
 =========  =========  ===========  =========  =========  ========  ========  =====  =================  ===============================
