@@ -898,20 +898,15 @@ The following weaknesses are known and not yet answered:
   a round that meets DRT-1231 lists the net and runs again in a new session,
   since the router run again in the same session kept about 2,000
   violations (runs/eco_incremental_2.rst).
-- In release 1.0 the narrow top kept 22 pins on seven nets at slews of 370
-  to 601 ps after the ECO stage: global routing had sent nets between the
-  spine and cells in a 9 um channel round a partition (up to 300 um of wire
-  for 61 to 90 um of pins, runs/hoorn_tag_narrow_grt_4.rst), and two were
-  top-level nets of the scan-enable tree. Placement by unit and region and
-  the scan-enable trunk (section 6.7) took that to 0 pins over 320 ps
-  (worst 312.7 ps, runs/make_signoff_7.rst).
 - Outside the west partitions' spine-facing edge (x = 99.306 um), the narrow
   top's M5 supply stripes (VSS at 0.19 to 0.31 um from the edge, VDD at 0.38
   to 0.50 um; at the east partitions' edge they stand 1.18 to 1.49 um off)
   and their via stacks on every row leave a corridor of five M3 tracks,
-  which the router uses for long north-south runs when the spine is full. A via from
-  such a run to M2 or M6 on the first track breaks spacing to the
-  partition's abstract, which blocks M1 to M6 right up to the edge.
+  which the router uses for long north-south runs when the spine is full.
+  A via from such a run to M2 or M6 on the first track breaks spacing to
+  the partition's abstract, which blocks M1 to M6 right up to the edge:
+  the narrow top's 4 routing violations. New global routes for their nets
+  left 3, and router keep-outs more (runs/hoorn_tag_narrow_drc_1.rst).
 - The ECO rounds repair setup on placement estimates of the nets that they
   change. The narrow top's last round left -1.9 ps on a path whose last net
   was slower once routed; a swap step timed on the extracted wires
