@@ -675,16 +675,16 @@ the cell areas below (runs/make_signoff_7.rst).
 
 .. table:: Region densities at global placement
 
-   ====================================  ========  ========  =======
-   Region                                Free um2  Cells um2 Density
-   ====================================  ========  ========  =======
-   West channel, outer 57 um             495       233       47%
-   East channel, outer 57 um             495       221       45%
-   South channel                         830       440       53%
-   Spine with the channels' spine ends   5,562     4,273     77%
-   North part of the spine               2,241     1,726     77%
-   South part of the spine               2,233     1,704     76%
-   ====================================  ========  ========  =======
+   ====================================  ========  =========  =======
+   Region                                Free um2  Cells um2  Density
+   ====================================  ========  =========  =======
+   West channel, outer 57 um             495       233        47%
+   East channel, outer 57 um             495       221        45%
+   South channel                         830       440        53%
+   Spine with the channels' spine ends   5,562     4,273      77%
+   North part of the spine               2,241     1,726      77%
+   South part of the spine               2,233     1,704      76%
+   ====================================  ========  =========  =======
 
 Each channel is 8.91 um high and offers 185 M4 and 139 M6 tracks, 243 after the
 routing adjustment of 25%. The west channel's request bus takes 140 of them at

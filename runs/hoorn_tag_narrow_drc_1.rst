@@ -1,6 +1,6 @@
-=====================================================
+========================================================
 hoorn_tag_narrow wire keep-outs at the partitions' edges
-=====================================================
+========================================================
 
 Release 1.1's narrow top fails sign-off on routing alone, with 4 violations
 between top wires and the abstract of ``u_bank2`` at its spine-facing edge
