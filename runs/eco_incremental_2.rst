@@ -16,25 +16,25 @@ repair is the flow's, and equals that of the full-routing round of
 runs/hoorn_tag_narrow_route_2.rst: 149 new cells and 363 changed nets, which
 with the 4 nets that the routing report names gave 367 nets routed again.
 
-==========================================  =============================================
-Session                                     Result
-==========================================  =============================================
-A: the 367 nets; on DRT-1231 the named      The first pass stopped on
-net's wire destroyed and ``detailed_route`` ``u_intake.g_hash[3].u_hash.id[25]_reg/SE``
-run again in the same session               (net ``scan_enable_0_74_out``). Run again:
-                                            4,556 violations after the first pass,
-                                            2,202 after the second, 2,007 after the
-                                            fifteenth; stopped by hand.
-B: the 367 nets and                         No stop. 2,559, 205, 174 and 92 violations
-``scan_enable_0_74_out`` from the start,    after the four passes; detailed routing took
-a fresh session, four passes only           7 min 37 s (``-droute_end_iter 3``, a trial
-                                            option that the flow does not use).
-C: the committed scheme. The round fails    Attempt 1 stopped on the same pin and listed
-after listing the stranded net in           ``scan_enable_0_74_out``; attempt 2 started
-``eco1_stranded.txt``, and runs again in a  with 368 nets. It was stopped by hand in its
-new session                                 detailed routing, to free the cores for the
-                                            rebuild of runs/hoorn_tag_narrow_route_3.rst.
-==========================================  =============================================
+=============================================  =============================================
+Session                                        Result
+=============================================  =============================================
+A: the 367 nets; on DRT-1231 the named         The first pass stopped on
+net's wire destroyed and ``detailed_route``    ``u_intake.g_hash[3].u_hash.id[25]_reg/SE``
+run again in the same session                  (net ``scan_enable_0_74_out``). Run again:
+                                               4,556 violations after the first pass,
+                                               2,202 after the second, 2,007 after the
+                                               fifteenth; stopped by hand.
+B: the 367 nets and                            No stop. 2,559, 205, 174 and 92 violations
+``scan_enable_0_74_out`` from the start,       after the four passes; detailed routing took
+a fresh session, four passes only              7 min 37 s (``-droute_end_iter 3``, a trial
+                                               option that the flow does not use).
+C: the committed scheme. The round fails       Attempt 1 stopped on the same pin and listed
+after listing the stranded net in              ``scan_enable_0_74_out``; attempt 2 started
+``eco1_stranded.txt``, and runs again in a     with 368 nets. It was stopped by hand in its
+new session                                    detailed routing, to free the cores for the
+                                               rebuild of runs/hoorn_tag_narrow_route_3.rst.
+=============================================  =============================================
 
 The router run again in the same session kept ten times the violations that a
 fresh session left after the same pass, so a stranded net now ends the round

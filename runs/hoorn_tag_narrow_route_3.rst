@@ -62,7 +62,7 @@ Round  New cells  Nets     Stopped   Router      SS after (ps)      FF hold afte
 =====  =========  =======  ========  ==========  =================  =============  ==============
 1      158        449      once      0           -5.7 (TNS -10.6)   +11.2          23 (630.4 ps)
 2      10         28       no        0           -7.8 (TNS -8.7)    +12.0          22 (630.5 ps)
-3      crashed in setup repair (signal 11 in a pin swap, in the global router's dirty-net update)
+3      n/a        n/a      n/a       n/a         n/a                n/a            crashed in setup repair (signal 11 in a pin swap, in the global router's dirty-net update)
 =====  =========  =======  ========  ==========  =================  =============  ==============
 
 Round 1 stopped once on ``g_bank[1].u_queue.entry[349]_reg/SE``, listed its
@@ -103,7 +103,7 @@ Round  New cells  Nets     Stopped   Router      SS after (ps)      FF hold afte
 =====  =========  =======  ========  ==========  =================  =============  ==============
 1      159        454      once      0           -3.1 (TNS -3.7)    +11.2          23 (719.8 ps)
 2      9          33       no        0           -1.9 (TNS -1.9)    +10.5          22 (600.9 ps)
-3      crashed in setup repair (signal 11 in a buffer removal's slew estimate, in the global router's pin grid)
+3      n/a        n/a      n/a       n/a         n/a                n/a            crashed in setup repair (signal 11 in a buffer removal's slew estimate, in the global router's pin grid)
 =====  =========  =======  ========  ==========  =================  =============  ==============
 
 Round 1 stopped on the same pin as in A and ran again. Since the third round

@@ -1,6 +1,6 @@
-=========================================
+==========================================
 hoorn_tag clock tree, routing and sign-off
-=========================================
+==========================================
 
 The wide top was taken from synthesis through scan, its designed clock tree,
 routing, an ECO stage and GDS with ``make hoorn_tag-final THREADS=8

@@ -97,15 +97,15 @@ repairs slew and hold again, and the third and fourth only upsize a buffer
 that drives a slew miss to ``BUFx12f`` and repair hold. The table below gives the
 stage's reports after each round, at SS with extracted wires.
 
-=======  =========  =================  ==========  ===========  ==============
-Round    New cells  Slew misses        Setup, SS   Hold, FF     Router DRC
-=======  =========  =================  ==========  ===========  ==============
-before   n/a        31 (at 20% margin) -6.8 ps     +5.2 ps      0
-1        133        6, worst 398 ps    +68.6 ps    +10.2 ps     0
-2        34         3, worst 360 ps    +69.3 ps    +9.5 ps      0
-3        21         3, worst 333 ps    +70.0 ps    +9.0 ps      0
-4        17         0                  +64.3 ps    +9.9 ps      0
-=======  =========  =================  ==========  ===========  ==============
+=======  =========  ===================  ==========  ===========  ==============
+Round    New cells  Slew misses          Setup, SS   Hold, FF     Router DRC
+=======  =========  ===================  ==========  ===========  ==============
+before   n/a        31 (at 20% margin)   -6.8 ps     +5.2 ps      0
+1        133        6, worst 398 ps      +68.6 ps    +10.2 ps     0
+2        34         3, worst 360 ps      +69.3 ps    +9.5 ps      0
+3        21         3, worst 333 ps      +70.0 ps    +9.0 ps      0
+4        17         0                    +64.3 ps    +9.9 ps      0
+=======  =========  ===================  ==========  ===========  ==============
 
 Every round routes all nets again, so the long nets' slews moved from round
 to round until the fourth. Rounds 2 to 4 were run by hand on the round

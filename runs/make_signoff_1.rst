@@ -1,6 +1,6 @@
-===================================
+=======================================
 Partition rebuilt from a clean checkout
-===================================
+=======================================
 
 ``make signoff`` was run from a fresh clone of commit ``f95c4a3`` into an
 empty build folder, limited to the partition's steps::

@@ -13,11 +13,12 @@ commands of ``make signoff``::
         SLVT_STAGE=final CHECK_STAGE=final SCAN_DB_STAGE=final
    make signoff-LEVEL SIGNOFF_RECORD=1 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=N
 
+   make check-... ABSTRACT_STAGE=final SLVT_STAGE=final CHECK_STAGE=final SCAN_DB_STAGE=final
+
 The narrow top's record run failed, and the make target then stopped before
 its release run, which ran by hand (``signoff run
 signoff/hoorn_tag_narrow.toml -j 4 --release``). Commit ``a07889f`` makes
 the target go on to the release run after a failed record run.
-   make check-... ABSTRACT_STAGE=final SLVT_STAGE=final CHECK_STAGE=final SCAN_DB_STAGE=final
 
 Flow stages
 ===========
@@ -80,7 +81,7 @@ check-flat-timing (wide)              pass: setup +3 ps, hold +31 ps SS and +11 
 check-scan-shift-hoorn_tag_narrow     pass, 25 chains, 1,994 clocks, 19,771 scan flops
 check-slvt-hoorn_tag_narrow           pass, 2.98% SLVT
 check-floorplan-hoorn_tag_narrow      pass, channels 8.90, 8.90 and 8.93 um
-eco correlation, narrow              pass, worst paths within 0.4 ps of sign-off
+eco correlation, narrow               pass, worst paths within 0.4 ps of sign-off
 check-flat-timing (narrow)            FAIL on setup only: -2 ps at SS (func), the endpoint that
                                       sign-off reports; hold +22 ps SS and +10 ps FF; insertion
                                       371.5 to 408.2 ps at SS, skew 36.7 ps, 19,660 flops
