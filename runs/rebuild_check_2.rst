@@ -32,7 +32,14 @@ The final stage found its inputs unchanged and did not run, so the
 partition's views, GDS and sign-off of release 1.1 stand for the current
 scripts.
 
-The wide top's route and ECO stages were started the same way at commit
-``27413e1`` (``/var/cache/hoorn/n19/rw``, ``make hoorn_tag-eco`` with the
-partition's views taken as they are) and had not finished when this record
-was written; their comparison is open.
+The wide top's route and ECO stages were run the same way at commit
+``27413e1`` (``/var/cache/hoorn/n19/rw``, on a copy of the release build's
+wide folder, with the partition's views taken as they are)::
+
+   make hoorn_tag-eco ABSTRACT_STAGE=final -o tag_bank-abstract
+
+   hoorn_tag-route: done in 1291 s
+
+Its ``route.odb`` equals release 1.0's byte for byte, and its
+``route.spef`` does but for the ``*DATE`` line. The ECO stage had not
+finished when this record was written; its comparison is open.

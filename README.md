@@ -45,9 +45,10 @@ to `cd84191` (runs/make_signoff_7.rst). The RTL is frozen at commit `d604557`
 - Every database of the partition and the wide top equals, byte for byte,
   the one of release 1.0. Their routing and ECO scripts changed afterwards
   only by a hook that reads a level's `router.tcl`, which neither level has.
-  The partition's routing and ECO stages, run again after it, gave the same
-  databases byte for byte (runs/rebuild_check_2.rst); the wide top's have
-  not been run again.
+  The partition's routing and ECO stages and the wide top's routing stage,
+  run again after it, gave the same databases byte for byte
+  (runs/rebuild_check_2.rst); the wide top's ECO stage has not been run
+  again to its end.
 - The narrow revision is placed by unit and region (plan.rst, section 6.7):
   global placement fences the intake, the miss-stream and fill-done ports and
   the AHB-Lite bridge and registers in their channels, whose last 40 um before
