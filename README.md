@@ -206,6 +206,6 @@ content of its inputs changes.
 | `constraints/` | SDC by level and mode |
 | `flow/` | Tcl flow library, per-level setup, floorplan and grid scripts, pin tables |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations |
-| `scripts/`, `tests/cases/` | own checks and their test inputs |
+| `scripts/`, `tests/cases/` | own checks and their test inputs; scripts/corner_image.tcl draws a small area of a routed database |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | table of runs and records |
