@@ -176,7 +176,12 @@ Open
   the corridor at the channel's end: the narrow floorplan's M5 stripes
   further from the partition edge, as at the east partitions' edge (1.18 um
   and more), or a placement keep-out at the corner from global placement
-  on, so that the routing there is planned with it. Either changes the
+  on, so that the routing there is planned with it. The stripes' place
+  comes from the top's grid (flow/hoorn_tag/pdn.tcl: M5 pairs every 5.4 um
+  from 0.3 um past the core's west edge), which puts a pair 0.19 um from
+  the west partitions' edge in the wide revision too, where the spine is
+  less full and routing ended clean; a change for the narrow top alone
+  would leave the wide revision's grid as it is. Either changes the
   floorplan or placement stages and so every later stage of the narrow top;
   neither was tried. Moving the four sinks after the ECO (the table's last
   row) left 2.
