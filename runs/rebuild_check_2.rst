@@ -42,4 +42,6 @@ wide folder, with the partition's views taken as they are)::
 
 Its ``route.odb`` equals release 1.0's byte for byte, and its
 ``route.spef`` does but for the ``*DATE`` line. The ECO stage had not
-finished when this record was written; its comparison is open.
+finished when this record was written; its comparison is open. Its log
+then showed the same first two rounds as release 1.0's (122 new cells and
+261 changed nets, then 41 and 133).
