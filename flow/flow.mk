@@ -164,9 +164,9 @@ CLOCKED := $(patsubst flow/%/clock.tcl,%,$(wildcard flow/*/clock.tcl))
 # Expanded here, once: the stages' own THREADS below refers to it, and a
 # recursive reference would point back at that THREADS itself
 BACKEND_THREADS := $(or $(BACKEND_THREADS),$(THREADS))
-# A level with a drc.tcl also has a trial stage on the ECO's database that
-# routes again the nets that the router left with a violation. The final
-# stage does not read its database.
+# A level with a drc.tcl also has a stage on the ECO's database that
+# routes again the nets that the router left with a violation, and its
+# final stage starts from that stage's database.
 DRC_LEVELS := $(patsubst flow/%/drc.tcl,%,$(wildcard flow/*/drc.tcl))
 BACKEND_TARGETS := $(foreach level,$(CLOCKED),$(level)-scan $(level)-cts $(level)-grt $(level)-route \
                      $(level)-eco $(level)-final) $(DRC_LEVELS:%=%-drc)
@@ -192,7 +192,8 @@ ECO_INPUTS   = $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route.spef $(call LATE_COMM
 DRC_INPUTS   = $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.spef $(call LATE_COMMON,$(1)) \
                flow/common/corners.tcl flow/common/drc.tcl flow/common/names.tcl flow/$(1)/clock.tcl \
                flow/$(1)/drc.tcl $(wildcard flow/$(1)/router.tcl)
-FINAL_INPUTS = $(BUILD)/$(1)/eco.odb $(COMMON) flow/common/checks.tcl flow/common/final.tcl \
+FINAL_FROM   = $(if $(filter $(1),$(DRC_LEVELS)),drc,eco)
+FINAL_INPUTS = $(BUILD)/$(1)/$(call FINAL_FROM,$(1)).odb $(COMMON) flow/common/checks.tcl flow/common/final.tcl \
                flow/common/names.tcl \
                flow/$(1)/setup.tcl $($(1)_STAGE_INPUTS) $($(1)_GDS_INPUTS)
 
@@ -243,12 +244,12 @@ $(CLOCKED:%=%-eco): %-eco: %-route
 	    $(OPENROAD_RUN) flow/common/eco_report.tcl)
 
 # Routing again, on new global routes, the nets that the last ECO round's
-# router report names (flow/common/drc.tcl). Later rounds, each in a new
+# router report names and those that miss the slew limit on their extracted
+# wires (flow/common/drc.tcl). Later rounds, each in a new
 # session, take the nets that the round before left with a violation, until
 # one leaves none, at most DRC_ROUNDS. Violations that the last round
-# leaves do not fail the stage, as in the route stage. The stage writes
-# drc.odb, which no later stage reads: it is a trial of the repair, not a
-# step to the final database.
+# leaves do not fail the stage, as in the route stage; sign-off then finds
+# them. The final stage reads the stage's drc.odb.
 DRC_ROUNDS := 2
 
 $(DRC_LEVELS:%=%-drc): %-drc: %-eco
@@ -256,9 +257,11 @@ $(DRC_LEVELS:%=%-drc): %-drc: %-eco
 	    rm -f $(BUILD)/$*/reports/drc*; \
 	    for round in $$(seq 1 $(DRC_ROUNDS)); do \
 	        DRC_ROUND=$$round $(OPENROAD_RUN) flow/common/drc.tcl || exit 1; \
-	        grep -Eq '^Router violations +0$$' $(BUILD)/$*/reports/drc$${round}_violations.txt && break; \
+	        grep -Eq '^Router violations +0$$' $(BUILD)/$*/reports/drc$${round}_violations.txt && \
+	            grep -Eq '^Pins over the slew limit after +0$$' $(BUILD)/$*/reports/drc$${round}_violations.txt && break; \
 	    done; true)
 
 $(CLOCKED:%=%-final): %-final: %-eco
 	$(call run_stage,$*,final,$(BUILD)/$*/final.gds,$(call FINAL_INPUTS,$*),\
-	    $(OPENROAD_RUN) flow/common/final.tcl)
+	    FINAL_INPUT=$(call FINAL_FROM,$*) $(OPENROAD_RUN) flow/common/final.tcl)
+$(DRC_LEVELS:%=%-final): %-final: %-drc

@@ -9,15 +9,18 @@ source flow/common/names.tcl
 source flow/$level/clock.tcl
 
 # A level with a drc.tcl routes again, after the ECO, the nets that the last
-# router report names, on new global routes that keep out of the places
-# where the detailed router kept leaving them with a violation. Its proc
+# router report names and the nets whose pins miss the slew limit on the
+# extracted wires, on new global routes that keep out of the places where
+# the detailed router kept leaving them with a violation or global routing
+# sent them round a partition. Its proc
 # drc_global_adjustments returns those places as {LAYER ADJUSTMENT X0 Y0 X1
 # Y1} (um), each a capacity reduction for global routing. The first round
 # starts from the ECO's database and the last ECO round's router report,
 # each later one from the round before; the make target runs rounds in new
-# sessions until one leaves no violation, at most DRC_ROUNDS. Global routing
-# routes only the nets whose wires the round took away, and every other net
-# keeps the wires, and the extracted delays, that the ECO left it.
+# sessions until one leaves no router violation and no pin over the slew
+# limit, at most DRC_ROUNDS. Global routing routes only the nets whose wires
+# the round took away, and every other net keeps the wires, and the
+# extracted delays, that the ECO left it.
 set round  [expr {[info exists ::env(DRC_ROUND)] ? $::env(DRC_ROUND) : 1}]
 set input  [expr {$round == 1 ? "eco" : "drc"}]
 set prefix drc$round
@@ -81,12 +84,34 @@ foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
     }
 }
 
+# Nets whose pins miss the slew limit on the extracted wires are routed
+# again too. Repair judges a net from placement and does not see its routed
+# wire; on the narrow top the nets left over the limit after the ECO had
+# been routed round a partition, through its outer margin on M2 and M5, at
+# three times their pins' span.
+report_check_types -max_slew -violators > $report_dir/${prefix}_slew_before.txt
+set channel [open $report_dir/${prefix}_slew_before.txt]
+set slew_nets 0
+set section ""
+foreach line [split [read $channel] \n] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line - section]} continue
+    if {$section eq "slew" && [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line - pin]} {
+        set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+        if {![$net isSpecial] && [lsearch -exact $reroute $net] < 0} {
+            lappend reroute $net
+            incr slew_nets
+        }
+    }
+}
+close $channel
+puts "drc round $round: $slew_nets more nets miss the slew limit on their extracted wires"
+
 set channel [open $report_dir/${prefix}_nets.txt w]
 foreach net $reroute {
     puts $channel [$net getName]
 }
 close $channel
-puts "drc round $round: [llength $reroute] nets named in [file tail $last_report] are routed again"
+puts "drc round $round: [llength $reroute] nets in all are routed again"
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -125,6 +150,7 @@ if {[file exists $report_dir/${prefix}_drc.rpt]} {
 }
 set channel [open $report_dir/${prefix}_violations.txt w]
 puts $channel [format "%-32s %8d" "Nets routed again" [llength $reroute]]
+puts $channel [format "%-32s %8d" "Of them for slew" $slew_nets]
 puts $channel [format "%-32s %8d" "Global-routing adjustments" [llength $adjustments]]
 puts $channel [format "%-32s %8d" "Router violations" $violations]
 close $channel
@@ -140,3 +166,17 @@ extract_routed $out_dir/drc.spef $clock_corners
 report_corner_slack $report_dir/${prefix}_slack.txt $clock_corners
 report_corner_paths $report_dir/${prefix}_paths.txt $clock_corners
 report_check_types -max_slew -max_capacitance -violators > $report_dir/${prefix}_electrical.txt
+
+# The make target runs another round while a router violation or a pin
+# over the slew limit is left
+set channel [open $report_dir/${prefix}_electrical.txt]
+set slew_left 0
+set section ""
+foreach line [split [read $channel] \n] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line - section]} continue
+    if {$section eq "slew" && [string match "*(VIOLATED)*" $line]} { incr slew_left }
+}
+close $channel
+set channel [open $report_dir/${prefix}_violations.txt a]
+puts $channel [format "%-32s %8d" "Pins over the slew limit after" $slew_left]
+close $channel

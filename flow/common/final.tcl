@@ -7,7 +7,12 @@ source flow/common/checks.tcl
 source flow/common/names.tcl
 
 read_physical_libraries
-read_db $out_dir/eco.odb
+
+# The level's last routed database: the ECO's, or where the level has a
+# routing-rule repair (flow/common/drc.tcl) that stage's, as FINAL_INPUT
+# names it
+set final_input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "eco"}]
+read_db $out_dir/$final_input.odb
 
 # ----------------------------------------------------------------------------
 # Filler
