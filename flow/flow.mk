@@ -250,7 +250,7 @@ $(CLOCKED:%=%-eco): %-eco: %-route
 # one leaves none, at most DRC_ROUNDS. Violations that the last round
 # leaves do not fail the stage, as in the route stage; sign-off then finds
 # them. The final stage reads the stage's drc.odb.
-DRC_ROUNDS := 2
+DRC_ROUNDS := 3
 
 $(DRC_LEVELS:%=%-drc): %-drc: %-eco
 	$(call run_stage,$*,drc,$(BUILD)/$*/drc.odb,$(call DRC_INPUTS,$*),\
