@@ -147,8 +147,15 @@ check-flat-timing-selftest: asap7-libs
 .PHONY: check-eco-correlation-selftest check-eco-correlation-tag_bank check-eco-correlation-hoorn_tag \
         check-eco-correlation-hoorn_tag_narrow
 
+# The flow's last timing report of the routed database: the ECO's, or where
+# the level has a routing repair after it, that stage's last round's, which
+# times the rerouted database on its extracted wires in the same way
+CORRELATION_REPORT = $(if $(filter $(1),$(DRC_LEVELS)),\
+                       $(lastword $(sort $(wildcard $(BUILD)/$(1)/reports/drc*_slack.txt))),\
+                       $(BUILD)/$(1)/reports/eco_slack.txt)
+
 check-eco-correlation-tag_bank check-eco-correlation-hoorn_tag check-eco-correlation-hoorn_tag_narrow: check-eco-correlation-%:
-	@python3 scripts/eco_correlation.py --flow $(BUILD)/$*/reports/eco_slack.txt \
+	@python3 scripts/eco_correlation.py --flow $(or $(strip $(call CORRELATION_REPORT,$*)),$(BUILD)/$*/reports/drc_slack.txt) \
 	    --signoff $(BUILD)/signoff/$*/report.json --limit 5
 
 # The ECO report of the first wide top read 63 ps more setup slack at SS

@@ -33,7 +33,8 @@ handoff:
 # Views come from the final database as it stands; make does not rebuild it.
 # The parasitics are the sign-off run's own extraction when that run judged
 # this same database (its report names the database's sha256), else the
-# flow's extraction of the ECO stage. Each corner takes five sessions: the
+# flow's extraction of the stage that the final stage read (the ECO, or the
+# routing repair after it, flow/flow.mk). Each corner takes five sessions: the
 # timing model, and for each mode the written constraints and the check that
 # they read back alone.
 $(HANDOFF_LEVELS:%=handoff-%): handoff-%:
@@ -55,7 +56,7 @@ $(HANDOFF_LEVELS:%=handoff-%): handoff-%:
 	cp $(BUILD)/$*/final.gds $$out/$*.gds || exit 1; \
 	for corner in $(HANDOFF_CORNERS); do \
 	    if [ $$origin = signoff ]; then spef=$$signoff/parasitics/$$corner.spef; \
-	    else spef=$(BUILD)/$*/eco.spef; fi; \
+	    else spef=$(BUILD)/$*/$(call FINAL_FROM,$*).spef; fi; \
 	    cp $$spef $$out/$*_$$corner.spef || exit 1; \
 	    for session in model:func $(HANDOFF_MODES:%=constraints:%) $(HANDOFF_MODES:%=reread:%); do \
 	        step=$${session%:*}; mode=$${session#*:}; \
