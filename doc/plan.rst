@@ -905,8 +905,15 @@ The following weaknesses are known and not yet answered:
   which the router uses for long north-south runs when the spine is full.
   A via from such a run to M2 or M6 on the first track breaks spacing to
   the partition's abstract, which blocks M1 to M6 right up to the edge:
-  the narrow top's 4 routing violations. New global routes for their nets
-  left 3, and router keep-outs more (runs/hoorn_tag_narrow_drc_1.rst).
+  the narrow top's 4 routing violations of release 1.1. New global routes
+  for their nets left 3, and router keep-outs more
+  (runs/hoorn_tag_narrow_drc_1.rst). The narrow power grid now keeps the
+  top's stripes out of a 0.6 um band along the partitions' side edges, and
+  the routing repair after the ECO routes again the nets left with a
+  violation or a pin over the slew limit; three rounds left none
+  (runs/hoorn_tag_narrow_pdn_1.rst). The cut pair still ends in a stub in
+  ``u_bank2``'s corner margin, where the first two rounds left one spacing
+  violation each.
 - The ECO rounds repair setup on placement estimates of the nets that they
   change. The narrow top's last round left -1.9 ps on a path whose last net
   was slower once routed; a swap step timed on the extracted wires

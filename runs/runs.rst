@@ -85,4 +85,10 @@ Dec 26     narrow     flat         +4         0          +12 FF    n/a       n/a
 Dec 26     narrow     route trial  -48.3      -108.9     +5.9 FF   0         13     243.5 x 160.7 um   hoorn_tag_narrow_drc_1.rst
 Dec 26     tag_bank   rebuild      n/a        n/a        n/a       n/a       n/a    97.3 x 70.2 um     rebuild_check_2.rst
 Dec 26     narrow     drc trial    +3.6       0          +12.0 FF  n/a       3      243.5 x 160.7 um   hoorn_tag_narrow_drc_1.rst
+Dec 26     narrow     grt m5 west  -488.2     -148100.4  -96.2 FF  176       n/a    243.5 x 160.7 um   hoorn_tag_narrow_pdn_1.rst
+Dec 26     narrow     grt table    -6.2       -18.3      +4.0 FF   0         n/a    243.5 x 160.7 um   hoorn_tag_narrow_pdn_1.rst
+Dec 26     narrow     route        -58.0      -146.3     +1.6 FF   0         3      243.5 x 160.7 um   hoorn_tag_narrow_pdn_1.rst
+Dec 26     narrow     eco swap     +4.4       0          +12.1 FF  n/a       1      243.5 x 160.7 um   hoorn_tag_narrow_pdn_1.rst
+Dec 26     narrow     drc round 3  +9.7       0          +11.7 FF  n/a       0      243.5 x 160.7 um   hoorn_tag_narrow_pdn_1.rst
+Dec 26     hoorn_tag  signoff      +8.4       0          +10.8 FF  0         0      270.5 x 160.7 um   make_signoff_8.rst
 =========  =========  ===========  =========  =========  ========  ========  =====  =================  ===============================

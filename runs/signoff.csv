@@ -20,19 +20,19 @@ hoorn_tag_narrow,bench_hit_pct,73.09
 hoorn_tag_narrow,bench_hot_bank_lookups_per_cycle,0.996
 hoorn_tag_narrow,bench_lookups_per_cycle,3.364
 hoorn_tag_narrow,bench_unloaded_latency_cycles,9
-hoorn_tag_narrow,cell_area_um2,5518.5
+hoorn_tag_narrow,cell_area_um2,5521.2
 hoorn_tag_narrow,core_area_um2,37422.6
 hoorn_tag_narrow,die_area_um2,39116
 hoorn_tag_narrow,excepted_endpoints,554
 hoorn_tag_narrow,exceptions,14
-hoorn_tag_narrow,hold_slack_ns,0.012008
+hoorn_tag_narrow,hold_slack_ns,0.011948
 hoorn_tag_narrow,max_delays_ns,1.111
 hoorn_tag_narrow,period_ns,1.111
-hoorn_tag_narrow,power_mw,165.389
-hoorn_tag_narrow,setup_slack_ns,0.003584
+hoorn_tag_narrow,power_mw,165.397
+hoorn_tag_narrow,setup_slack_ns,0.009661
 hoorn_tag_narrow,synth_cells,34629
 hoorn_tag_narrow,timed_endpoints,34815
-hoorn_tag_narrow,wire_length_um,317034
+hoorn_tag_narrow,wire_length_um,317035
 tag_bank,bench_bank_fills_per_cycle,0.199
 tag_bank,bench_bank_hit_pct,63.93
 tag_bank,bench_bank_lookups_per_cycle,0.552
