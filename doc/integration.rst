@@ -7,14 +7,13 @@ accelerator. These notes give what the chip around it must provide and what it
 receives. The ports and registers are specified in interface.rst and the
 floorplan in plan.rst.
 
-Two revisions of the top are delivered, wide and narrow, in release 1.1
-(tagged ``v1.1``). Their measured figures come from the sign-off runs and own
-checks of one ``make signoff`` from a clean checkout, run in steps
-(runs/make_signoff_7.rst). The wide revision is signed off. The narrow revision
-is routed, repaired and taken to GDS, and passes every check but one: the
-detailed router left 4 spacing violations between top-level wires and the
-abstract of ``u_bank2`` at its spine-facing edge. It is therefore not signed
-off.
+Two revisions of the top are delivered, wide and narrow. Release 1.1 is
+tagged ``v1.1``; the figures below come from the sign-off runs and own checks
+of one ``make signoff`` from a clean checkout for the partition and the wide
+revision (runs/make_signoff_8.rst, the same databases as release 1.0) and
+from a development build of every narrow stage after the narrow power grid
+and routing repair changed (runs/hoorn_tag_narrow_pdn_1.rst). Both revisions
+pass every check of their sign-off runs.
 
 
 1  Outline
@@ -67,12 +66,12 @@ is included.
 ===================================  =======================  =======================================
 Figure                               Wide                     Narrow
 ===================================  =======================  =======================================
-``clk_core`` at SS, 19,660 flops     358.7 to 397.3 ps,       368.3 to 401.4 ps, mean 381.5,
-                                     mean 378.5, skew 38.6    skew 33.1
-``clk_core`` at FF                   221.9 to 257.2 ps,       223.4 to 250.9 ps, mean 236.7,
-                                     mean 240.9, skew 35.3    skew 27.5
-Partition clock pins, SS and FF      177.7 to 181.4 ps,       179.9 to 181.7 ps,
-                                     115.9 to 119.2 ps        111.6 to 113.7 ps
+``clk_core`` at SS, 19,660 flops     358.7 to 397.3 ps,       367.8 to 407.7 ps, mean 381.2,
+                                     mean 378.5, skew 38.6    skew 39.9
+``clk_core`` at FF                   221.9 to 257.2 ps,       222.3 to 253.1 ps, mean 236.4,
+                                     mean 240.9, skew 35.3    skew 30.8
+Partition clock pins, SS and FF      177.7 to 181.4 ps,       179.8 to 180.2 ps,
+                                     115.9 to 119.2 ps        111.7 to 112.1 ps
 ``clk_fabric`` at SS, 111 flops      132.4 to 141.2 ps        81.2 to 86.6 ps
 ``clk_fabric`` at FF                 75.9 to 84.6 ps          47.3 to 52.5 ps
 ===================================  =======================  =======================================
@@ -212,7 +211,7 @@ Figure                          Wide                      Narrow
 Grid, columns by rows           8 by 5                    7 by 5
 First bump centre               x = 12.770, y = 10.325    x = 16.743, y = 10.325
 Bumps, VDD and VSS              40, 20 and 20             35, 18 and 17
-Static IR drop at TT (0.70 V)   1.39% VDD, 1.57% VSS      1.84% VDD, 1.50% VSS (12.9 mV
+Static IR drop at TT (0.70 V)   1.39% VDD, 1.57% VSS      1.85% VDD, 1.50% VSS (12.9 mV
                                 (11.0 mV worst)           worst)
 Power in the workload run       165.6 mW                  165.6 mW
 ==============================  ========================  =======================================
@@ -249,14 +248,13 @@ sign-off results are given below.
 =============================  ===========================  =======================================
 Figure                         Wide                         Narrow
 =============================  ===========================  =======================================
-Sign-off                       PASS with ``--release``,     not signed off; FAIL with ``--release``
-                               31 checks                    (31 passed, routing fails: 4 spacing
-                                                            violations at ``u_bank2``'s edge)
-Setup slack at SS              +8.4 ps                      +3.6 ps
-Hold slack at FF               +10.8 ps                     +12.0 ps
-Slew at SS                     315.9 ps worst               312.7 ps worst
-Flat timing, both levels       setup +3 ps, hold +11 ps     setup +4 ps, hold +12 ps
-Placed cells of the top        36,908                       36,632
+Sign-off                       PASS with ``--release``,     PASS with ``--release``,
+                               31 checks                    32 checks
+Setup slack at SS              +8.4 ps                      +9.7 ps
+Hold slack at FF               +10.8 ps                     +11.9 ps
+Slew at SS                     315.9 ps worst               311.9 ps worst
+Flat timing, both levels       setup +3 ps, hold +11 ps     setup +10 ps, hold +12 ps
+Placed cells of the top        36,908                       36,677
 =============================  ===========================  =======================================
 
 The register-file macro ``fakeregfile_128x64`` has a timing and power view at

@@ -134,3 +134,64 @@ the stage run up to three rounds, so that the stage run from the ECO's
 database repeats these three rounds. The stage's stamp covers its scripts
 but not the round count in flow.mk, so this build's stamp still held after
 that commit; the final stage then ran on the third round's database.
+
+Sign-off of the repaired build
+==============================
+
+In ``t30``, at commit ``5d45fa2`` with the final stage run on the third
+round's database, ``make signoff-hoorn_tag_narrow SIGNOFF_RECORD=1
+SIGNOFF_FLAGS=--release`` ran the record run and then the release run.
+
+The record run passed 30 checks and failed one item of its routing check:
+the pending row ``hoorn_tag_narrow:routing``, under which nothing failed any
+longer, had to be removed. It was removed before the release run started.
+Its figures, renewed in runs/signoff.csv:
+
+=====================================  ==============================
+Figure                                 Value
+=====================================  ==============================
+Router violations, deck violations     0, 0
+Setup slack at SS                      +9.7 ps
+Hold slack at SS, FF                   +25.9 ps, +11.9 ps
+Worst slew at SS                       311.9 ps (0 pins over 320 ps)
+Static IR drop                         1.85% VDD, 1.50% VSS (12.9 mV)
+Placed cells                           36,677
+Power in the workload run              165.4 mW
+=====================================  ==============================
+
+The release run, with the row removed, gave SIGNOFF PASS for
+``hoorn_tag_narrow`` with ``--release``: 32 checks passed, antenna and faults
+not applicable. ``check-eco-correlation-hoorn_tag_narrow``, reading the
+repair's last timing report (``drc3_slack.txt``), found setup at SS within
+0.0 ps of sign-off; read against the ECO's own report it had found -5.3 ps,
+over its 5 ps bar, since the repair rerouted nine nets after that report.
+
+The project's own checks on the same build: ``check-scan-shift`` shifted all
+25 chains (1,994 clocks); ``check-slvt`` 3.39% SLVT; ``check-floorplan``
+passed every item, with region densities of 55.2% (west channel), 47.4%
+(east), 56.7% (south) and 81.4% (spine); ``check-pin-lists`` found 350
+west, north and south pins unchanged and 96 east pins moved 27.054 um west.
+``check-flat-timing``, run on the record run's extraction of the same final
+database (``FLAT_TOP_OUT=build/signoff-record/hoorn_tag_narrow``), passed
+its 22 items: setup +10 ps and hold +23 ps at SS, hold +12 ps at FF,
+``clk_core`` insertion 367.8 to 407.7 ps at SS (mean 381.2, skew 39.9 ps)
+and 222.3 to 253.1 ps at FF (skew 30.8 ps) over 19,660 flops, and 179.8 to
+180.2 ps at SS at the partitions' clock pins.
+
+.. image:: ../doc/images/hoorn_tag_narrow_pdn_corner.png
+   :width: 40%
+
+The picture shows the same corner of ``u_bank2`` as
+doc/images/hoorn_tag_narrow_drc_corner.png, x = 98.8 to 101.3 um and y = 75.5
+to 80.0 um of the repaired final database, with ``net3896`` and ``net3684``
+highlighted; the partition's abstract is at the lower left. It was drawn by
+scripts/corner_image.tcl::
+
+   LEVEL=hoorn_tag_narrow BUILD=build STAGE=final AREA="98.8 75.5 101.3 80.0" \
+   NETS="net3896 net3684" IMAGE=doc/images/hoorn_tag_narrow_pdn_corner.png \
+   QT_QPA_PLATFORM=offscreen openroad -gui -no_splash scripts/corner_image.tcl
+
+The scan-shift check first failed in this folder for want of the scan
+stage's chain report, which had not been copied into it with the databases;
+with the report copied from the folder that ran the scan stage (``t26``,
+the same stamp) it passed.

@@ -91,4 +91,5 @@ Dec 26     narrow     route        -58.0      -146.3     +1.6 FF   0         3  
 Dec 26     narrow     eco swap     +4.4       0          +12.1 FF  n/a       1      243.5 x 160.7 um   hoorn_tag_narrow_pdn_1.rst
 Dec 26     narrow     drc round 3  +9.7       0          +11.7 FF  n/a       0      243.5 x 160.7 um   hoorn_tag_narrow_pdn_1.rst
 Dec 26     hoorn_tag  signoff      +8.4       0          +10.8 FF  0         0      270.5 x 160.7 um   make_signoff_8.rst
+Dec 26     narrow     signoff      +9.7       0          +11.9 FF  0         0      243.5 x 160.7 um   hoorn_tag_narrow_pdn_1.rst
 =========  =========  ===========  =========  =========  ========  ========  =====  =================  ===============================

@@ -19,10 +19,15 @@ doc/images/tag_bank_route.png.
 
 ## Status
 
-Release 1.1 is tagged `v1.1`. Its figures come from one `make signoff` from a
-clean checkout, run in steps: the partition's and the wide top's at commit
-`d10fe5f`, the narrow revision's at the commits of its placement by region, up
-to `cd84191` (runs/make_signoff_7.rst). The RTL is frozen at commit `d604557`
+Release 1.1 is tagged `v1.1`. Since then the narrow revision's power grid
+keeps the top's supply stripes out of a 0.6 um band along the partitions'
+side edges, and its flow routes again, after the ECO, the nets that the
+router or the slew limit left behind (runs/hoorn_tag_narrow_pdn_1.rst). The
+partition's and the wide top's figures come from one `make signoff` from a
+clean checkout at commit `355aa38` (runs/make_signoff_8.rst); the narrow
+revision's from a development build of every narrow stage at the commits up
+to `5d45fa2` (runs/hoorn_tag_narrow_pdn_1.rst), which that `make signoff`
+did not carry to its end. The RTL is frozen at commit `d604557`
 (runs/rtl_freeze.rst).
 
 - `tag_bank` gives SIGNOFF PASS with `--release`, 29 checks passed. Its own
@@ -30,32 +35,32 @@ to `cd84191` (runs/make_signoff_7.rst). The RTL is frozen at commit `d604557`
   (runs/tag_bank_workload.rst).
 - `hoorn_tag` (wide revision) gives SIGNOFF PASS with `--release`, 31
   checks passed.
-- `hoorn_tag_narrow` (narrow revision) gives SIGNOFF FAIL with `--release`, 31
-  checks passed: it fails only on routing, with 4 spacing violations between top-level wires and
-  the abstract of `u_bank2` at its spine-facing edge, which stand in
-  `signoff/pending` with their cause. It meets the slew limit (0 pins over
-  320 ps, worst 312.7 ps at SS, against 22 pins and 600.9 ps in release 1.0).
-  Setup is +3.6 ps at SS and hold +26.5 ps at SS and +12.0 ps at FF; IR drop
-  1.84% VDD and 1.50% VSS; frozen, LVS, equivalence and DRC pass. Its own
-  checks pass: flat timing of both levels (setup +4 ps, hold +24 ps at SS
-  and +12 ps at FF, insertion 368.3 to 401.4 ps at SS with 33.1 ps of skew
-  over 19,660 flops), the floorplan and scan targets with its regions, scan
-  shift through all 25 chains, the SLVT share (3.38%), the ECO correlation
-  and the pin lists.
+- `hoorn_tag_narrow` (narrow revision) passes every check of its sign-off
+  run: the record run gave 30 checks passed, failing only on its
+  routing check's rule that the pending row of the former routing
+  violations be removed, since nothing failed under it any longer; the row
+  was then removed. Its router left 0 violations; setup is +9.7 ps at SS,
+  hold +25.9 ps at SS and +11.9 ps at FF, the worst slew 311.9 ps at SS (0
+  pins over 320 ps), IR drop 1.85% VDD and 1.50% VSS. The release run then
+  gave SIGNOFF PASS with `--release`, 32 checks passed. Its own
+  checks pass: scan shift through all 25 chains, the SLVT share (3.39%),
+  the floorplan and scan targets with its regions, the pin lists and the
+  ECO correlation (the repair's last timing report against sign-off, 0.0 ps).
+  Flat timing of both levels, read from the record run's extraction of the
+  same final database: setup +10 ps, hold +23 ps at SS and +12 ps at FF,
+  insertion 367.8 to 407.7 ps at SS with 39.9 ps of skew over 19,660 flops.
 - Every database of the partition and the wide top equals, byte for byte,
-  the one of release 1.0. Their routing and ECO scripts changed afterwards
-  only by a hook that reads a level's `router.tcl`, which neither level has.
-  The partition's routing and ECO stages and the wide top's routing stage,
-  run again after it, gave the same databases byte for byte
-  (runs/rebuild_check_2.rst); the wide top's ECO stage has not been run
-  again to its end.
+  the one of release 1.0, but for the partition's `scan.odb`, which differs
+  in 3 bytes while its `cts.odb` and every later database are the same
+  files (runs/make_signoff_8.rst). Their final stages, run again after
+  `final.tcl` changed, gave the same final databases.
 - The narrow revision is placed by unit and region (plan.rst, section 6.7):
   global placement fences the intake, the miss-stream and fill-done ports and
   the AHB-Lite bridge and registers in their channels, whose last 40 um before
   the spine belong to the spine, and starts the spine's units from seeds in
-  their parts. Judged at global routing it had no overflow and 10 nets over
-  290 ps against 40 before (runs/hoorn_tag_narrow_regions_1.rst,
-  runs/make_signoff_7.rst). The scan-enable tree above its first level is a
+  their parts. Judged at global routing it had no overflow and 8 nets over
+  290 ps (10 in release 1.1, 40 before the regions;
+  runs/hoorn_tag_narrow_pdn_1.rst, runs/hoorn_tag_narrow_regions_1.rst). The scan-enable tree above its first level is a
   trunk of repeaters up the spine, with no net over 50 um.
 - The ECO stage times its repairs on the same parasitics and constraints as
   sign-off (runs/hoorn_tag_eco_1.rst). The narrow top routes only the changed
@@ -65,8 +70,11 @@ to `cd84191` (runs/make_signoff_7.rst). The RTL is frozen at commit `d604557`
   table once every net was routed; the narrow ECO now keeps it on placement
   estimates, and runs up to four rounds. It then swaps cells on paths still
   under 2 ps of slack to the SLVT cell of the same size, timed on the
-  extracted wires: eight swaps took the intake's ready path from -41.8 ps to
-  +3.6 ps.
+  extracted wires: in the current narrow build five swaps took the intake's
+  ready path from -22.9 ps to +4.4 ps (release 1.1: eight, from -41.8 ps to
+  +3.6 ps). The routing repair after the ECO then routed again the one net
+  with a router violation and the seven with a pin over the slew limit, in
+  three rounds (runs/hoorn_tag_narrow_pdn_1.rst).
 - The pin lists of the two revisions' final databases are compared by `make
   check-pin-lists`: it passes, with 350 west, north and south pins
   unchanged and 96 east pins moved 27.054 um west in the same order and
@@ -78,33 +86,30 @@ to `cd84191` (runs/make_signoff_7.rst). The RTL is frozen at commit `d604557`
 
 Open:
 
-- The narrow revision's 4 routing violations at `u_bank2`'s edge. The
-  detailed router left 6 after 16 iterations and 2 after 46, and the four ECO
-  rounds that routed those nets again left 4. Their cause is the corridor of
-  five M3 tracks between the west partitions' edge and the narrow top's M5
-  supply stripes: a wire on its first track that turns onto M2 or M6 puts
-  the via's enclosure 11 to 13 nm from the partition's abstract. Keep-outs
-  for the router, in the route stage or after the ECO, left 6 to 147; new
-  global routes kept out of the corridor cleared one net and left 3
-  violations (2 with 64 router iterations) on two west-channel nets that
-  turn at the partition's corner (runs/hoorn_tag_narrow_drc_1.rst). That
-  repair is the trial stage `make hoorn_tag_narrow-drc`, which the final
-  stage does not read.
+- `make signoff` has not been run to its end as one command from a clean
+  checkout at the commit of the narrow revision's figures. The run at
+  `355aa38` built and signed off the partition and the wide top; its
+  narrow step was stopped, since that commit's narrow build was known to
+  fail, and the narrow stages were rebuilt in a development folder.
+- The narrow top's power grid leaves a stub of the cut M5 pair in
+  `u_bank2`'s corner margin (x = 99.49 to 99.80 um, from y = 78.28 um),
+  where the router left a spacing violation in two repair rounds out of
+  three; the third cleared it.
+- The routing repair's stamp does not cover its round count (`DRC_ROUNDS`
+  in flow/flow.mk).
 - The ECO stage looks up the nets of the route stage's router report by the
   names that the router knew. A net that the stage renamed afterwards
-  (suffix `_net`) stops the first ECO round; the release build's reports
-  named none, and a trial with a keep-out in the route stage met one.
-- `make signoff` has not yet been run as one command from a clean checkout
-  with both revisions: release 1.1 ran its steps at two commits.
+  (suffix `_net`) stops the first ECO round; the builds' reports named
+  none, and a trial with a keep-out in the route stage met one.
 - The ECO's `repair_design` still estimates each net that it examines from
-  placement. On the global router's wires rebuilt from the guides it
-  stopped on a net whose route reached one of its three pins (RSZ-0074).
-- The narrow top's worst setup path, from the reorder lanes to the intake's
-  ready register in the west channel's outer part, closes only through the
-  swap step, by 3.6 ps.
+  placement; the routing repair after it finds the nets that then miss the
+  slew limit on their extracted wires and routes them again.
+- The narrow top's worst setup path closes through the ECO's SLVT swap
+  step.
 
 The table below compares the specification's targets with the measured
-results. Unless it says otherwise, a figure comes from runs/make_signoff_7.rst.
+results. Unless it says otherwise, a wide or partition figure comes from
+runs/make_signoff_8.rst and a narrow one from runs/hoorn_tag_narrow_pdn_1.rst.
 
 | Target | Limit | Wide | Narrow | Source |
 |---|---|---|---|---|
@@ -115,21 +120,21 @@ results. Unless it says otherwise, a figure comes from runs/make_signoff_7.rst.
 | Hold slack, tag_bank | 0 ps | +14.8 ps (FF) | same partition | same |
 | Partition insertion from its pin, SS | 200 +/- 20 ps | 186.7 to 212.1 ps (FF 115.0 to 134.8 ps) | same partition | `make tag_bank-eco`, extracted, runs/make_signoff_3.rst (same database) |
 | Partition skew | 40 ps | 25.4 ps | same partition | same |
-| Setup slack at SS, top | 0 ps | +8.4 ps | +3.6 ps | `signoff run signoff/LEVEL.toml --release` |
-| Hold slack, top | 0 ps | +10.8 ps (FF) | +12.0 ps (FF), +26.5 ps (SS) | same |
-| Setup and hold, both levels flat | 0 ps | +3 ps, hold +31 ps (SS) and +11 ps (FF) | +4 ps, hold +24 ps (SS) and +12 ps (FF) | `make check-flat-timing`, `check-flat-timing-hoorn_tag_narrow` |
-| Core insertion from the corner pin, every flop of both levels | 595 ps | 358.7 to 397.3 ps at SS (mean 378.5), 19,660 flops | 368.3 to 401.4 ps at SS (mean 381.5), 19,660 flops | same |
-| Core skew, every flop of both levels | 100 ps | 38.6 ps at SS | 33.1 ps at SS | same |
-| Slew at SS, top | 320 ps | 315.9 ps worst | 312.7 ps worst | `signoff run signoff/LEVEL.toml --release` |
+| Setup slack at SS, top | 0 ps | +8.4 ps | +9.7 ps | `signoff run signoff/LEVEL.toml --release` |
+| Hold slack, top | 0 ps | +10.8 ps (FF) | +11.9 ps (FF), +25.9 ps (SS) | same |
+| Setup and hold, both levels flat | 0 ps | +3 ps, hold +31 ps (SS) and +11 ps (FF) | +10 ps, hold +23 ps (SS) and +12 ps (FF) | `make check-flat-timing`, `check-flat-timing-hoorn_tag_narrow` |
+| Core insertion from the corner pin, every flop of both levels | 595 ps | 358.7 to 397.3 ps at SS (mean 378.5), 19,660 flops | 367.8 to 407.7 ps at SS (mean 381.2), 19,660 flops | same |
+| Core skew, every flop of both levels | 100 ps | 38.6 ps at SS | 39.9 ps at SS | same |
+| Slew at SS, top | 320 ps | 315.9 ps worst | 311.9 ps worst | `signoff run signoff/LEVEL.toml --release` |
 | Static IR drop, tag_bank | 1% | 0.67% | same partition | `signoff run signoff/tag_bank.toml --release` |
-| Static IR drop, top with partitions | 2% (3% in all) | 1.39% VDD, 1.57% VSS | 1.84% VDD, 1.50% VSS | `signoff run signoff/LEVEL.toml --release` |
-| DRC, LVS (kit deck and trace) | clean | 0 and clean, both levels | 4 router violations at `u_bank2`'s edge (open, in `signoff/pending`), deck 0, LVS clean | same |
+| Static IR drop, top with partitions | 2% (3% in all) | 1.39% VDD, 1.57% VSS | 1.85% VDD, 1.50% VSS | `signoff run signoff/LEVEL.toml --release` |
+| DRC, LVS (kit deck and trace) | clean | 0 and clean, both levels | 0 router violations, deck 0, LVS clean | same |
 | Partition utilization at start | 52% | 52% sized, 62.0% final | same partition | runs/tag_bank_signoff_1.rst |
 | Partition aspect | at most 1.4:1 | 1.40:1 (core 95.1 x 68.0 um) | same partition | `make tag_bank-floorplan` |
 | Top aspect | about 1.6:1 | 1.68:1 | 1.52:1 | `make hoorn_tag-floorplan`, `make hoorn_tag_narrow-floorplan` |
 | Die area, narrow | at most 39,117 um2 | n/a | 39,116.0 um2 | `make hoorn_tag_narrow-floorplan` |
 | Channels | at most 15 um (9 um narrow) | 8.90 um west and east, 8.93 um south | 8.90 um west and east, 8.93 um south | `make check-floorplan-LEVEL` on the final databases |
-| SLVT share of cells | at most 25% | 1.8% partition, 3.05% top | 3.38% top | `make check-slvt-LEVEL` |
+| SLVT share of cells | at most 25% | 1.8% partition, 3.05% top | 3.39% top | `make check-slvt-LEVEL` |
 | Coverage, lines and branches | 90% | 100%, both levels | same RTL | `signoff run --only coverage` |
 | Mutants caught, all / control | 85% / 70% | 100% / 90% top, 100% / 95% partition by its own bench | same RTL | `signoff run --release`, runs/mutants_2.rst |
 
@@ -188,7 +193,7 @@ The main make targets are listed below.
 | `make check-floorplan-LEVEL`, `check-floorplan-selftest` | floorplan and scan targets |
 | `make check-eco-correlation-LEVEL`, `-selftest` | the ECO stage's worst paths against the sign-off run, within 5 ps |
 | `make hoorn_tag_narrow-STAGE`, `check-*-hoorn_tag_narrow` | the narrow revision's stages from the floorplan on, on the frozen netlist and partition views, and its own checks |
-| `make hoorn_tag_narrow-drc` | trial repair of the narrow top's routing violations on the ECO's database: their nets routed again on new global routes kept out of the corridor beside the partitions' spine-facing edges (flow/common/drc.tcl); the final stage does not read its database |
+| `make hoorn_tag_narrow-drc` | the narrow top's routing repair after the ECO: the nets of the last router report and those with a pin over the slew limit on the extracted wires, routed again on new global routes kept out of a corridor beside the partitions' spine-facing edges, their corner margins and their outer margins, up to three rounds (flow/common/drc.tcl); the final stage reads its database |
 | `make hoorn_tag_narrow-grt-table` | the narrow top judged on the global route of its tree stage: overflow, detours, regions, timing and the nets over 290 ps |
 | `make check-pin-lists`, `-selftest` | pin lists of both revisions from their final databases, compared |
 | `make handoff`, `handoff-LEVEL` | hand-off views of each revision from its final database |
