@@ -7,13 +7,11 @@ accelerator. These notes give what the chip around it must provide and what it
 receives. The ports and registers are specified in interface.rst and the
 floorplan in plan.rst.
 
-Two revisions of the top are delivered, wide and narrow. Release 1.1 is
-tagged ``v1.1``; the figures below come from the sign-off runs and own checks
-of one ``make signoff`` from a clean checkout for the partition and the wide
-revision (runs/make_signoff_8.rst, the same databases as release 1.0) and
-from a development build of every narrow stage after the narrow power grid
-and routing repair changed (runs/hoorn_tag_narrow_pdn_1.rst). Both revisions
-pass every check of their sign-off runs.
+Two revisions of the top are delivered, wide and narrow. Release 1.2 is
+tagged ``v1.2``; the figures below come from the sign-off runs and own checks
+of one ``make signoff`` from a clean checkout at commit ``e3fc5ce``, which
+built the partition and both revisions (runs/make_signoff_9.rst). Both
+revisions give SIGNOFF PASS with ``--release``.
 
 
 1  Outline

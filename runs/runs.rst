@@ -92,4 +92,9 @@ Dec 26     narrow     eco swap     +4.4       0          +12.1 FF  n/a       1  
 Dec 26     narrow     drc round 3  +9.7       0          +11.7 FF  n/a       0      243.5 x 160.7 um   hoorn_tag_narrow_pdn_1.rst
 Dec 26     hoorn_tag  signoff      +8.4       0          +10.8 FF  0         0      270.5 x 160.7 um   make_signoff_8.rst
 Dec 26     narrow     signoff      +9.7       0          +11.9 FF  0         0      243.5 x 160.7 um   hoorn_tag_narrow_pdn_1.rst
+Dec 26     tag_bank   signoff      +16.5      0          +14.8 FF  0         0      97.3 x 70.2 um     make_signoff_9.rst
+Dec 26     hoorn_tag  signoff      +8.4       0          +10.8 FF  0         0      270.5 x 160.7 um   make_signoff_9.rst
+Dec 26     both       flat         +3         0          +11 FF    n/a       n/a    n/a                make_signoff_9.rst
+Dec 26     narrow     signoff      +9.7       0          +11.9 FF  0         0      243.5 x 160.7 um   make_signoff_9.rst
+Dec 26     narrow     flat         +10        0          +12 FF    n/a       n/a    n/a                make_signoff_9.rst
 =========  =========  ===========  =========  =========  ========  ========  =====  =================  ===============================

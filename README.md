@@ -19,15 +19,14 @@ doc/images/tag_bank_route.png.
 
 ## Status
 
-Release 1.1 is tagged `v1.1`. Since then the narrow revision's power grid
-keeps the top's supply stripes out of a 0.6 um band along the partitions'
-side edges, and its flow routes again, after the ECO, the nets that the
-router or the slew limit left behind (runs/hoorn_tag_narrow_pdn_1.rst). The
-partition's and the wide top's figures come from one `make signoff` from a
-clean checkout at commit `355aa38` (runs/make_signoff_8.rst); the narrow
-revision's from a development build of every narrow stage at the commits up
-to `5d45fa2` (runs/hoorn_tag_narrow_pdn_1.rst), which that `make signoff`
-did not carry to its end. The RTL is frozen at commit `d604557`
+Release 1.2 is tagged `v1.2`. Every figure below comes from one `make
+signoff` from a clean checkout at commit `e3fc5ce`, which built the partition
+and both top revisions from RTL and signed off all three: 23 of 23 steps
+passed in 17,451 s (runs/make_signoff_9.rst). Since release 1.1 the narrow
+revision's power grid keeps the top's supply stripes out of a 0.6 um band
+along the partitions' side edges, and its flow routes again, after the ECO,
+the nets that the router or the slew limit left behind
+(runs/hoorn_tag_narrow_pdn_1.rst). The RTL is frozen at commit `d604557`
 (runs/rtl_freeze.rst).
 
 - `tag_bank` gives SIGNOFF PASS with `--release`, 29 checks passed. Its own
@@ -35,25 +34,21 @@ did not carry to its end. The RTL is frozen at commit `d604557`
   (runs/tag_bank_workload.rst).
 - `hoorn_tag` (wide revision) gives SIGNOFF PASS with `--release`, 31
   checks passed.
-- `hoorn_tag_narrow` (narrow revision) passes every check of its sign-off
-  run: the record run gave 30 checks passed, failing only on its
-  routing check's rule that the pending row of the former routing
-  violations be removed, since nothing failed under it any longer; the row
-  was then removed. Its router left 0 violations; setup is +9.7 ps at SS,
-  hold +25.9 ps at SS and +11.9 ps at FF, the worst slew 311.9 ps at SS (0
-  pins over 320 ps), IR drop 1.85% VDD and 1.50% VSS. The release run then
-  gave SIGNOFF PASS with `--release`, 32 checks passed. Its own
-  checks pass: scan shift through all 25 chains, the SLVT share (3.39%),
+- `hoorn_tag_narrow` (narrow revision) gives SIGNOFF PASS with
+  `--release`, 32 checks passed. Its router left 0 violations; setup is
+  +9.7 ps at SS, hold +25.9 ps at SS and +11.9 ps at FF, the worst slew
+  311.9 ps at SS (0 pins over 320 ps), IR drop 1.85% VDD and 1.50% VSS. Its
+  own checks pass: scan shift through all 25 chains, the SLVT share (3.39%),
   the floorplan and scan targets with its regions, the pin lists and the
-  ECO correlation (the repair's last timing report against sign-off, 0.0 ps).
-  Flat timing of both levels, read from the record run's extraction of the
-  same final database: setup +10 ps, hold +23 ps at SS and +12 ps at FF,
+  ECO correlation (every worst path within 5 ps of sign-off). Flat timing
+  of both levels: setup +10 ps, hold +23 ps at SS and +12 ps at FF,
   insertion 367.8 to 407.7 ps at SS with 39.9 ps of skew over 19,660 flops.
 - Every database of the partition and the wide top equals, byte for byte,
   the one of release 1.0, but for the partition's `scan.odb`, which differs
-  in 3 bytes while its `cts.odb` and every later database are the same
-  files (runs/make_signoff_8.rst). Their final stages, run again after
-  `final.tcl` changed, gave the same final databases.
+  in 3 bytes (one net's record) while its `cts.odb` and every later
+  database are the same files; the two clean builds since release 1.0 give
+  the same `scan.odb` (runs/make_signoff_9.rst). Every narrow database
+  equals the development build's of runs/hoorn_tag_narrow_pdn_1.rst.
 - The narrow revision is placed by unit and region (plan.rst, section 6.7):
   global placement fences the intake, the miss-stream and fill-done ports and
   the AHB-Lite bridge and registers in their channels, whose last 40 um before
@@ -86,11 +81,6 @@ did not carry to its end. The RTL is frozen at commit `d604557`
 
 Open:
 
-- `make signoff` has not been run to its end as one command from a clean
-  checkout at the commit of the narrow revision's figures. The run at
-  `355aa38` built and signed off the partition and the wide top; its
-  narrow step was stopped, since that commit's narrow build was known to
-  fail, and the narrow stages were rebuilt in a development folder.
 - The narrow top's power grid leaves a stub of the cut M5 pair in
   `u_bank2`'s corner margin (x = 99.49 to 99.80 um, from y = 78.28 um),
   where the router left a spacing violation in two repair rounds out of
@@ -108,8 +98,8 @@ Open:
   step.
 
 The table below compares the specification's targets with the measured
-results. Unless it says otherwise, a wide or partition figure comes from
-runs/make_signoff_8.rst and a narrow one from runs/hoorn_tag_narrow_pdn_1.rst.
+results. Unless it says otherwise, a figure comes from
+runs/make_signoff_9.rst.
 
 | Target | Limit | Wide | Narrow | Source |
 |---|---|---|---|---|
@@ -163,14 +153,14 @@ project's own checks with their self-tests. `make signoff` rebuilds both levels
 and both top revisions to GDS from a clean checkout and runs the whole sign-off
 of each, every own check and the pin-list comparison, up to three steps side
 by side as their inputs allow. Each level's sign-off step runs `signoff
---record` and then `signoff --release`. It runs outside CI: in runs/make_signoff_6.rst it
-took 11,741 s (3 h 16 min) with 8 threads a stage on 15 cores: 40 minutes
-for the partition, then the two top revisions side by side (89 minutes for
-the wide one to GDS) and the sign-off runs, 18 minutes for the partition and
-55 to 61 minutes for each top (record and release). The narrow revision's
-steps, run again after its ECO stage was mended, took 38 minutes to GDS
-from routing and 55 minutes of sign-off. `make handoff` then writes the
-hand-off views of both revisions (441 and 435 s).
+--record` and then `signoff --release`. It runs outside CI: in
+runs/make_signoff_9.rst it took 17,451 s (4 h 51 min) with 8 threads a
+stage on 15 cores: 39 minutes for the partition, then the two top revisions
+side by side (87 minutes for the wide one to GDS, 187 for the narrow one,
+whose ECO and routing repair take 117 of them) and the sign-off runs, 17
+minutes for the partition and 58 to 60 minutes for each top (record and
+release). `make handoff` then writes the hand-off views of both revisions
+(560 and 610 s in runs/make_signoff_9.rst).
 
 The project's own checks stand in for the targets that `signoff` does not
 measure: flat timing with insertion and skew over every flop of both levels, a
