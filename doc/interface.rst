@@ -294,6 +294,32 @@ bank, and a lookup is performed either before all of them or after all of them.
 operation has left its bank. Invalidation operations are not lookups, do not
 count in ``LOOKUPS`` and do not hold the minibatch end.
 
+An invalidation treats a way that fails parity as invalid, as a lookup does.
+``INVAL_ID`` does not match the way even when its stored tag equals the ID's
+tag, and ``INVAL_ALL`` does not select it. The way is therefore not written and
+not counted in ``INVAL_SKIPS``, whether it is pinned or not. It keeps its
+contents and its parity failure until a lookup allocates it or the walk after a
+core reset writes it to zero, so an invalidation does not clear a parity
+failure. The outcomes for such a way are given below. The other ways of the set
+are invalidated or skipped as described above.
+
+==========================================  =========================================  =================
+Operation                                   Way that fails parity                      ``PARITY_ERRORS``
+==========================================  =========================================  =================
+``INVAL_ID`` of the ID stored in the way    not matched, unchanged, not counted in     +1
+                                            ``INVAL_SKIPS``
+``INVAL_ALL``                               unchanged, not counted in                  +1 for each set
+                                            ``INVAL_SKIPS``                            of each bank
+                                                                                       that holds one
+later lookup of the ID stored in the way    never hit                                  +1
+later lookup that misses in the set         victim as an invalid way, after every      +1
+                                            lower invalid way, with evicted-valid 0.
+                                            Once allocated it passes parity
+==========================================  =========================================  =================
+
+At the partition the operation's result has ``res_parity_error`` at 1, and
+``res_inval_skips`` does not count the way.
+
 
 3  Registers
 ============

@@ -84,6 +84,13 @@ TOOL_VERSIONS = $(shell $(YOSYS) -V) $(shell $(OPENROAD) -version 2>/dev/null)
 # Stage runner
 # ----------------------------------------------------------------------------
 
+# Settings of one stage that steer it from make, such as a round count, as
+# NAME=VALUE words in STAGE_SETTINGS_stage, a function of the level. A stage
+# without any keeps the stamp text that it had before they were counted.
+STAGE_SETTINGS = $(if $(call STAGE_SETTINGS_$(2),$(1)), $(call STAGE_SETTINGS_$(2),$(1)))
+STAGE_SETTINGS_eco = ECO_ROUNDS=$(or $($(1)_ECO_ROUNDS),$(ECO_ROUNDS))
+STAGE_SETTINGS_drc = DRC_ROUNDS=$(DRC_ROUNDS)
+
 # $(call run_stage,LEVEL,STAGE,OUTPUT,INPUTS,COMMAND)
 # The stamp is removed before the tool starts and written only on success,
 # so a failed or interrupted stage always runs again. A constraint that
@@ -95,7 +102,7 @@ define run_stage
 	done; \
 	stamp=$(BUILD)/$(1)/$(2).sha; \
 	log=$(BUILD)/$(1)/logs/$(2).log; \
-	sum=$$( (sha256sum $(sort $(4)); echo "THREADS=$(THREADS) $($(1)_SETTINGS)"; \
+	sum=$$( (sha256sum $(sort $(4)); echo "THREADS=$(THREADS) $($(1)_SETTINGS)$(call STAGE_SETTINGS,$(1),$(2))"; \
 	           echo "$(TOOL_VERSIONS)") \
 	        | sha256sum | cut -c1-64); \
 	if [ -f $(3) ] && [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$sum" ]; then \

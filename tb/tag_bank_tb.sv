@@ -499,6 +499,22 @@ module tag_bank_tb;
       fail("init_busy high outside reset and the walk");
   endtask
 
+  // Last result of each set, for the directed checks
+  result_t last_result [SETS];
+
+  always @(negedge clk_core) begin
+    if (res_valid) begin
+      last_result[res_set].valid        = 1'b1;
+      last_result[res_set].way          = res_way;
+      last_result[res_set].hit          = res_hit;
+      last_result[res_set].bypass       = res_bypass;
+      last_result[res_set].alloc        = res_alloc;
+      last_result[res_set].victim_valid = res_victim_valid;
+      last_result[res_set].parity_error = res_parity_error;
+      last_result[res_set].skips        = res_inval_skips;
+    end
+  end
+
   always @(negedge clk_core) begin
     bit expect_any;
     bit expect_before;
@@ -1145,6 +1161,103 @@ module tag_bank_tb;
     end
   endtask
 
+  // Operations checked one at a time against their stated outcome
+  typedef enum {OUTCOME_NONE, OUTCOME_HIT, OUTCOME_ALLOC, OUTCOME_BYPASS} outcome_t;
+
+  task automatic operate(bit [1:0] kind, int s, bit [22:0] tag);
+    last_result[s].valid = 1'b0;
+    put_op(kind, s, tag);
+    tick();
+    idle(5);
+  endtask
+
+  // Every allocation checked here takes an invalid way, so evicted-valid is
+  // always expected 0.
+  task automatic expect_outcome(string what, int s, outcome_t outcome, int way,
+                                bit parity_error, int skips);
+    result_t r;
+    r = last_result[s];
+    if (!r.valid) begin
+      fail($sformatf("%s: no result for set %0d", what, s));
+      return;
+    end
+    if (r.hit != (outcome == OUTCOME_HIT) || r.alloc != (outcome == OUTCOME_ALLOC) ||
+        r.bypass != (outcome == OUTCOME_BYPASS) || r.way != way || r.victim_valid ||
+        r.parity_error != parity_error || r.skips != skips)
+      fail($sformatf("%s: set %0d hit %b alloc %b bypass %b way %0d evicted-valid %b parity error %b skips %0d, expected %s way %0d parity error %b skips %0d",
+                     what, s, r.hit, r.alloc, r.bypass, r.way, r.victim_valid, r.parity_error,
+                     r.skips, outcome.name(), way, parity_error, skips));
+  endtask
+
+  // Invalidations of a way that fails parity, and the lookups after them.
+  // Bit 25 is the stored parity bit, so that the way keeps the ID's tag.
+  task automatic test_parity_inval();
+    int failing_sets;
+
+    // ID invalidation, way unpinned and pinned
+    fill_set_ways(120, 0);
+    clear_flags();
+    fill_set_ways(121, 0);
+    corrupt_tag(120, 5, 25);
+    corrupt_tag(121, 2, 25);
+    operate(KIND_INVAL_ID, 120, tag_of(120, 5));
+    expect_outcome("ID invalidation, unpinned way", 120, OUTCOME_NONE, 0, 1'b1, 0);
+    operate(KIND_INVAL_ID, 121, tag_of(121, 2));
+    expect_outcome("ID invalidation, pinned way", 121, OUTCOME_NONE, 0, 1'b1, 0);
+
+    // A hit on way 4 rewrites the macro row, and way 5 still fails
+    operate(KIND_LOOKUP, 120, tag_of(120, 4));
+    expect_outcome("hit beside the way", 120, OUTCOME_HIT, 4, 1'b1, 0);
+    operate(KIND_LOOKUP, 120, tag_of(120, 5));
+    expect_outcome("lookup of its ID", 120, OUTCOME_ALLOC, 5, 1'b1, 0);
+    operate(KIND_LOOKUP, 120, tag_of(120, 5));
+    expect_outcome("lookup after the allocation", 120, OUTCOME_HIT, 5, 1'b0, 0);
+    clear_flags();
+    operate(KIND_LOOKUP, 121, tag_of(121, 2));
+    expect_outcome("lookup of its ID once unpinned", 121, OUTCOME_ALLOC, 2, 1'b1, 0);
+
+    // Invalidation of every set, one set a cycle
+    fill_set_ways(122, 0);
+    clear_flags();
+    operate(KIND_LOOKUP, 122, tag_of(122, 6));
+    fill_set_ways(123, 0);
+    corrupt_tag(122, 3, 25);
+    corrupt_tag(123, 4, 7);
+    for (int s = 0; s < SETS; s++)
+      last_result[s].valid = 1'b0;
+    for (int s = 0; s < SETS; s++) begin
+      put_op(KIND_INVAL_SET, s, '0);
+      tick();
+    end
+    idle(5);
+    expect_outcome("set invalidation, unpinned way", 122, OUTCOME_NONE, 0, 1'b1, 1);
+    expect_outcome("set invalidation, pinned way", 123, OUTCOME_NONE, 0, 1'b1, 7);
+    failing_sets = 0;
+    for (int s = 0; s < SETS; s++)
+      failing_sets += last_result[s].parity_error;
+    if (failing_sets != 2)
+      fail($sformatf("set invalidations reported %0d parity errors, expected 2", failing_sets));
+
+    // Zeroed ways below the failing way are taken first
+    operate(KIND_LOOKUP, 122, tag_of(122, 3));
+    expect_outcome("lookup of its ID", 122, OUTCOME_ALLOC, 0, 1'b1, 0);
+    operate(KIND_LOOKUP, 122, tag_of(122, 20));
+    expect_outcome("second miss", 122, OUTCOME_ALLOC, 1, 1'b1, 0);
+    operate(KIND_LOOKUP, 122, tag_of(122, 21));
+    expect_outcome("third miss", 122, OUTCOME_ALLOC, 2, 1'b1, 0);
+    operate(KIND_LOOKUP, 122, tag_of(122, 22));
+    expect_outcome("miss that takes the way", 122, OUTCOME_ALLOC, 3, 1'b1, 0);
+    operate(KIND_LOOKUP, 122, tag_of(122, 22));
+    expect_outcome("lookup after the allocation", 122, OUTCOME_HIT, 3, 1'b0, 0);
+
+    // A pinned failing way waits for the minibatch clear
+    operate(KIND_LOOKUP, 123, tag_of(123, 4));
+    expect_outcome("lookup of its ID while pinned", 123, OUTCOME_BYPASS, 0, 1'b1, 0);
+    clear_flags();
+    operate(KIND_LOOKUP, 123, tag_of(123, 4));
+    expect_outcome("lookup of its ID once unpinned", 123, OUTCOME_ALLOC, 4, 1'b1, 0);
+  endtask
+
   // ==========================================================================
   // Workload
   // ==========================================================================
@@ -1310,6 +1423,7 @@ module tag_bank_tb;
         test_fill_timing();
         test_clear_timing();
         test_parity();
+        test_parity_inval();
       end
       "reset_sweep": begin
         test_reset_sweep();

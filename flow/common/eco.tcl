@@ -266,9 +266,15 @@ proc nets_in_router_report {report} {
     set text [read $channel]
     close $channel
     foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $name]]
+        # A report names a net as the router knew it, before separate_net_names
+        # gave a net that carries an instance's name the suffix _net
+        set net NULL
+        foreach candidate [list $name [string map {\\ {}} $name]] {
+            foreach suffix {{} _net} {
+                if {$net eq "NULL"} {
+                    set net [$block findNet $candidate$suffix]
+                }
+            }
         }
         if {$net eq "NULL"} {
             error "eco: net $name of $report is not in the database"
