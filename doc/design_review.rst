@@ -10,7 +10,9 @@ Rows S1 to S5 come from a second review of the reset and register scheme, whose
 decisions replace part of the fix for R5. Rows S6 to S11 come from a review of
 the signed-off wide layout and its flow. Rows P1 to P12 come from a review of the
 narrow revision's placement plan (plan.rst, section 6.7) against the
-specification and the plan alone. No target was relaxed.
+specification and the plan alone. Rows E1 to E13 come from a review of
+functional ECO 1, given only the specification, the RTL patch and the ECO's
+plan (plan.rst, section 6.9). No target was relaxed.
 
 
 1  Findings
@@ -329,3 +331,116 @@ plusargs.
        starts at the die edge. M is 2.052 um on the site grid, which gives the
        spine of 44.874 um.
      - plan.rst, sections 6.1 and 6.8
+   * - E1
+     - A core reset alone starts while a ``STATUS`` read waits for its
+       acknowledge, and the acknowledge and core busy reach the bridge at the
+       same clk_fabric edge. Section 4.4 named only the two orders, and left
+       address phases between the reset pin's fall and A4 open.
+     - minor
+     - The acknowledge wins, and the read returns the value that the core read
+       (interface.rst, section 4.4). A testbench accepts either that value or
+       ``32'h0000_0001``, with OKAY, for a read open at the pin's fall or with
+       its address phase before A4.
+     - COVER_E1
+   * - E2
+     - The core's acknowledge can fall at A4 before the bridge takes the
+       reply two clk_fabric edges later, so a reset of the reply registers
+       would give neither value of section 4.4.
+     - minor
+     - None needed. The core's reply registers have no reset and load only at
+       an access (rtl/reg_block.v), which section 4.4 now states.
+     - COVER_E1
+   * - E3
+     - A fabric reset that falls while the bridge ends its own answer: the
+       edge that decides between OKAY and ERROR was not stated.
+     - minor
+     - A data phase still open at the fabric A3 edge ends ERROR after the
+       release, one that would end at the edge before may end OKAY, and an
+       address phase at R4 or later is served (section 4.4).
+     - COVER_E3
+   * - E4
+     - The bridge also answers in a LOAD cycle that waits for the previous
+       access's acknowledge to fall, which the text ("first cycle of the data
+       phase") did not cover.
+     - minor
+     - Section 4.4 and plan.rst, section 6.9 now name every cycle before the
+       access starts and every cycle of the wait for the acknowledge.
+     - COVER_E4
+   * - E5
+     - Several sentences said "while the core is busy" where the bridge acts
+       on the synchronized level, and section 6 promised OKAY without the
+       misaligned and abandoned exceptions.
+     - minor
+     - The sentences now refer to core busy as the bridge sees it, and name the
+       exceptions.
+     - interface.rst, sections 3.3, 4.1, 4.4 and 6
+   * - E6
+     - Cases the ECO bench must hold: writes to ``STATUS`` and ``CTRL``
+       during the walk, byte and misaligned reads of ``STATUS``, reads of other
+       addresses, back-to-back reads, a read right after an ERROR, every
+       answer completing, and the first core-served read after the walk.
+     - minor
+     - Tests in the ECO bench (eco/eco1_bench.patch).
+     - COVER_E6
+   * - E7
+     - Cones copied by register name would drive the wrong flops if the
+       patched synthesis recoded the state register differently, and new
+       names could collide with old ones.
+     - serious
+     - New cells and nets take the prefix ``eco1_``, a leaf missing from the
+       released database stops the run, and the equivalence check of
+       sign-off compares every register of the final netlist with the
+       patched netlist. The first trial, without the IDLE bit, failed it on
+       ``u_bridge.state[1]_reg``.
+     - ``equiv`` and ``lvs`` of both ECO configurations
+   * - E8
+     - An unbounded sweep of gates that drive nothing could remove taps,
+       fillers, clock-tree cells or flops.
+     - serious
+     - The sweep starts only at the old D nets of the 37 registers and stops at
+       any flop, clock gate, macro or cell that is not a logic gate. The
+       frozen check lists exactly the removed gates.
+     - ``frozen`` of both ECO configurations
+   * - E9
+     - The new gates come from the unsized netlist, placed and routed with no
+       repair, and the reply path from the core's held data is longer.
+     - minor
+     - Timing, slew and capacitance are judged on the extracted ECO layouts at
+       every corner and mode by sign-off, and the flow's own report after the
+       final stage (reports/eco1_slack.txt) is held to it within 5 ps.
+     - ``slack``, ``electrical``, ``check-eco-correlation-LEVEL``
+   * - E10
+     - The reroute set could take in supply nets or, through a router retry,
+       clock nets of the frozen tree.
+     - serious
+     - Supply nets are never in the set. Every kept wire is fixed for the
+       detailed router except the signal nets with a pin within 1 um of a new
+       cell, and kept clock nets are never freed. A first run without this
+       moved a ``clk_fabric`` leaf net, which the second run left as it was.
+     - COVER_E10
+   * - E11
+     - Cells placed at the mean of pins that are themselves new have no
+       place, and the windows of freed filler sites may not hold them.
+     - minor
+     - Places are iterated 20 times from the old pins, the legalizer moves only
+       new cells, and every gap is filled again. The largest displacement is
+       in the record.
+     - COVER_E11
+   * - E12
+     - Figures taken before the run could miss cells that the layout flow
+       added to the old cones, and say nothing of fillers and router
+       retries.
+     - minor
+     - The figures are derived from each revision's released database in plan
+       mode, and they are tripwires beside the acceptance checks. Fillers are
+       reported apart.
+     - ``goals`` of both ECO configurations
+   * - E13
+     - Capture responses of the changed registers differ from release 1.2,
+       and a scan mux in front of a plain flop would be bypassed by rewiring
+       its D pin.
+     - minor
+     - Section 4.4 says that test patterns are generated again. The changed
+       registers are scan flops whose D pin is the functional input, and the
+       chains are unchanged.
+     - ``check-scan-shift-LEVEL`` on both ECO databases

@@ -383,8 +383,11 @@ Requests already accepted are answered and their misses emitted.
 ======  =============  ======  =====  ==============================================
 Bits    Field          Access  Reset  Description
 ======  =============  ======  =====  ==============================================
-0       INIT_BUSY      RO      1      the walk is running. Every access is answered
-                                      ERROR then, so a read returns 0
+0       INIT_BUSY      RO      1      the walk is running. On the base revisions
+                                      every access is answered ERROR then and
+                                      returns no data. On the ECO 1 revisions a
+                                      read of ``STATUS`` returns 1 while the
+                                      bridge sees core busy (section 4.4)
 1       INVAL_BUSY     RO      0      an invalidation is in progress
 2       MB_ACTIVE      RO      0      a request of the current minibatch has been
                                       accepted
@@ -468,6 +471,8 @@ Condition                                                  Response
 =========================================================  ======================
 ``ahb_hsize`` other than 3'b010, or ``ahb_haddr[1:0]``     ERROR, no access
 other than 0
+read of ``STATUS`` while the bridge sees core busy, on      OKAY, no access,
+the ECO 1 revisions (section 4.4)                          ``32'h0000_0001``
 the core is in reset or in the walk (core busy)            ERROR, no access
 write to ``INVAL_ID`` or ``INVAL_ALL`` while               ERROR, no effect
 ``INVAL_BUSY`` is 1
@@ -515,6 +520,72 @@ the walk has ended by polling ``STATUS`` until a read ends OKAY. That read
 returns ``INIT_BUSY`` as 0, and from then on the registers take writes, so
 ``CTRL.ENABLE`` can be set. The ``init_busy`` output gives the same information
 to hardware outside the block, high from the reset to the end of the walk.
+This paragraph describes the base revisions, ``hoorn_tag`` and
+``hoorn_tag_narrow`` of release 1.2. The ECO 1 revisions answer a read of
+``STATUS`` during the walk as section 4.4 describes.
+
+4.4  STATUS during the walk (ECO 1)
+-----------------------------------
+
+The ECO 1 revisions, ``hoorn_tag_eco1`` and ``hoorn_tag_narrow_eco1``, are the
+released layouts of release 1.2 with one functional change in the fabric side
+of the bridge. During the walk a read of ``STATUS`` ends OKAY and returns
+``32'h0000_0001``, which is ``INIT_BUSY`` 1 with every other field at its reset
+value. The bridge gives this answer itself, from the core busy level that it
+already synchronizes, and the core performs no access. Every other access while
+the bridge sees core busy still ends ERROR, with no effect. Once the bridge no
+longer sees core busy, every access is served as on the base revisions.
+
+The bridge answers a read of ``STATUS`` itself in any data-phase cycle in which
+it sees core busy before it has started the access, including cycles in which it
+waits for the previous access's acknowledge to fall, and in any cycle in which it
+waits for the acknowledge of the read itself. If the acknowledge reaches the
+bridge no later than core busy, the read returns the value that the core read.
+The core's reply registers have no reset and change only at an access, so that
+value is not disturbed by the core reset. Like an OKAY from the core, the answer
+ends the data phase after wait states, and like an ERROR it takes the bridge back
+to idle without a handshake, so the next access may start in the following cycle.
+The outcomes around the edges of the busy level are given below, and every case
+in the table ends OKAY. A read of ``STATUS`` still ends ERROR when it is
+misaligned or not a word, or when a fabric reset abandons it (section 5.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Read of ``STATUS``
+     - Returns
+   * - address phase after the core reset's A4 edge, until ``fill_ready`` rises
+       at the end of the walk
+     - ``INIT_BUSY`` 1, other fields 0
+   * - address phase 4 or more clk_fabric cycles after ``fill_ready`` rises
+     - the core's value, with ``INIT_BUSY`` 0
+   * - address phase in the 4 clk_fabric cycles after ``fill_ready`` rises
+     - either of the two above
+   * - in progress when a core reset alone starts, with the core's acknowledge
+       seen by the bridge before core busy
+     - the value the core read
+   * - in progress when a core reset alone starts, with core busy seen first
+     - ``INIT_BUSY`` 1, other fields 0
+   * - first address phase after a fabric reset alone that ends during the walk
+     - ``INIT_BUSY`` 1, other fields 0
+
+A testbench that cannot place the reset's A4 edge exactly accepts, for a read
+of ``STATUS`` whose data phase is open when ``rst_core_n`` falls or whose address
+phase comes between that fall and A4, either the value from before the reset or
+``32'h0000_0001``, always with OKAY.
+
+A fabric reset alone during the walk abandons the access in flight. A data phase
+still open at the fabric domain's A3 edge ends ERROR after the release, as in
+section 5.4, and one that would end at the edge before it can also end OKAY. An
+address phase taken at R4 or later is served normally, so during the walk a
+read of ``STATUS`` then returns ``32'h0000_0001``. The busy synchronizer has no
+reset, so the first read after the release already sees core busy.
+
+The change adds gates and no flop, so the scan chains and shift mode are
+unchanged. The next states that the bridge's state, response and reply
+registers capture do change, so test patterns are generated again for the ECO 1
+revisions.
 
 
 5  Resets
@@ -606,7 +677,8 @@ Every request, response, miss record and fill state in the block is lost,
 together with the tag contents, which the walk writes invalid. ``CTRL.ENABLE``
 becomes 0, so the request lanes stay closed after the walk until software sets
 it. From A3 to the end of the walk every core port refuses transfers, and the
-bridge answers every register access with ERROR. The fabric domain keeps running.
+bridge answers every register access with ERROR, except a read of ``STATUS`` on
+the ECO 1 revisions (section 4.4). The fabric domain keeps running.
 
 5.4  Fabric reset alone
 -----------------------
@@ -688,7 +760,9 @@ outcome that one of the allowed orders gives.
        ends OKAY, and a write is then undone by the reset. Any other access ends
        ERROR and has no effect. Every access during the walk ends ERROR. An access
        whose address phase comes 4 or more clk_fabric cycles after ``fill_ready``
-       rises is served normally, and an earlier one may end either way.
+       rises is served normally, and an earlier one may end either way. On the
+       ECO 1 revisions a well-formed read of ``STATUS`` ends OKAY in every one
+       of these cases (section 4.4).
    * - Register access and a fabric reset
      - The abandoned access gets no OKAY. If its data phase is still open when
        the bridge leaves reset, it is answered ERROR. The core performs it once or

@@ -755,6 +755,85 @@ die areas are the goals on ``die_area_um2`` for each level.
    ``hoorn_tag`` narrow die      243.486      160.650       39,116.0      1.52
    ============================  ===========  ============  ============  ==========
 
+6.9  Functional ECO 1
+---------------------
+
+ECO 1 changes the answer to a read of ``STATUS`` during the walk (interface.rst,
+section 4.4) on the released layouts of both revisions. The RTL, scripts and
+databases of release 1.2 stay as they are, so that the base revisions still
+rebuild byte for byte, and the ECO revisions ``hoorn_tag_eco1`` and
+``hoorn_tag_narrow_eco1`` start from their final databases.
+
+The change is confined to the fabric side of ``ahb_bridge`` and adds no flop and
+no crossing (eco/eco1_rtl.patch). In every data-phase cycle before the access
+starts, and while the bridge waits for the acknowledge, a read of ``STATUS``
+with the synchronized busy level high goes to RESPOND instead of ERROR1, and the
+reply registers load ``32'h0000_0001`` and OKAY. The busy level comes from ``u_bridge.u_busy_sync``,
+which the bridge already has, and the reply registers already hold the
+response, so no register needs to be added.
+
+The ECO follows the steps below. ``make eco1`` runs them for both revisions.
+
+1. The patches in eco/ are applied to a copy of rtl/ and tb/. The top's own
+   synthesis script runs unchanged on the copy. On an unpatched copy it writes
+   the released netlist again, byte for byte.
+2. The patch changes the next state of 36 registers: the RESPOND and ERROR1
+   bits of the bridge's one-hot state register, ``resp_q``, ``error_q`` and the
+   32 bits of ``rdata_q`` (named ``ahb_hrdata[*]_reg`` after the port that
+   they drive). The IDLE bit is taken too, since its logic in the new netlist
+   differs for state codes that are not one-hot, which equivalence compares
+   from any start state. The 37 registers are listed in
+   flow/hoorn_tag_eco1/registers.txt. Every other register keeps its
+   next-state function, as the equivalence check of the edited netlist shows.
+   The new netlist cannot be compared with the old one gate for gate, because
+   ABC maps the whole top again: the cones of 5,321 of the 6,675 registers
+   differ in structure.
+3. flow/hoorn_tag_eco1/cones.py takes the fan-in cone of each changed register
+   from the new netlist, back to register outputs and ports, which are found in
+   the released database by name. The cones hold 179 gates.
+4. flow/hoorn_tag_eco1/functional_eco.tcl creates these gates and nets in the
+   revision's final database, connects each changed register's D pin to its
+   new cone and removes every gate that then drives nothing, level by level.
+5. Each new gate is placed at the mean of the pins that it shares a net with,
+   and the filler cells within 0.8 um of that place, in its row and the rows
+   on either side, are removed. With every other cell locked, the legalizer
+   moves only the new gates, and filler cells then close the gaps.
+6. Every net whose pins changed is stripped of its wires and routed again, on
+   an incremental global route. Every other wire is fixed for the detailed
+   router, which takes up a kept net only where it has a guide. The kept
+   signal nets with a pin on a cell within 1 um of a new cell keep their
+   guides, so that the router can move them to give the new pins access, and
+   no clock net is among them. A violation against a fixed net, or a router
+   stop on a kept net's pin without an access point (DRT-1231), lists that
+   net and runs the step again with it free too, as the ECO rounds of the
+   narrow top do.
+7. The final stage of the revisions (flow/common/final.tcl) writes the filled
+   database, the netlist, the DEF and the GDS. Sign-off extracts the wires.
+
+The cell layers change under the new gates and the refilled gaps, and the
+signal layers change along the nets routed again. The figures below were
+derived from the patch and each revision's released database before the
+layout run, by the same script in plan mode (``make hoorn_tag_eco1-plan`` and
+``make hoorn_tag_narrow_eco1-plan``), which edits the netlist and legalizes the
+new cells but routes nothing. They are the ECO configurations' goals, with no
+old cell moved. The nets that may be routed again are the nets whose pins
+change, the nets removed with the old gates and the neighbour nets.
+
+.. table:: ECO 1 figures derived from the patch
+
+   ====================================  ==========  ==========
+   Figure                                Wide        Narrow
+   ====================================  ==========  ==========
+   Registers rewired                     37          37
+   Cells added                           179         179
+   Cells removed                         86          86
+   Nets whose pins change                318         318
+   Nets removed                          86          86
+   Neighbour nets                        824         840
+   Nets that may be routed again         1,228       1,244
+   Cells moved                           0           0
+   ====================================  ==========  ==========
+
 7  Power
 ========
 
@@ -867,12 +946,17 @@ The following weaknesses are known and not yet answered:
 
 - A parity failure cannot be produced from the ports, so the benches corrupt a
   stored tag bit through a fault hook of the register-file model, which finds
-  the word by its contents (runs/mutants_2.rst). Whether an invalidation
-  rewrites a way that failed parity is not specified and not tested.
-- ``STATUS.INIT_BUSY`` cannot be read as 1, because every register access
-  during the walk is answered with ERROR. Software learns that the walk has
-  ended from the first read that ends OKAY (interface.rst, section 4.3). The
-  RTL is frozen, so the bit stays as built.
+  the word by its contents (runs/mutants_2.rst).
+- An invalidation treats a way that fails parity as invalid and leaves it as
+  it is (interface.rst, section 2.8), which the directed run of the partition
+  bench tests. ``INVAL_ALL`` therefore does not clear a parity failure, and
+  ``PARITY_ERRORS`` goes on counting operations on that set until a miss
+  allocates the way or a core reset runs the walk.
+- On the base revisions ``STATUS.INIT_BUSY`` cannot be read as 1, because every
+  register access during the walk is answered with ERROR. Software learns that
+  the walk has ended from the first read that ends OKAY (interface.rst, section
+  4.3). The ECO 1 revisions answer a read of ``STATUS`` during the walk
+  (section 6.9).
 - The top bench alone catches 25 of 30 drawn partition mutants
   (runs/mutants_2.rst). The others change the partition only under a
   one-cycle reset, a lookup in the cycle of a minibatch clear or an operation

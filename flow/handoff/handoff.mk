@@ -2,7 +2,7 @@
 # handoff.mk  Hand-off views of both top revisions
 # ============================================================================
 
-HANDOFF_LEVELS  := hoorn_tag hoorn_tag_narrow
+HANDOFF_LEVELS  := hoorn_tag hoorn_tag_narrow hoorn_tag_eco1 hoorn_tag_narrow_eco1
 HANDOFF_CORNERS := SS FF TT
 HANDOFF_MODES   := func shift
 HANDOFF_DIR      = $(BUILD)/handoff
@@ -56,7 +56,7 @@ $(HANDOFF_LEVELS:%=handoff-%): handoff-%:
 	cp $(BUILD)/$*/final.gds $$out/$*.gds || exit 1; \
 	for corner in $(HANDOFF_CORNERS); do \
 	    if [ $$origin = signoff ]; then spef=$$signoff/parasitics/$$corner.spef; \
-	    else spef=$(BUILD)/$*/$(call FINAL_FROM,$*).spef; fi; \
+	    else spef=$(BUILD)/$*/$(or $(HANDOFF_FLOW_SPEF_$*),$(call FINAL_FROM,$*)).spef; fi; \
 	    cp $$spef $$out/$*_$$corner.spef || exit 1; \
 	    for session in model:func $(HANDOFF_MODES:%=constraints:%) $(HANDOFF_MODES:%=reread:%); do \
 	        step=$${session%:*}; mode=$${session#*:}; \

@@ -24,6 +24,8 @@ cd "$(absolute "$HANDOFF_DIR")"
 case $LEVEL in
     hoorn_tag)        revision="wide revision, die 270.540 x 160.650 um" ;;
     hoorn_tag_narrow) revision="narrow revision, die 243.486 x 160.650 um" ;;
+    hoorn_tag_eco1)   revision="wide revision with ECO 1, die 270.540 x 160.650 um" ;;
+    hoorn_tag_narrow_eco1) revision="narrow revision with ECO 1, die 243.486 x 160.650 um" ;;
     *)                revision="$LEVEL" ;;
 esac
 
