@@ -44,7 +44,7 @@ ci:
 # build/signoff-steps/STEP.log, where the stage times are in the "done in"
 # lines, and the summary with each step's time to build/signoff.log.
 SIGNOFF_JOBS     ?= 4
-SIGNOFF_PARALLEL ?= 3
+SIGNOFF_PARALLEL ?= 4
 SIGNOFF_STEPS := tag_bank-final hoorn_tag-floorplan hoorn_tag-final hoorn_tag_narrow-final \
                  signoff-tag_bank signoff-hoorn_tag signoff-hoorn_tag_narrow \
                  check-flat-timing check-flat-timing-hoorn_tag_narrow \

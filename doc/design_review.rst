@@ -341,7 +341,7 @@ plusargs.
        (interface.rst, section 4.4). A testbench accepts either that value or
        ``32'h0000_0001``, with OKAY, for a read open at the pin's fall or with
        its address phase before A4.
-     - COVER_E1
+     - ``+test=resets`` of the ECO bench: a core reset in each core cycle of two back-to-back reads of ``STATUS`` (46 resets)
    * - E2
      - The core's acknowledge can fall at A4 before the bridge takes the
        reply two clk_fabric edges later, so a reset of the reply registers
@@ -349,7 +349,7 @@ plusargs.
      - minor
      - None needed. The core's reply registers have no reset and load only at
        an access (rtl/reg_block.v), which section 4.4 now states.
-     - COVER_E1
+     - ``+test=resets`` of the ECO bench: a core reset in each core cycle of two back-to-back reads of ``STATUS`` (46 resets)
    * - E3
      - A fabric reset that falls while the bridge ends its own answer: the
        edge that decides between OKAY and ERROR was not stated.
@@ -357,7 +357,7 @@ plusargs.
      - A data phase still open at the fabric A3 edge ends ERROR after the
        release, one that would end at the edge before may end OKAY, and an
        address phase at R4 or later is served (section 4.4).
-     - COVER_E3
+     - ``+test=resets`` of the ECO bench: a fabric reset from 2 cycles before to 4 after a read's address phase, and reads from the 2nd to the 8th edge after the release
    * - E4
      - The bridge also answers in a LOAD cycle that waits for the previous
        access's acknowledge to fall, which the text ("first cycle of the data
@@ -365,7 +365,7 @@ plusargs.
      - minor
      - Section 4.4 and plan.rst, section 6.9 now name every cycle before the
        access starts and every cycle of the wait for the acknowledge.
-     - COVER_E4
+     - ``+test=resets`` of the ECO bench: the second of two back-to-back reads waits for the first one's acknowledge to fall
    * - E5
      - Several sentences said "while the core is busy" where the bridge acts
        on the synchronized level, and section 6 promised OKAY without the
@@ -381,7 +381,7 @@ plusargs.
        answer completing, and the first core-served read after the walk.
      - minor
      - Tests in the ECO bench (eco/eco1_bench.patch).
-     - COVER_E6
+     - ``+test=resets`` of the ECO bench (runs/hoorn_tag_eco1_bench_1.rst)
    * - E7
      - Cones copied by register name would drive the wrong flops if the
        patched synthesis recoded the state register differently, and new
@@ -417,7 +417,7 @@ plusargs.
        detailed router except the signal nets with a pin within 1 um of a new
        cell, and kept clock nets are never freed. A first run without this
        moved a ``clk_fabric`` leaf net, which the second run left as it was.
-     - COVER_E10
+     - ``frozen`` of both ECO configurations and the change report of runs/hoorn_tag_eco1_layout_1.rst
    * - E11
      - Cells placed at the mean of pins that are themselves new have no
        place, and the windows of freed filler sites may not hold them.
@@ -425,7 +425,7 @@ plusargs.
      - Places are iterated 20 times from the old pins, the legalizer moves only
        new cells, and every gap is filled again. The largest displacement is
        in the record.
-     - COVER_E11
+     - ``placement`` and ``drc`` of both ECO configurations, runs/hoorn_tag_eco1_layout_1.rst
    * - E12
      - Figures taken before the run could miss cells that the layout flow
        added to the old cones, and say nothing of fillers and router

@@ -578,7 +578,7 @@ phase comes between that fall and A4, either the value from before the reset or
 A fabric reset alone during the walk abandons the access in flight. A data phase
 still open at the fabric domain's A3 edge ends ERROR after the release, as in
 section 5.4, and one that would end at the edge before it can also end OKAY. An
-address phase taken at R4 or later is served normally, so during the walk a
+address phase taken after the R4 edge is served normally, so during the walk a
 read of ``STATUS`` then returns ``32'h0000_0001``. The busy synchronizer has no
 reset, so the first read after the release already sees core busy.
 

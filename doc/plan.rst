@@ -952,6 +952,12 @@ The following weaknesses are known and not yet answered:
   bench tests. ``INVAL_ALL`` therefore does not clear a parity failure, and
   ``PARITY_ERRORS`` goes on counting operations on that set until a miss
   allocates the way or a core reset runs the walk.
+- In ECO 1, the term ``state == LOAD`` of the bridge's ``busy_reply`` held at 1
+  reloads the reply registers in other states too. A port shows it only when
+  the bridge sees core busy one cycle after the acknowledge of a read that the
+  core answers, and then as ``32'h0000_0001``, which section 4.4 of
+  interface.rst allows, so no test at the ports catches that mutant
+  (runs/hoorn_tag_eco1_bench_1.rst).
 - On the base revisions ``STATUS.INIT_BUSY`` cannot be read as 1, because every
   register access during the walk is answered with ERROR. Software learns that
   the walk has ended from the first read that ends OKAY (interface.rst, section

@@ -16,6 +16,23 @@ hoorn_tag,setup_slack_ns,0.008358
 hoorn_tag,synth_cells,34629
 hoorn_tag,timed_endpoints,34815
 hoorn_tag,wire_length_um,346476
+hoorn_tag_eco1,bench_hit_pct,73.09
+hoorn_tag_eco1,bench_hot_bank_lookups_per_cycle,0.996
+hoorn_tag_eco1,bench_lookups_per_cycle,3.364
+hoorn_tag_eco1,bench_unloaded_latency_cycles,9
+hoorn_tag_eco1,cell_area_um2,5545.23
+hoorn_tag_eco1,core_area_um2,41651.9
+hoorn_tag_eco1,die_area_um2,43462.3
+hoorn_tag_eco1,excepted_endpoints,554
+hoorn_tag_eco1,exceptions,14
+hoorn_tag_eco1,hold_slack_ns,0.010778
+hoorn_tag_eco1,max_delays_ns,1.111
+hoorn_tag_eco1,period_ns,1.111
+hoorn_tag_eco1,power_mw,165.553
+hoorn_tag_eco1,setup_slack_ns,0.008217
+hoorn_tag_eco1,synth_cells,34620
+hoorn_tag_eco1,timed_endpoints,34815
+hoorn_tag_eco1,wire_length_um,348143
 hoorn_tag_narrow,bench_hit_pct,73.09
 hoorn_tag_narrow,bench_hot_bank_lookups_per_cycle,0.996
 hoorn_tag_narrow,bench_lookups_per_cycle,3.364
@@ -33,6 +50,23 @@ hoorn_tag_narrow,setup_slack_ns,0.009661
 hoorn_tag_narrow,synth_cells,34629
 hoorn_tag_narrow,timed_endpoints,34815
 hoorn_tag_narrow,wire_length_um,317035
+hoorn_tag_narrow_eco1,bench_hit_pct,73.09
+hoorn_tag_narrow_eco1,bench_hot_bank_lookups_per_cycle,0.996
+hoorn_tag_narrow_eco1,bench_lookups_per_cycle,3.364
+hoorn_tag_narrow_eco1,bench_unloaded_latency_cycles,9
+hoorn_tag_narrow_eco1,cell_area_um2,5526.29
+hoorn_tag_narrow_eco1,core_area_um2,37422.6
+hoorn_tag_narrow_eco1,die_area_um2,39116
+hoorn_tag_narrow_eco1,excepted_endpoints,554
+hoorn_tag_narrow_eco1,exceptions,14
+hoorn_tag_narrow_eco1,hold_slack_ns,0.011339
+hoorn_tag_narrow_eco1,max_delays_ns,1.111
+hoorn_tag_narrow_eco1,period_ns,1.111
+hoorn_tag_narrow_eco1,power_mw,165.4
+hoorn_tag_narrow_eco1,setup_slack_ns,0.009661
+hoorn_tag_narrow_eco1,synth_cells,34620
+hoorn_tag_narrow_eco1,timed_endpoints,34815
+hoorn_tag_narrow_eco1,wire_length_um,318330
 tag_bank,bench_bank_fills_per_cycle,0.199
 tag_bank,bench_bank_hit_pct,63.93
 tag_bank,bench_bank_lookups_per_cycle,0.552

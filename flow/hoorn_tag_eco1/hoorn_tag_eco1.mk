@@ -83,7 +83,8 @@ ECO1_INPUTS = $(BUILD)/$(ECO1_BASE_$(1))/final.odb $(ECO1_CONES) $(COMMON) flow/
               flow/$(1)/setup.tcl flow/$(ECO1_BASE_$(1))/setup.tcl flow/hoorn_tag/setup.tcl \
               $(wildcard flow/$(ECO1_BASE_$(1))/router.tcl) $(wildcard constraints/hoorn_tag.*.sdc) \
               $(hoorn_tag_STAGE_INPUTS)
-ECO1_FINAL_INPUTS = $(BUILD)/$(1)/eco1.odb $(BUILD)/$(ECO1_BASE_$(1))/reports/scan_chains.txt $(COMMON) flow/common/checks.tcl flow/common/final.tcl \
+ECO1_FINAL_INPUTS = $(BUILD)/$(1)/eco1.odb $(BUILD)/$(ECO1_BASE_$(1))/reports/scan_chains.txt \
+                    $(BUILD)/$(ECO1_BASE_$(1))/reports/scan_order.txt $(COMMON) flow/common/checks.tcl flow/common/final.tcl \
                     flow/common/names.tcl flow/common/corners.tcl flow/hoorn_tag_eco1/eco_report.tcl \
                     flow/$(1)/setup.tcl flow/$(ECO1_BASE_$(1))/setup.tcl flow/hoorn_tag/setup.tcl \
                     flow/$(ECO1_BASE_$(1))/clock.tcl flow/hoorn_tag/clock.tcl $(wildcard constraints/hoorn_tag.*.sdc) \
@@ -112,11 +113,12 @@ $(ECO1_LEVELS:%=%-eco1): %-eco1: hoorn_tag_eco1-cones
 
 # The final stage also extracts the wires and reports timing as the ECO
 # stages of the released revisions do, for the correlation with sign-off.
-# The ECO leaves the scan chains as they are, so the revision's chain report
-# serves the ECO revision too.
+# The ECO leaves the scan chains as they are, so the revision's chain
+# reports serve the ECO revision too.
 $(ECO1_LEVELS:%=%-final): %-final: %-eco1
 	$(call run_stage,$*,final,$(BUILD)/$*/final.gds,$(call ECO1_FINAL_INPUTS,$*),\
-	    cp $(BUILD)/$(ECO1_BASE_$*)/reports/scan_chains.txt $(BUILD)/$*/reports/scan_chains.txt && \
+	    cp $(BUILD)/$(ECO1_BASE_$*)/reports/scan_chains.txt $(BUILD)/$(ECO1_BASE_$*)/reports/scan_order.txt \
+	        $(BUILD)/$*/reports/ && \
 	    FINAL_INPUT=eco1 $(OPENROAD_RUN) flow/common/final.tcl && \
 	    ECO_REPORT_STEP=extract $(OPENROAD_RUN) flow/hoorn_tag_eco1/eco_report.tcl && \
 	    ECO_REPORT_STEP=report $(OPENROAD_RUN) flow/hoorn_tag_eco1/eco_report.tcl)
