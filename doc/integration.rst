@@ -7,11 +7,13 @@ accelerator. These notes give what the chip around it must provide and what it
 receives. The ports and registers are specified in interface.rst and the
 floorplan in plan.rst.
 
-Two revisions of the top are delivered, wide and narrow. Release 1.2 is
-tagged ``v1.2``; the figures below come from the sign-off runs and own checks
-of one ``make signoff`` from a clean checkout at commit ``e3fc5ce``, which
-built the partition and both revisions (runs/make_signoff_9.rst). Both
-revisions give SIGNOFF PASS with ``--release``.
+Two revisions of the top are delivered, wide and narrow, each as released in
+release 1.2 and with functional ECO 1 (section 9.1). The figures of the base
+revisions come from the sign-off runs and own checks of one ``make signoff``
+from a clean checkout at commit ``e3fc5ce``, which built the partition and
+both revisions (runs/make_signoff_9.rst), and those of the ECO 1 revisions
+from runs/hoorn_tag_eco1_layout_1.rst. All four revisions give SIGNOFF PASS
+with ``--release``.
 
 
 1  Outline
@@ -255,6 +257,37 @@ Flat timing, both levels       setup +3 ps, hold +11 ps     setup +10 ps, hold +
 Placed cells of the top        36,908                       36,677
 =============================  ===========================  =======================================
 
+9.1  ECO 1 revisions
+--------------------
+
+Release 1.3 adds ``hoorn_tag_eco1`` and ``hoorn_tag_narrow_eco1``, the released
+wide and narrow layouts with ECO 1. These are the current revisions, and their
+hand-off views replace those of ``hoorn_tag`` and ``hoorn_tag_narrow``. During
+the walk after a core reset, a read of ``STATUS`` now ends OKAY and returns
+``32'h0000_0001`` (``INIT_BUSY`` 1), where the base revisions answer ERROR.
+Every other register access behaves as before (interface.rst, section 4.4),
+so software may poll ``STATUS.INIT_BUSY`` instead of waiting for an OKAY.
+
+The ECO adds 179 cells and removes 86 in the bridge's logic, with no cell
+moved or resized. No port, pin, outline, bump, clock-tree cell, timing budget or
+constraint changed, so the outlines, pins, clocks, resets, port budgets and
+power sections above hold for the ECO revisions unchanged, and the pin lists
+of each ECO revision equal its base revision's. Test patterns must be
+generated again, since the capture responses of the bridge's state and reply
+registers changed. The sign-off results are given below.
+
+=============================  ===========================  =======================================
+Figure                         Wide ECO 1                   Narrow ECO 1
+=============================  ===========================  =======================================
+Sign-off                       PASS with ``--release``,     PASS with ``--release``,
+                               32 checks                    32 checks
+Setup slack at SS              +8.2 ps                      +9.7 ps
+Hold slack at FF               +10.8 ps                     +11.3 ps
+Slew at SS                     315.9 ps worst               311.9 ps worst
+Flat timing, both levels       setup +3 ps, hold +11 ps     setup +10 ps, hold +12 ps
+Placed cells of the top        37,001                       36,770
+=============================  ===========================  =======================================
+
 The register-file macro ``fakeregfile_128x64`` has a timing and power view at
 the typical corner only, which is read at every corner. The slacks above, the
 timing models of section 10, the partitions' own views, the power and the
@@ -267,7 +300,9 @@ bumps and clock insertion do not depend on it.
 
 Each revision is handed off with the views below, which ``make handoff``
 writes into ``build/handoff/LEVEL`` (``hoorn_tag`` for the wide revision,
-``hoorn_tag_narrow`` for the narrow one) from the revision's final database.
+``hoorn_tag_narrow`` for the narrow one, ``hoorn_tag_eco1`` and
+``hoorn_tag_narrow_eco1`` for the ECO 1 revisions, which are current) from the
+revision's final database. The files of an ECO 1 revision are named after it.
 ``make handoff-LEVEL`` builds one revision and fails when its final database
 is missing. Each folder holds ``MANIFEST.txt``, which lists every file with its
 source and its sha256.

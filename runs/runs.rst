@@ -97,4 +97,11 @@ Dec 26     hoorn_tag  signoff      +8.4       0          +10.8 FF  0         0  
 Dec 26     both       flat         +3         0          +11 FF    n/a       n/a    n/a                make_signoff_9.rst
 Dec 26     narrow     signoff      +9.7       0          +11.9 FF  0         0      243.5 x 160.7 um   make_signoff_9.rst
 Dec 26     narrow     flat         +10        0          +12 FF    n/a       n/a    n/a                make_signoff_9.rst
+Dec 27     eco1       eco          n/a        n/a        n/a       n/a       0      270.5 x 160.7 um   hoorn_tag_eco1_layout_1.rst
+Dec 27     eco1       signoff      +8.2       0          +10.8 FF  0         0      270.5 x 160.7 um   hoorn_tag_eco1_layout_1.rst
+Dec 27     eco1       flat         +3         0          +11 FF    n/a       n/a    n/a                hoorn_tag_eco1_layout_1.rst
+Dec 27     eco1 nar.  eco          n/a        n/a        n/a       n/a       0      243.5 x 160.7 um   hoorn_tag_eco1_layout_1.rst
+Dec 27     eco1 nar.  signoff      +9.7       0          +11.3 FF  0         0      243.5 x 160.7 um   hoorn_tag_eco1_layout_1.rst
+Dec 27     eco1 nar.  flat         +10        0          +12 FF    n/a       n/a    n/a                hoorn_tag_eco1_layout_1.rst
+Dec 27     eco1       bench        n/a        n/a        n/a       n/a       n/a    n/a                hoorn_tag_eco1_bench_1.rst
 =========  =========  ===========  =========  =========  ========  ========  =====  =================  ===============================
