@@ -131,6 +131,12 @@ three of the new nets highlighted (doc/images/hoorn_tag_eco1_bridge.png).
 
 .. image:: ../doc/images/hoorn_tag_eco1_bridge.png
 
+``make handoff-hoorn_tag_eco1`` and ``make handoff-hoorn_tag_narrow_eco1`` then
+wrote the 18 views of each ECO revision in 556 and 681 s, with the parasitics
+of the release runs' extraction. CI (.ci/run on a clean clone of commit
+``903ef69``, with the empty environment) passed 19 of 19 steps in 748 s, the
+three top configurations' function checks side by side in 446 s.
+
 5  Open
 =======
 

@@ -49,6 +49,9 @@ runs/hoorn_tag_eco1_bench_1.rst.
   share (3.05% wide, 3.40% narrow), the floorplan, scan and region targets, the ECO
   correlation within 5 ps and the pin lists (350 pins unchanged, 96 east pins
   moved 27.054 um).
+- `make handoff` wrote the 18 views of each ECO revision (556 s wide, 681 s
+  narrow), which replace the base revisions' views (doc/integration.rst,
+  section 9.1).
 - No clean `make signoff` of all five configurations has run yet. The ECO
   stages and sign-off runs above ran in a build that held release 1.2's
   databases of runs/make_signoff_9.rst.
