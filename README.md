@@ -25,7 +25,7 @@ after a core reset, a read of `STATUS` ends OKAY and returns `INIT_BUSY` 1
 frozen RTL and a scripted stage on each revision's released final database
 (doc/plan.rst, section 6.9), so release 1.2's RTL and databases are unchanged.
 Its scripts change only in the stamp and net-lookup items under Open, which
-change no command; no clean rebuild has been run since. The ECO figures below
+change no command, and no clean rebuild has been run since. The ECO figures below
 come from
 runs/hoorn_tag_eco1_layout_1.rst, and its bench from
 runs/hoorn_tag_eco1_bench_1.rst.
@@ -142,7 +142,9 @@ Open:
   `ECO_ROUNDS`, and the ECO finds a router-report net renamed with `_net`.
   These change the stamps of the ECO stages of all three levels and of the
   narrow routing repair, so that make reruns them in an existing build; no
-  command that they run changed.
+  command that they run changed. Run again with them, the ECO stages of the
+  partition and the wide top gave release 1.2's databases byte for byte; the
+  narrow top's was not checked (runs/rebuild_check_3.rst).
 
 The table below compares the specification's targets with the measured
 results. Unless it says otherwise, a figure comes from
