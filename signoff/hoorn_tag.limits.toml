@@ -10,7 +10,9 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# Static drop judged at the specification corner, SS 0.63 V 100 C
 [power]
+corner = "SS"
 macro_mw.fakeregfile_128x64 = 1.5
 
 [timing]
