@@ -52,9 +52,9 @@ $(BUILD)/asap7/%.lib: $(LIB_SOURCE)/%.lib.gz
 # scripts, as NAME=VALUE words, in NAME_SETTINGS.
 COMMON       := flow/common/platform.tcl flow/common/openroad.tcl
 
-# A level's files for the stages after placement, which the floorplan
-# never reads
-LATE_LEVEL_FILES := abstract.tcl clock.tcl tree.tcl scan_enable.tcl router.tcl eco.tcl eco_swap.tcl drc.tcl
+# A level's files that the floorplan never reads: those of the stages after
+# placement, and the supply bumps
+LATE_LEVEL_FILES := abstract.tcl clock.tcl tree.tcl scan_enable.tcl router.tcl eco.tcl eco_swap.tcl drc.tcl bumps.tcl
 
 SYNTH_INPUTS  = $(wildcard rtl/*.v) flow/common/platform.tcl flow/common/synth.tcl \
                 flow/$(1)/setup.tcl $($(1)_SYNTH_INPUTS)
@@ -158,6 +158,17 @@ $(HARDENED:%=%-abstract): %-abstract: %-$(ABSTRACT_STAGE)
 	    for corner in SS FF TT; do \
 	        CORNER=$$corner $(OPENROAD_RUN) flow/$*/abstract.tcl || exit 1; \
 	    done)
+
+# Supply feed points for the drop analysis, where the level has bumps. They
+# are read off the floorplan's M9 straps, which no later stage changes, and
+# change nothing in the database.
+BUMPED := $(patsubst flow/%/bumps.tcl,%,$(wildcard flow/*/bumps.tcl))
+.PHONY: $(BUMPED:%=%-bumps)
+$(BUMPED:%=%-bumps): %-bumps: %-floorplan
+	$(call run_stage,$*,bumps,$(BUILD)/$*/power_sources.toml,\
+	    $(BUILD)/$*/floorplan.odb $(COMMON) flow/common/bumps.tcl flow/$*/setup.tcl \
+	    $(sort flow/$*/bumps.tcl flow/hoorn_tag/bumps.tcl),\
+	    $(OPENROAD_RUN) flow/common/bumps.tcl)
 
 # ----------------------------------------------------------------------------
 # Stages after placement
@@ -272,3 +283,5 @@ $(CLOCKED:%=%-final): %-final: %-eco
 	$(call run_stage,$*,final,$(BUILD)/$*/final.gds,$(call FINAL_INPUTS,$*),\
 	    FINAL_INPUT=$(call FINAL_FROM,$*) $(OPENROAD_RUN) flow/common/final.tcl)
 $(DRC_LEVELS:%=%-final): %-final: %-drc
+# A top's final database is signed off with its bumps
+$(BUMPED:%=%-final): %-final: %-bumps

@@ -56,11 +56,6 @@ source flow/$level/pdn.tcl
 global_connect
 pdngen
 
-# Supply feed points for the drop analysis, where the level has bumps
-if {[file exists flow/$level/bumps.tcl]} {
-    source flow/$level/bumps.tcl
-}
-
 # ----------------------------------------------------------------------------
 # Checks and reports
 # ----------------------------------------------------------------------------

@@ -6,6 +6,12 @@
 # checkerboard. Each bump feeds the M9 straps of its rail under its pad at
 # several points, so that the strap width under the pad counts as it does
 # in the package.
+# The bumps are the package's and change no shape of the layout, so they
+# are written by a stage of their own from the floorplan's M9 straps
+# (flow/common/bumps.tcl) and can change without a new layout.
+set bump_pitch 35.0
+set bump_pad   16.0
+
 set block   [ord::get_db_block]
 set die     [$block getDieArea]
 set die_w   [um [$die xMax]]

@@ -44,7 +44,7 @@ NARROW_FLOOR_INPUTS = $(filter-out flow/pins/hoorn_tag_narrow.pins flow/hoorn_ta
                                      flow/hoorn_tag_narrow/gpl.tcl flow/hoorn_tag_narrow/regions.tcl \
                                      flow/hoorn_tag_narrow/grt_table.tcl,\
                           $(call FLOOR_INPUTS,hoorn_tag_narrow)) \
-                      flow/hoorn_tag/pdn.tcl flow/hoorn_tag/bumps.tcl $(NARROW_WIDE_DB)
+                      flow/hoorn_tag/pdn.tcl $(NARROW_WIDE_DB)
 
 # Pins are compared with the wide top's floorplan, whose pins no later
 # stage moves, so that both revisions can be built side by side. The final
