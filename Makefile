@@ -33,7 +33,7 @@ ci:
 # ----------------------------------------------------------------------------
 
 # Both levels and both top revisions to GDS, the partition's views from its
-# final database, ECO 1 on each revision's final database, the whole
+# final database, ECO 2 on each revision's final database, the whole
 # sign-off run of each and the project's own checks, with the pin lists of
 # the two revisions compared. Every step
 # runs even when an earlier one fails, and the summary counts the failures.
@@ -53,14 +53,14 @@ SIGNOFF_STEPS := tag_bank-final hoorn_tag-floorplan hoorn_tag-final hoorn_tag_na
                  check-floorplan-tag_bank check-floorplan-hoorn_tag check-floorplan-hoorn_tag_narrow \
                  check-eco-correlation-tag_bank check-eco-correlation-hoorn_tag \
                  check-eco-correlation-hoorn_tag_narrow check-pin-lists \
-                 hoorn_tag_eco1-final hoorn_tag_narrow_eco1-final \
-                 signoff-hoorn_tag_eco1 signoff-hoorn_tag_narrow_eco1 \
-                 check-flat-timing-hoorn_tag_eco1 check-flat-timing-hoorn_tag_narrow_eco1 \
-                 check-scan-shift-hoorn_tag_eco1 check-scan-shift-hoorn_tag_narrow_eco1 \
-                 check-slvt-hoorn_tag_eco1 check-slvt-hoorn_tag_narrow_eco1 \
-                 check-floorplan-hoorn_tag_eco1 check-floorplan-hoorn_tag_narrow_eco1 \
-                 check-eco-correlation-hoorn_tag_eco1 check-eco-correlation-hoorn_tag_narrow_eco1 \
-                 check-pin-lists-eco1
+                 hoorn_tag_eco2-final hoorn_tag_narrow_eco2-final \
+                 signoff-hoorn_tag_eco2 signoff-hoorn_tag_narrow_eco2 \
+                 check-flat-timing-hoorn_tag_eco2 check-flat-timing-hoorn_tag_narrow_eco2 \
+                 check-scan-shift-hoorn_tag_eco2 check-scan-shift-hoorn_tag_narrow_eco2 \
+                 check-slvt-hoorn_tag_eco2 check-slvt-hoorn_tag_narrow_eco2 \
+                 check-floorplan-hoorn_tag_eco2 check-floorplan-hoorn_tag_narrow_eco2 \
+                 check-eco-correlation-hoorn_tag_eco2 check-eco-correlation-hoorn_tag_narrow_eco2 \
+                 check-pin-lists-eco2
 SIGNOFF_STEP_VARS := ABSTRACT_STAGE=final SLVT_STAGE=final CHECK_STAGE=final SCAN_DB_STAGE=final \
                      SIGNOFF_RECORD=1 SIGNOFF_FLAGS=--release
 
@@ -91,23 +91,23 @@ SIGNOFF_AFTER_check-eco-correlation-hoorn_tag  := signoff-hoorn_tag
 SIGNOFF_AFTER_check-eco-correlation-hoorn_tag_narrow := signoff-hoorn_tag_narrow
 SIGNOFF_AFTER_check-pin-lists                  := hoorn_tag-final hoorn_tag_narrow-final
 
-# ECO 1 starts from each revision's final database and is signed off beside
+# ECO 2 starts from each revision's final database and is signed off beside
 # the released revisions
-SIGNOFF_AFTER_hoorn_tag_eco1-final                       := hoorn_tag-final
-SIGNOFF_AFTER_hoorn_tag_narrow_eco1-final                := hoorn_tag_narrow-final
-SIGNOFF_AFTER_signoff-hoorn_tag_eco1                     := hoorn_tag_eco1-final signoff-tag_bank
-SIGNOFF_AFTER_signoff-hoorn_tag_narrow_eco1              := hoorn_tag_narrow_eco1-final signoff-tag_bank
-SIGNOFF_AFTER_check-flat-timing-hoorn_tag_eco1           := signoff-hoorn_tag_eco1
-SIGNOFF_AFTER_check-flat-timing-hoorn_tag_narrow_eco1    := signoff-hoorn_tag_narrow_eco1
-SIGNOFF_AFTER_check-scan-shift-hoorn_tag_eco1            := hoorn_tag_eco1-final
-SIGNOFF_AFTER_check-scan-shift-hoorn_tag_narrow_eco1     := hoorn_tag_narrow_eco1-final
-SIGNOFF_AFTER_check-slvt-hoorn_tag_eco1                  := hoorn_tag_eco1-final
-SIGNOFF_AFTER_check-slvt-hoorn_tag_narrow_eco1           := hoorn_tag_narrow_eco1-final
-SIGNOFF_AFTER_check-floorplan-hoorn_tag_eco1             := hoorn_tag_eco1-final
-SIGNOFF_AFTER_check-floorplan-hoorn_tag_narrow_eco1      := hoorn_tag_narrow_eco1-final
-SIGNOFF_AFTER_check-eco-correlation-hoorn_tag_eco1       := signoff-hoorn_tag_eco1
-SIGNOFF_AFTER_check-eco-correlation-hoorn_tag_narrow_eco1 := signoff-hoorn_tag_narrow_eco1
-SIGNOFF_AFTER_check-pin-lists-eco1                       := hoorn_tag_eco1-final hoorn_tag_narrow_eco1-final
+SIGNOFF_AFTER_hoorn_tag_eco2-final                       := hoorn_tag-final
+SIGNOFF_AFTER_hoorn_tag_narrow_eco2-final                := hoorn_tag_narrow-final
+SIGNOFF_AFTER_signoff-hoorn_tag_eco2                     := hoorn_tag_eco2-final signoff-tag_bank
+SIGNOFF_AFTER_signoff-hoorn_tag_narrow_eco2              := hoorn_tag_narrow_eco2-final signoff-tag_bank
+SIGNOFF_AFTER_check-flat-timing-hoorn_tag_eco2           := signoff-hoorn_tag_eco2
+SIGNOFF_AFTER_check-flat-timing-hoorn_tag_narrow_eco2    := signoff-hoorn_tag_narrow_eco2
+SIGNOFF_AFTER_check-scan-shift-hoorn_tag_eco2            := hoorn_tag_eco2-final
+SIGNOFF_AFTER_check-scan-shift-hoorn_tag_narrow_eco2     := hoorn_tag_narrow_eco2-final
+SIGNOFF_AFTER_check-slvt-hoorn_tag_eco2                  := hoorn_tag_eco2-final
+SIGNOFF_AFTER_check-slvt-hoorn_tag_narrow_eco2           := hoorn_tag_narrow_eco2-final
+SIGNOFF_AFTER_check-floorplan-hoorn_tag_eco2             := hoorn_tag_eco2-final
+SIGNOFF_AFTER_check-floorplan-hoorn_tag_narrow_eco2      := hoorn_tag_narrow_eco2-final
+SIGNOFF_AFTER_check-eco-correlation-hoorn_tag_eco2       := signoff-hoorn_tag_eco2
+SIGNOFF_AFTER_check-eco-correlation-hoorn_tag_narrow_eco2 := signoff-hoorn_tag_narrow_eco2
+SIGNOFF_AFTER_check-pin-lists-eco2                       := hoorn_tag_eco2-final hoorn_tag_narrow_eco2-final
 
 SIGNOFF_STEP_DIR = $(BUILD)/signoff-steps
 

@@ -12,7 +12,11 @@ the signed-off wide layout and its flow. Rows P1 to P12 come from a review of th
 narrow revision's placement plan (plan.rst, section 6.7) against the
 specification and the plan alone. Rows E1 to E13 come from a review of
 functional ECO 1, given only the specification, the RTL patch and the ECO's
-plan (plan.rst, section 6.9). No target was relaxed.
+plan (plan.rst, section 6.9). Rows E14 to E18 come from a review of functional
+ECO 2, given only the specification, integration.rst section 3, the two RTL
+patches and the ECO's plan (plan.rst, section 6.9, with its register list and
+flow/common/functional_eco.tcl), and from simulations of the patched top. No
+target was relaxed.
 
 
 1  Findings
@@ -444,3 +448,107 @@ plusargs.
        registers are scan flops whose D pin is the functional input, and the
        chains are unchanged.
      - ``check-scan-shift-LEVEL`` on both ECO databases
+   * - E14
+     - On a bus whose ``ahb_hready`` is the block's own ``ahb_hreadyout`` (a
+       single slave, or an interconnect that keeps its data-phase select on
+       the block), the tracker's valid flop can power up at 1. The port then
+       holds ``ahb_hreadyout`` at 0 for the whole power-up reset, so
+       ``ahb_hready`` never rises, and after R4 it gives the two-cycle ERROR
+       although no transfer was made. A later fabric reset that also resets
+       the master while a data phase of the block is open does the same,
+       because the tracker keeps a data phase that the bus has dropped.
+       Section 5.4 says that later resets need no rule. In a simulation of
+       the patched top the port gave an ERROR with no data phase open, both
+       with the flop set to 1 at power-up and in 6 of 12 reads cut by a
+       reset of the block and its master.
+     - serious
+     - Section 5.4 and integration.rst, section 3, state the rule for every
+       fabric reset in which the master or the interconnect is also reset,
+       power-up included. While ``rst_fabric_n`` is low, ``ahb_hready`` must
+       be high at one clk_fabric edge or more with the master driving IDLE,
+       and it must then come from the interconnect (a default slave, or a
+       data-phase select that resets to no slave), not from
+       ``ahb_hreadyout``. A bus that joins ``ahb_hreadyout`` straight to
+       ``ahb_hready`` cannot meet the rule and is not supported. The tracker
+       keeps no reset, since it must survive a reset of the block alone.
+     - interface.rst, section 5.4, and integration.rst, section 3. No bench
+       case resets the master with the block, so the rule is not simulated
+       by the project's bench.
+   * - E15
+     - At power-up the bridge's state register and ``resp_q`` take their
+       reset values only at A4, so in the cycle after A3 ``ahb_hresp``
+       follows power-up values and, with ``ahb_hreadyout`` high, can show
+       the second cycle of an ERROR without its first. Section 5.4 gives
+       ``ahb_hresp`` as 0 in that cycle, and the base revisions held both
+       ports at 0 from A3. The four-state run checks that cycle but passes on
+       the patched RTL, because an unknown ``reset`` takes the functional
+       branch and the ``case`` default loads RECOVER at the first edge.
+     - minor
+     - Section 5.4 says that at power-up both ports are undefined until the
+       A4 edge and until the tracker's first value. The master and the
+       interconnect are then in reset, and under the rule of E14 the
+       interconnect does not take ``ahb_hready`` from the port. No RTL
+       change is needed.
+     - interface.rst, section 5.4. The four-state run of the patched
+       sources passes (184 fabric edges, none unknown) and cannot show the
+       case.
+   * - E16
+     - An address phase taken at R1 to R4, the 1st to 4th clk_fabric edge
+       after ``rst_fabric_n`` rises when R1 is the first, ends ERROR with no
+       access, and ``ahb_hreadyout`` is high in those cycles, so nothing
+       holds it back. On the base revisions a bus that takes ``ahb_hready``
+       from the block held such an access until R4 and served it. In a
+       simulation of the patched top a read of ``CONFIG`` at the 1st to 4th
+       edge after the rise ended ERROR and one at the 5th to 8th ended OKAY,
+       on both kinds of bus. The integration notes ask for no wait after
+       the fabric reset.
+     - minor
+     - Section 5.4 and integration.rst, section 3, give the count from the
+       pin. Since R1 is one or two edges after the rise, an address phase
+       taken at the 6th clk_fabric edge after ``rst_fabric_n`` rises or
+       later is served, one taken at the 4th or earlier ends ERROR, and one
+       at the 5th may end either way. A master that leaves reset with the
+       block waits that long or repeats an access that ended ERROR. The
+       last row of the table in section 4.4 names the first address phase
+       taken after R4.
+     - ``+test=ahb_resets`` and ``+test=resets`` of the ECO 2 bench, whose
+       read of ``CONFIG`` with its address phase at each edge from A1 to one
+       edge after R4 must end ERROR up to R4 and be served after it
+   * - E17
+     - An address phase of the block taken while ``rst_fabric_n`` is held
+       low is stalled with ``ahb_hreadyout`` at 0 until two cycles after R4,
+       however long the reset lasts. A master that holds the reset through
+       a reset controller and reads ``STATUS`` before it writes the release
+       stalls its own bus, and the release is never written. In a
+       simulation a read taken during a reset of 200 cycles waited 183
+       cycles and ended ERROR.
+     - serious
+     - Section 3 of integration.rst states that an access to the block while
+       its fabric reset is held stalls the bus until the release. The reset
+       must therefore be timed by hardware, or the master that releases it
+       must not access the block between assertion and release. The hold
+       stays, because an ERROR during the reset would need a flop outside
+       the reset to sequence its two cycles, and the ECO adds no flop.
+     - integration.rst, section 3 (a system rule, outside the block's
+       bench)
+   * - E18
+     - The ECO 2 sources take eco/eco1_bench.patch and no bench patch of
+       ECO 2, so the bench still fails every cycle with ``ahb_hreadyout``
+       high inside its estimate of the fabric reset, and after the first
+       fabric edge of a reset with ``test_mode`` set. On the patched RTL,
+       ``+test=resets`` stopped after 20 errors ("ahb_hreadyout high during
+       fabric reset") in its first three fabric resets, the power-up reset
+       included. No case checks the behaviour of section 5.4.
+     - serious
+     - None in the specification. eco/eco2_bench.patch replaces both checks
+       by a monitor of the rules of section 5.4 on every fabric edge (every
+       ERROR in two cycles, the port ready with no data phase open and no
+       data phase ending OKAY between close and R4) and adds
+       ``+test=ahb_resets``, which ``+test=resets`` also runs: resets of
+       minimum length on an idle bus and through IDLE transfers, a read held
+       through the reset, and a misaligned read with the pin stepped in
+       quarter cycles around its address phase. Resets in each cycle of a
+       write, and a core reset during a fabric reset, are not among its
+       cases.
+     - ``+test=ahb_resets`` and ``+test=resets`` of both ECO 2
+       configurations (runs/hoorn_tag_eco2_bench_1.rst)

@@ -1,8 +1,10 @@
 # ============================================================================
-# handoff.mk  Hand-off views of both top revisions
+# handoff.mk  Hand-off views of the delivered top revisions
 # ============================================================================
 
-HANDOFF_LEVELS  := hoorn_tag hoorn_tag_narrow hoorn_tag_eco1 hoorn_tag_narrow_eco1
+# The delivered revisions. The released revisions without the ECO are its
+# start databases and are no longer handed off.
+HANDOFF_LEVELS  := hoorn_tag_eco2 hoorn_tag_narrow_eco2
 HANDOFF_CORNERS := SS FF TT
 HANDOFF_MODES   := func shift
 HANDOFF_DIR      = $(BUILD)/handoff
@@ -73,5 +75,6 @@ $(HANDOFF_LEVELS:%=handoff-%): handoff-%:
 	    $(OPENROAD) -no_splash -exit scripts/pin_list.tcl > $$log 2>&1 || \
 	    { tail -n 20 $$log; echo "handoff-$*: pin list FAILED"; exit 1; }; \
 	LEVEL=$* BUILD=$(BUILD) ORIGIN=$$origin SIGNOFF_DIR=$$signoff HANDOFF_DIR=$$out CHECK_DIR=$$logs \
+	FLOW_SPEF=$(BUILD)/$*/$(or $(HANDOFF_FLOW_SPEF_$*),$(call FINAL_FROM,$*)).spef \
 	    sh flow/handoff/manifest.sh || exit 1; \
 	echo "handoff-$*: written to $$out in $$(( $$(date +%s) - start )) s"

@@ -24,8 +24,8 @@ cd "$(absolute "$HANDOFF_DIR")"
 case $LEVEL in
     hoorn_tag)        revision="wide revision, die 270.540 x 160.650 um" ;;
     hoorn_tag_narrow) revision="narrow revision, die 243.486 x 160.650 um" ;;
-    hoorn_tag_eco1)   revision="wide revision with ECO 1, die 270.540 x 160.650 um" ;;
-    hoorn_tag_narrow_eco1) revision="narrow revision with ECO 1, die 243.486 x 160.650 um" ;;
+    hoorn_tag_eco2)   revision="wide revision with ECO 2, die 270.540 x 160.650 um" ;;
+    hoorn_tag_narrow_eco2) revision="narrow revision with ECO 2, die 243.486 x 160.650 um" ;;
     *)                revision="$LEVEL" ;;
 esac
 
@@ -37,10 +37,10 @@ $SIGNOFF_DIR/parasitics.
 The kit's extraction rules hold one corner, so the three corner files come
 from one extraction and carry the same sha256."
 else
-    parasitics="The parasitics are the flow's extraction of the ECO stage, because no
-sign-off run of this final database was found in
+    parasitics="The parasitics are the flow's own extraction, because no sign-off run
+of this final database was found in
 $SIGNOFF_DIR.
-The same file, $BUILD/$LEVEL/eco.spef, serves the three corners."
+The same file, $FLOW_SPEF, serves the three corners."
 fi
 
 # ----------------------------------------------------------------------------
@@ -57,7 +57,7 @@ for corner in SS FF TT; do
     if [ "$ORIGIN" = signoff ]; then
         source="copy of $SIGNOFF_DIR/parasitics/$corner.spef"
     else
-        source="copy of $BUILD/$LEVEL/eco.spef"
+        source="copy of $FLOW_SPEF"
     fi
     views="$views
 ${LEVEL}_$corner.spef|parasitics $corner|$source"

@@ -7,7 +7,8 @@
   cones.py diff OLD.v NEW.v
       lists the registers whose fan-in cones differ in structure
   cones.py tcl NEW.v REGISTERS OUT.tcl
-      writes the cones of the registers named in REGISTERS as Tcl lists
+      writes the cones of the registers and output ports named in
+      REGISTERS (a port as port:NAME) as Tcl lists
 """
 
 import hashlib
@@ -16,6 +17,7 @@ import sys
 
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
 STORAGE = ("DFF", "SDF", "ICG", "DLL", "DHL")
+BUFFERS = {"BUF", "HB1", "HB2", "HB3", "HB4"}
 
 INSTANCE = re.compile(r"^  (\S+) (\\\S+|\S+) +\($")
 CONNECTION = re.compile(r"^    \.(\w+)\((.*?)\),?$")
@@ -44,6 +46,7 @@ class Netlist:
         self.cells = {}     # name -> (master, {pin: net})
         self.driver = {}    # net -> (cell, pin) or ("port", net)
         self.inputs = set()
+        self.outputs = set()
         current = None
         with open(path) as source:
             for line in source:
@@ -51,12 +54,12 @@ class Netlist:
                 match = PORT.match(line)
                 if match:
                     direction, high, low, name = match.groups()
-                    if direction == "input":
-                        if high is None:
-                            self.inputs.add(strip(name))
-                        else:
-                            for bit in range(int(low), int(high) + 1):
-                                self.inputs.add(f"{strip(name)}[{bit}]")
+                    ports = self.inputs if direction == "input" else self.outputs
+                    if high is None:
+                        ports.add(strip(name))
+                    else:
+                        for bit in range(int(low), int(high) + 1):
+                            ports.add(f"{strip(name)}[{bit}]")
                     continue
                 match = INSTANCE.match(line)
                 if match and match.group(1) not in ("module", "wire", "input", "output"):
@@ -114,7 +117,7 @@ class Netlist:
 
     def signature(self, net, memo):
         """A hash of the cone's structure, with leaves by name and gates by
-        function, so that sizes and flavours do not count."""
+        function, so that sizes, flavours and buffers do not count."""
         if net in memo:
             return memo[net]
         order = [net]
@@ -137,6 +140,9 @@ class Netlist:
                 continue
             cell, out_pin = self.driver[item]
             master, pins = self.cells[cell]
+            if function_of(master) in BUFFERS:
+                memo[item] = memo[pins["A"]]
+                continue
             text = function_of(master) + "." + out_pin + "(" + ",".join(
                 f"{pin}={memo[pins[pin]]}" for pin in sorted(pins) if pin not in OUTPUT_PINS) + ")"
             memo[item] = hashlib.sha1(text.encode()).hexdigest()[:16]
@@ -159,9 +165,18 @@ def diff(old_path, new_path):
         new_d = new.cells[register][1].get("D")
         if old.signature(old_d, old_memo) != new.signature(new_d, new_memo):
             changed.append((register, "cone differs"))
+    ports = []
+    for port in sorted(old.outputs | new.outputs):
+        if port not in old.outputs or port not in new.outputs:
+            ports.append((port, "only in one netlist"))
+        elif old.signature(port, old_memo) != new.signature(port, new_memo):
+            ports.append((port, "cone differs"))
     for register, why in changed:
         print(f"{register}  {why}")
-    print(f"# {len(changed)} of {len(new.registers())} registers differ")
+    for port, why in ports:
+        print(f"port:{port}  {why}")
+    print(f"# {len(changed)} of {len(new.registers())} registers and "
+          f"{len(ports)} of {len(new.outputs)} output ports differ")
 
 
 def tcl_word(text):
@@ -171,15 +186,21 @@ def tcl_word(text):
 def write_tcl(new_path, register_file, out_path):
     new = Netlist(new_path)
     with open(register_file) as listing:
-        registers = [line.split()[0] for line in listing
-                     if line.strip() and not line.startswith("#")]
+        names = [line.split()[0] for line in listing
+                 if line.strip() and not line.startswith("#")]
+    registers = [name for name in names if not name.startswith("port:")]
+    ports = [name[len("port:"):] for name in names if name.startswith("port:")]
     gates = set()
     for register in registers:
         if register not in new.cells:
             sys.exit(f"cones.py: register {register} not in {new_path}")
         new.cone(new.cells[register][1]["D"], gates)
+    for port in ports:
+        if port not in new.outputs or new.leaf(port) is not None:
+            sys.exit(f"cones.py: {port} is not an output port driven by a gate in {new_path}")
+        new.cone(port, gates)
 
-    nets = set()
+    nets = set(ports)
     for gate in gates:
         nets.update(new.cells[gate][1].values())
     for register in registers:
@@ -188,12 +209,15 @@ def write_tcl(new_path, register_file, out_path):
     inner = sorted(net for net in nets if new.leaf(net) is None)
 
     with open(out_path, "w") as out:
-        out.write(f"# Generated by flow/hoorn_tag_eco1/cones.py from {new_path}\n")
-        out.write(f"# and {register_file}: {len(registers)} registers, {len(gates)} gates,\n")
-        out.write(f"# {len(inner)} nets inside the cones, {len(leaves)} leaf nets\n\n")
+        out.write(f"# Generated by flow/common/cones.py from {new_path}\n")
+        out.write(f"# and {register_file}: {len(registers)} registers, {len(ports)} output ports,\n")
+        out.write(f"# {len(gates)} gates, {len(inner)} nets inside the cones, {len(leaves)} leaf nets\n\n")
         out.write("set cone_registers {\n")
         for register in registers:
             out.write(f"    {{{tcl_word(register)} {tcl_word(new.cells[register][1]['D'])}}}\n")
+        out.write("}\n\nset cone_ports {\n")
+        for port in ports:
+            out.write(f"    {tcl_word(port)}\n")
         out.write("}\n\nset cone_gates {\n")
         for gate in sorted(gates):
             master, pins = new.cells[gate]
@@ -203,7 +227,8 @@ def write_tcl(new_path, register_file, out_path):
         for net in leaves:
             out.write(f"    {{{tcl_word(net)} {tcl_word(new.leaf(net))}}}\n")
         out.write("}\n")
-    print(f"{len(registers)} registers, {len(gates)} gates, {len(inner)} inner nets, {len(leaves)} leaves")
+    print(f"{len(registers)} registers, {len(ports)} output ports, {len(gates)} gates, "
+          f"{len(inner)} inner nets, {len(leaves)} leaves")
 
 
 if __name__ == "__main__":

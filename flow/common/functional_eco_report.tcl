@@ -16,8 +16,8 @@ if {$::env(ECO_REPORT_STEP) eq "extract"} {
 
 load_corner_stage final $clock_corners 1 $out_dir/final.spef
 
-report_corner_slack     $report_dir/eco1_slack.txt $clock_corners
-report_corner_endpoints $report_dir/eco1_endpoints.txt $clock_corners 20
-report_corner_paths     $report_dir/eco1_paths.txt $clock_corners
-report_clock_arrival    $report_dir/eco1_latency.txt $clock_port $clock_corners
-report_check_types -max_slew -max_capacitance -violators > $report_dir/eco1_electrical.txt
+report_corner_slack     $report_dir/${eco_name}_slack.txt $clock_corners
+report_corner_endpoints $report_dir/${eco_name}_endpoints.txt $clock_corners 20
+report_corner_paths     $report_dir/${eco_name}_paths.txt $clock_corners
+report_clock_arrival    $report_dir/${eco_name}_latency.txt $clock_port $clock_corners
+report_check_types -max_slew -max_capacitance -violators > $report_dir/${eco_name}_electrical.txt

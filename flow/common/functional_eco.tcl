@@ -1,5 +1,5 @@
 # ============================================================================
-# functional_eco.tcl  Register cones of the patched netlist into a layout
+# functional_eco.tcl  Cones of a patched netlist into a layout
 # ============================================================================
 
 source flow/common/openroad.tcl
@@ -7,8 +7,8 @@ source flow/common/checks.tcl
 source flow/common/corners.tcl
 source flow/common/names.tcl
 
-# Cones of the changed registers, written by cones.py from the patched
-# netlist: cone_registers, cone_gates and cone_leaves
+# Cones of the changed registers and output ports, written by cones.py from
+# the patched netlist: cone_registers, cone_ports, cone_gates and cone_leaves
 source $::env(ECO_CONES)
 
 set detailed_route_options {}
@@ -19,7 +19,7 @@ if {[file exists flow/$eco_base/router.tcl]} {
 # Plan mode lists what the ECO would add, remove and route, in reports of
 # its own, and writes no database
 set plan_only [expr {[info exists ::env(ECO_PLAN)] && $::env(ECO_PLAN)}]
-set prefix    [expr {$plan_only ? "eco1_before" : "eco1"}]
+set prefix    [expr {$plan_only ? "${eco_name}_before" : $eco_name}]
 
 read_physical_libraries
 read_timing_libraries SS
@@ -122,7 +122,8 @@ foreach leaf $cone_leaves {
 # ----------------------------------------------------------------------------
 
 proc new_name {kind name} {
-    return eco1_${kind}_[string trim $name _]
+    global eco_name
+    return ${eco_name}_${kind}_[string trim $name _]
 }
 
 set new_insts {}
@@ -158,6 +159,34 @@ foreach entry $cone_registers {
     $iterm disconnect
     $iterm connect [dict get $net_of $d_net]
     lappend rewired [$inst getName]
+    if {$old ne "NULL"} {
+        lappend old_nets $old
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Output ports onto their new cones
+# ----------------------------------------------------------------------------
+
+# The flow put a buffer ahead of each output port, so the new cone drives
+# that buffer's input
+foreach port $cone_ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "eco: port $port is not in the database"
+    }
+    set buffer NULL
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
+        error "eco: port $port is not driven by a port buffer"
+    }
+    set iterm [$buffer findITerm A]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [dict get $net_of $port]
+    lappend rewired "[$buffer getName] (port $port)"
     if {$old ne "NULL"} {
         lappend old_nets $old
     }
@@ -344,7 +373,8 @@ foreach vt $cell_vts {
     set suffix [dict get $vt_suffix $vt]
     lappend filler_masters FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
 }
-filler_placement -prefix ECO1_FILLER_ $filler_masters
+set filler_prefix [string toupper $eco_name]_FILLER_
+filler_placement -prefix $filler_prefix $filler_masters
 global_connect
 
 set moved {}
@@ -430,7 +460,7 @@ dict for {name signature} $before {
     if {[$block findNet $name] eq "NULL"} { incr destroyed_nets }
 }
 set channel [open $report_dir/${prefix}_plan.txt w]
-puts $channel [format "%-36s %8d" "Registers rewired" [llength $rewired]]
+puts $channel [format "%-36s %8d" "Registers and port buffers rewired" [llength $rewired]]
 puts $channel [format "%-36s %8d" "Cells added" [llength $new_insts]]
 puts $channel [format "%-36s %8d" "Cells removed" [llength $removed]]
 puts $channel [format "%-36s %8d" "Nets removed" $destroyed_nets]
@@ -497,7 +527,7 @@ if {$failed} {
             puts $channel $name
         }
         close $channel
-        puts "ECO 1: the router found [llength $stranded] pins without an access point; their nets are listed in [file tail $stranded_file] for the next attempt"
+        puts "eco: the router found [llength $stranded] pins without an access point; their nets are listed in [file tail $stranded_file] for the next attempt"
     }
     error $message
 }
@@ -540,10 +570,10 @@ if {[llength $locked]} {
 }
 set added_fillers 0
 foreach inst [$block getInsts] {
-    if {[string match ECO1_FILLER_* [$inst getName]]} { incr added_fillers }
+    if {[string match ${filler_prefix}* [$inst getName]]} { incr added_fillers }
 }
 set channel [open $report_dir/${prefix}_summary.txt w]
-puts $channel [format "%-36s %8d" "Registers rewired" [llength $rewired]]
+puts $channel [format "%-36s %8d" "Registers and port buffers rewired" [llength $rewired]]
 puts $channel [format "%-36s %8d" "Cells added" [llength $new_insts]]
 puts $channel [format "%-36s %8d" "Cells removed" [llength $removed]]
 puts $channel [format "%-36s %8d" "Filler cells removed" [llength $cleared]]
@@ -558,4 +588,4 @@ check_macros
 check_supplies
 check_legal_placement $report_dir/${prefix}_placement.txt
 separate_net_names
-write_stage eco1
+write_stage $eco_name
