@@ -7,13 +7,14 @@ accelerator. These notes give what the chip around it must provide and what it
 receives. The ports and registers are specified in interface.rst and the
 floorplan in plan.rst.
 
-Two revisions of the top are delivered, wide and narrow, each as released in
-release 1.2 and with functional ECO 1 (section 9.1). The figures of the base
-revisions come from the sign-off runs and own checks of one ``make signoff``
-from a clean checkout at commit ``e3fc5ce``, which built the partition and
-both revisions (runs/make_signoff_9.rst), and those of the ECO 1 revisions
-from runs/hoorn_tag_eco1_layout_1.rst. All four revisions give SIGNOFF PASS
-with ``--release``.
+Two revisions of the top are delivered, ``hoorn_tag_eco2`` (wide) and
+``hoorn_tag_narrow_eco2`` (narrow). Each is the final layout of a base revision
+of release 1.2, ``hoorn_tag`` or ``hoorn_tag_narrow``, with functional ECO 2
+(section 9.1). The figures of the base revisions come from the sign-off runs
+and own checks of one ``make signoff`` from a clean checkout at commit
+``e3fc5ce``, which built the partition and both base revisions
+(runs/make_signoff_9.rst). Both base revisions give SIGNOFF PASS with
+``--release``. The results of the ECO 2 revisions are given in section 9.1.
 
 
 1  Outline
@@ -55,6 +56,11 @@ Clock           Functional  Shift       Entry
                                         AHB-Lite pins
 ==============  ==========  ==========  =============================================
 
+In functional mode either clock may run slower than the period given, within
+the window of periods that interface.rst, section 1.1, sets between the two
+clocks. The crossings and the reset lengths are specified only within that
+window.
+
 The core tree has at most 595 ps of insertion from the ``clk_core`` pin to every
 flop, partitions included, with at most 100 ps of skew, so that the block
 balances with its neighbours. The insertion measured on the routed wide
@@ -94,16 +100,35 @@ with its clock running: 12 clk_core cycles for ``rst_core_n`` and 8 clk_fabric
 cycles for ``rst_fabric_n`` (interface.rst, section 5.2). A reset of one domain
 leaves the other running, and the two may be asserted and released in any order.
 
-At power-up both resets are held low with both clocks running. During each
-fabric reset ``ahb_hready`` must be high for at least one clk_fabric cycle, as an
-interconnect drives it while no data phase is open.
+At power-up both resets are held low with both clocks running, and
+``ahb_hready`` must be high for at least one clk_fabric cycle during the fabric
+reset, with no transfer to the block in its address phase, as an interconnect
+drives it while no data phase is open. The same holds for every fabric reset
+that also resets the bus master or the interconnect. The bridge's address-phase
+tracker has no reset and takes its value from that cycle, so ``ahb_hready``
+must come from the interconnect and not be the block's own ``ahb_hreadyout``.
+A fabric reset of the block alone needs no such rule.
 
-After a core reset the block invalidates its tags for 128 cycles, and register
-accesses end in ERROR until then. Every request, response and miss record that
-was in the block is lost, so the sampler and the gather engine drop their
-outstanding work for this channel. The bring-up then runs in this order:
+During a fabric reset the AHB-Lite port stalls the bus only for a data phase
+of its own. ``ahb_hreadyout`` is high in every cycle in which no data phase of
+the block is open. A data phase that the reset abandoned, or whose address
+phase came during the reset, is held with ``ahb_hreadyout`` low until the reset
+has ended and is then answered ERROR. An ERROR response whose first cycle was
+given before the reset reached the port is completed with its second cycle
+(interface.rst, section 5.4). A held data phase stalls the bus until the reset
+has ended, so the fabric reset must be timed by hardware and not released by a
+master that waits on the block. An access whose address phase comes in the
+first four clk_fabric cycles after ``rst_fabric_n`` rises ends ERROR, and one
+from the 6th edge on is served normally.
 
-1. Software waits until a read of ``STATUS`` ends OKAY.
+After a core reset the block invalidates its tags for 128 cycles. Until then
+every register access ends in ERROR, except a read of ``STATUS``, which ends
+OKAY with ``INIT_BUSY`` 1. Every request, response and miss record that was in
+the block is lost, so the sampler and the gather engine drop their outstanding
+work for this channel. The bring-up then runs in this order:
+
+1. Once the reset has ended, software reads ``STATUS`` until ``INIT_BUSY``
+   reads 0.
 2. The feature loader drops every outstanding miss of this channel and sends no
    fill-done for a record received before the reset. A fill-done carries no
    generation, and a stale one would clear the pending bit of a slot allocated
@@ -201,9 +226,10 @@ its y coordinate and its order.
 
 The supply pins are the M9 straps of the top's mesh, fed by flip-chip bumps on
 a 35 um grid with 16 um pads, VDD and VSS in a checkerboard. The grid is centred
-on the die, and the bump in its southwest corner is VDD. The bumps of each
-revision are given below. ``flow/hoorn_tag/bumps.tcl`` places them, and
-``signoff/hoorn_tag.bumps.toml`` holds the wide revision's feed points.
+on the die, and the bump in its southwest corner is VDD. The bumps and the
+static drop of each revision are given below. ``flow/hoorn_tag/bumps.tcl``
+places the bumps, and ``signoff/hoorn_tag.bumps.toml`` holds the wide
+revision's feed points.
 
 ==============================  ========================  =======================================
 Figure                          Wide                      Narrow
@@ -211,6 +237,7 @@ Figure                          Wide                      Narrow
 Grid, columns by rows           8 by 5                    7 by 5
 First bump centre               x = 12.770, y = 10.325    x = 16.743, y = 10.325
 Bumps, VDD and VSS              40, 20 and 20             35, 18 and 17
+Static IR drop at SS (0.63 V)   not judged                not judged
 Static IR drop at TT (0.70 V)   1.39% VDD, 1.57% VSS      1.85% VDD, 1.50% VSS (12.9 mV
                                 (11.0 mV worst)           worst)
 Power in the workload run       165.6 mW                  165.6 mW
@@ -218,9 +245,15 @@ Power in the workload run       165.6 mW                  165.6 mW
 
 Of the 3% drop allowed on each rail, the top takes 2% of the supply from its
 bumps to the partitions' M6 straps and each partition 1% below them
-(plan.rst, section 5.4). The drop is measured from the bumps, so any drop in
-the package and the bumps comes on top of it. Each register-file macro is
-counted at 1.5 mW.
+(plan.rst, section 5.4). The drop is judged at SS, 0.63 V and 100 C, where the
+top's 2% is 12.6 mV. Each drop figure holds at the corner that its row names and
+for the bumps above, on their 35 um grid with 16 um pads. A package with another
+bump grid gives other figures. No drop analysis of a top revision has been run
+at SS, so the table gives the top's figures at the typical corner only. The
+partition's own drop at SS is 0.65% on VDD and 0.73% on VSS (4.6 mV worst),
+fed at its M6 pins (runs/make_signoff_10.rst). The drop is measured from the bumps,
+so any drop in the package and the bumps comes on top of it. Each register-file
+macro is counted at 1.5 mW.
 
 
 8  Scan
@@ -242,11 +275,13 @@ loader's approved floorplan. The narrow revision gives up a strip of 10% of the
 width on the east side for the loader's prefetch buffer. Its east edge and east
 pins move west by that strip, with the pins in the same order and spacing.
 West, north and south pins keep their coordinates. Both revisions contain the
-same synthesized netlist, the same four partitions and the same ports. The
-sign-off results are given below.
+same synthesized netlist, the same four partitions and the same ports, and both
+are delivered with ECO 2 (section 9.1). The base revisions, ``hoorn_tag`` and
+``hoorn_tag_narrow``, are the ECO's start databases. They are built and signed
+off, but not handed off. Their sign-off results are given below.
 
 =============================  ===========================  =======================================
-Figure                         Wide                         Narrow
+Figure                         Wide base                    Narrow base
 =============================  ===========================  =======================================
 Sign-off                       PASS with ``--release``,     PASS with ``--release``,
                                31 checks                    32 checks
@@ -257,36 +292,29 @@ Flat timing, both levels       setup +3 ps, hold +11 ps     setup +10 ps, hold +
 Placed cells of the top        36,908                       36,677
 =============================  ===========================  =======================================
 
-9.1  ECO 1 revisions
+9.1  ECO 2 revisions
 --------------------
 
-Release 1.3 adds ``hoorn_tag_eco1`` and ``hoorn_tag_narrow_eco1``, the released
-wide and narrow layouts with ECO 1. These are the current revisions, and their
-hand-off views replace those of ``hoorn_tag`` and ``hoorn_tag_narrow``. During
-the walk after a core reset, a read of ``STATUS`` now ends OKAY and returns
-``32'h0000_0001`` (``INIT_BUSY`` 1), where the base revisions answer ERROR.
-Every other register access behaves as before (interface.rst, section 4.4),
-so software may poll ``STATUS.INIT_BUSY`` instead of waiting for an OKAY.
+``hoorn_tag_eco2`` and ``hoorn_tag_narrow_eco2`` are the final databases of the
+base revisions with functional ECO 2 (plan.rst, section 6.9), which changes
+the AHB-Lite bridge in two ways. During the walk after a core reset, a read of
+``STATUS`` ends OKAY and returns ``32'h0000_0001`` (``INIT_BUSY`` 1), where the
+base revisions answer ERROR (interface.rst, section 4.4). During a fabric reset,
+``ahb_hreadyout`` stays high while no data phase of the block is open, and an
+ERROR response already begun is completed (section 3). Every other register
+access behaves as on the base revisions.
 
-The ECO adds 179 cells and removes 86 in the bridge's logic, with no cell
-moved or resized. No port, pin, outline, bump, clock-tree cell, timing budget or
-constraint changed, so the outlines, pins, clocks, resets, port budgets and
-power sections above hold for the ECO revisions unchanged, and the pin lists
-of each ECO revision equal its base revision's. Test patterns must be
-generated again, since the capture responses of the bridge's state and reply
-registers changed. The sign-off results are given below.
+The ECO adds the 185 gates of the new cones and removes the old gates that
+then drive nothing, in the bridge's logic, with no cell moved or resized. It
+keeps every port, pin, outline, bump, clock-tree cell, timing budget and
+constraint, so sections 1 to 8 hold for the ECO revisions, and
+``check-pin-lists-eco2`` compares their pin lists. The figures of sections 2
+and 7 were measured on the base revisions. Test patterns must be generated
+again, since the capture responses of the bridge's state and reply registers
+change.
 
-=============================  ===========================  =======================================
-Figure                         Wide ECO 1                   Narrow ECO 1
-=============================  ===========================  =======================================
-Sign-off                       PASS with ``--release``,     PASS with ``--release``,
-                               32 checks                    32 checks
-Setup slack at SS              +8.2 ps                      +9.7 ps
-Hold slack at FF               +10.8 ps                     +11.3 ps
-Slew at SS                     315.9 ps worst               311.9 ps worst
-Flat timing, both levels       setup +3 ps, hold +11 ps     setup +10 ps, hold +12 ps
-Placed cells of the top        37,001                       36,770
-=============================  ===========================  =======================================
+ECO 2 has not been laid out yet, so no sign-off figures of the ECO 2 revisions
+exist, and no hand-off views of them have been written.
 
 The register-file macro ``fakeregfile_128x64`` has a timing and power view at
 the typical corner only, which is read at every corner. The slacks above, the
@@ -298,13 +326,12 @@ bumps and clock insertion do not depend on it.
 10  Hand-off views
 ==================
 
-Each revision is handed off with the views below, which ``make handoff``
-writes into ``build/handoff/LEVEL`` (``hoorn_tag`` for the wide revision,
-``hoorn_tag_narrow`` for the narrow one, ``hoorn_tag_eco1`` and
-``hoorn_tag_narrow_eco1`` for the ECO 1 revisions, which are current) from the
-revision's final database. The files of an ECO 1 revision are named after it.
-``make handoff-LEVEL`` builds one revision and fails when its final database
-is missing. Each folder holds ``MANIFEST.txt``, which lists every file with its
+Each delivered revision is handed off with the views below, which ``make
+handoff`` writes into ``build/handoff/LEVEL`` (``hoorn_tag_eco2`` for the wide
+revision, ``hoorn_tag_narrow_eco2`` for the narrow one) from the revision's
+final database. No views of the base revisions are written. ``make
+handoff-LEVEL`` builds one revision and fails when its final database is
+missing. Each folder holds ``MANIFEST.txt``, which lists every file with its
 source and its sha256.
 
 ==================================  ========================================================
@@ -332,10 +359,11 @@ File                                Content
 ==================================  ========================================================
 
 The parasitics are those of the sign-off run when that run judged the same
-final database, else those of the flow's ECO stage, and ``MANIFEST.txt`` says
-which. ASAP7's extraction rules have one corner, so the three files come from
-one extraction. The netlist of the partition and its parasitics stay with the
-partition's own views and are not part of the top's hand-off.
+final database, else the flow's own extraction in the revision's final stage,
+and ``MANIFEST.txt`` says which. ASAP7's extraction rules have one corner, so
+the three files come from one extraction. The netlist of the partition and its
+parasitics stay with the partition's own views and are not part of the top's
+hand-off.
 
 
 10.1  Timing models

@@ -9,6 +9,14 @@ controls the block through AHB-Lite registers on a separate clock. Every
 interface except AHB-Lite runs on ``clk_core``. The hash, the pipeline and the
 sizes are given in plan.rst.
 
+The block is delivered as two revisions, ``hoorn_tag_eco2`` (wide) and
+``hoorn_tag_narrow_eco2`` (narrow). Each is a base revision of release 1.2,
+``hoorn_tag`` or ``hoorn_tag_narrow``, with functional ECO 2, which changes
+only the AHB-Lite bridge. The bridge answers a read of ``STATUS`` during the
+walk (section 4.4), and during a fabric reset it stalls the bus only for a data
+phase of its own (section 5.4). Everything else in this document holds for the base and the ECO 2 revisions
+alike.
+
 
 1  Ports
 ========
@@ -61,6 +69,12 @@ Name               Width  Dir  Clock       Edge   Description
 ``scan_out``       25     out  both        south  chain outputs, tied low until scan is
                                                   inserted
 =================  =====  ===  ==========  =====  ==============================================
+
+The periods above are the nominal ones, at which the block is timed. In
+functional mode either clock may run slower than its nominal period, as long as
+the ``clk_fabric`` period stays between one and four times the ``clk_core``
+period. The crossings, the reset lengths and the outcomes of sections 4 to 6 are
+specified within that window.
 
 1.2  Handshakes
 ---------------
@@ -176,12 +190,17 @@ follows.
 * Requests of one lane are performed in the order in which they transferred.
 * Requests that leave their lane registers in the same cycle enter a bank queue
   in lane order, lane 0 first, after every request that left earlier.
-* A lane can be held at the intake by a full bank queue or a full reorder buffer,
-  so the order of two requests on different lanes is free, unless the later one
-  transferred after the earlier one's response had transferred.
+* A lane is held at the intake only by a bank queue without room (8 entries,
+  counting the requests on their way into it), a full reorder buffer or the
+  injection of invalidation operations (section 2.8). The order of two requests
+  on different lanes is therefore free, unless the later one transferred after
+  the earlier one's response had transferred.
 
 A reference model therefore has to accept any order of requests on different
-lanes that is consistent with these rules.
+lanes that is consistent with these rules. With its responses held and nothing
+else holding it, a lane accepts 20 requests before ``req_ready`` falls. They fill
+its 16 reorder entries, the response register and its skid register, and the
+lane register and its skid register.
 
 2.3  Responses
 --------------
@@ -195,7 +214,7 @@ Outcome                                        hit  pending  bypass  slot
 Hit on a filled way                            1    0        0       the way
 Hit on a way whose fill is outstanding         1    1        0       the way
 Miss, way allocated, miss record emitted       0    1        0       the new way
-Miss, every way pinned or pending              0    0        1       0
+Miss, every way pinned or pending              0    0        1       12'h000
 =============================================  ===  =======  ======  ==========
 
 A bypass emits no miss record, and the gather engine fetches that feature
@@ -266,6 +285,13 @@ At the end every pin and pending bit of the four banks clears in one cycle, the
 minibatch number and ``MB_COUNT`` increment, and the finished flags and
 ``STATUS.MB_ACTIVE`` clear. Every lookup of the next minibatch sees the cleared
 bits. ``CTRL.ENABLE`` does not take part in the end.
+
+Pending bits and the bank pipeline are not visible at the ports, so the end is
+seen there as ``req_ready`` rising on every finished lane that ``CTRL`` opens.
+When the last event that the end waits for is a fill-done, ``req_ready`` is high
+again at the 5th clk_core edge after that fill-done transfers. When it is a
+response, ``req_ready`` is high again at the 2nd edge after that response
+transfers.
 
 The end waits for every response, so a response lane held not ready keeps the
 minibatch open (design review R3). A fill-done that never arrives also keeps it
@@ -385,7 +411,7 @@ Bits    Field          Access  Reset  Description
 ======  =============  ======  =====  ==============================================
 0       INIT_BUSY      RO      1      the walk is running. On the base revisions
                                       every access is answered ERROR then and
-                                      returns no data. On the ECO 1 revisions a
+                                      returns no data. On the ECO 2 revisions a
                                       read of ``STATUS`` returns 1 while the
                                       bridge sees core busy (section 4.4)
 1       INVAL_BUSY     RO      0      an invalidation is in progress
@@ -431,7 +457,9 @@ Bits   Field  Access  Reset  Description
 31:0   COUNT  WC      0      events since the last clear, wrapping at 2^32
 =====  =====  ======  =====  ===================================================
 
-A counter adds every event of a cycle, up to one per bank. ``LOOKUPS`` equals
+A counter adds every event of a cycle. ``LOOKUPS``, ``HITS``, ``MISSES``,
+``BYPASSES``, ``FILL_DROPS`` and ``PARITY_ERRORS`` take up to one event a bank in
+a cycle, ``MERGES`` up to 3 and ``INVAL_SKIPS`` up to 8 a bank. ``LOOKUPS`` equals
 ``HITS`` + ``MISSES`` + ``BYPASSES``, and the accepted requests equal
 ``LOOKUPS`` + ``MERGES``. A counter is updated a few cycles after the response or record that
 reports its event, so a testbench compares counters only when the block has been
@@ -472,7 +500,7 @@ Condition                                                  Response
 ``ahb_hsize`` other than 3'b010, or ``ahb_haddr[1:0]``     ERROR, no access
 other than 0
 read of ``STATUS`` while the bridge sees core busy, on      OKAY, no access,
-the ECO 1 revisions (section 4.4)                          ``32'h0000_0001``
+the ECO 2 revisions (section 4.4)                          ``32'h0000_0001``
 the core is in reset or in the walk (core busy)            ERROR, no access
 write to ``INVAL_ID`` or ``INVAL_ALL`` while               ERROR, no effect
 ``INVAL_BUSY`` is 1
@@ -480,8 +508,10 @@ any other access, unmapped addresses included              OKAY
 =========================================================  ======================
 
 An ERROR takes two cycles. In the first ``ahb_hresp`` is 1 and
-``ahb_hreadyout`` is 0, and in the second both are 1. ``ahb_hrdata`` is defined only in
-the cycle that ends an OKAY read. Reads have no side effects.
+``ahb_hreadyout`` is 0, and in the second both are 1. On the ECO 2 revisions the
+second cycle follows the first even when a fabric reset starts between them
+(section 5.4). ``ahb_hrdata`` is defined only in the cycle that ends an OKAY
+read. Reads have no side effects.
 
 4.2  Bridge
 -----------
@@ -518,23 +548,21 @@ As built, ``STATUS.INIT_BUSY`` therefore never reads as 1, because a read of
 ``STATUS`` during the walk ends ERROR and returns no data. Software learns that
 the walk has ended by polling ``STATUS`` until a read ends OKAY. That read
 returns ``INIT_BUSY`` as 0, and from then on the registers take writes, so
-``CTRL.ENABLE`` can be set. The ``init_busy`` output gives the same information
-to hardware outside the block, high from the reset to the end of the walk.
-This paragraph describes the base revisions, ``hoorn_tag`` and
-``hoorn_tag_narrow`` of release 1.2. The ECO 1 revisions answer a read of
-``STATUS`` during the walk as section 4.4 describes.
+``CTRL.ENABLE`` can be set. ``fill_ready``, which rises at the end of the walk,
+gives the same information to hardware outside the block.
+This paragraph describes the base revisions. The ECO 2 revisions answer a
+read of ``STATUS`` during the walk as section 4.4 describes.
 
-4.4  STATUS during the walk (ECO 1)
+4.4  STATUS during the walk (ECO 2)
 -----------------------------------
 
-The ECO 1 revisions, ``hoorn_tag_eco1`` and ``hoorn_tag_narrow_eco1``, are the
-released layouts of release 1.2 with one functional change in the fabric side
-of the bridge. During the walk a read of ``STATUS`` ends OKAY and returns
-``32'h0000_0001``, which is ``INIT_BUSY`` 1 with every other field at its reset
-value. The bridge gives this answer itself, from the core busy level that it
-already synchronizes, and the core performs no access. Every other access while
-the bridge sees core busy still ends ERROR, with no effect. Once the bridge no
-longer sees core busy, every access is served as on the base revisions.
+On the ECO 2 revisions a read of ``STATUS`` during the walk ends OKAY and
+returns ``32'h0000_0001``, which is ``INIT_BUSY`` 1 with every other field at
+its reset value. The bridge gives this answer itself, from the core busy level
+that it already synchronizes, and the core performs no access. Every other
+access while the bridge sees core busy still ends ERROR, with no effect. Once
+the bridge no longer sees core busy, every access is served as on the base
+revisions.
 
 The bridge answers a read of ``STATUS`` itself in any data-phase cycle in which
 it sees core busy before it has started the access, including cycles in which it
@@ -582,10 +610,9 @@ address phase taken after the R4 edge is served normally, so during the walk a
 read of ``STATUS`` then returns ``32'h0000_0001``. The busy synchronizer has no
 reset, so the first read after the release already sees core busy.
 
-The change adds gates and no flop, so the scan chains and shift mode are
-unchanged. The next states that the bridge's state, response and reply
-registers capture do change, so test patterns are generated again for the ECO 1
-revisions.
+ECO 2 adds gates and no flop, so the scan chains and shift mode are unchanged.
+The next states that the bridge's state, response and reply registers capture
+do change, so test patterns are generated again for the ECO 2 revisions.
 
 
 5  Resets
@@ -617,7 +644,8 @@ A7     the top's walk flag is high, and the walk holds the ports closed
 
 A transfer at A3 or earlier completes at the port and is then lost with the rest
 of the state. The fabric domain follows the same steps to A4, where the bridge
-takes its reset values and ``ahb_hreadyout`` has been low since A3.
+takes its reset values. The AHB-Lite port from A3 to R4 is specified in
+section 5.4.
 
 The events of a release are listed below. R1 is the first edge at which the
 first stage holds the pin high, one or two edges after the pin rises.
@@ -669,6 +697,13 @@ the top's ``close`` falls at R4, which needs the first stage to hold the pin low
 at three edges, a pin low for about 5 cycles. A shorter core reset could open the
 core ports for a few cycles while the partitions are still entering reset.
 
+The fabric count also covers the core side of the handshake. When the reset
+drops a request, the core raises its acknowledge for it no later than the 3rd
+clk_core edge after the request falls, and the acknowledge is low from the 4th
+edge on. Within the clock window of section 1.1 this ends before the fabric
+domain's R4 edge, so the first access after the release never takes that
+acknowledge as its own.
+
 5.3  Core reset alone
 ---------------------
 
@@ -678,20 +713,57 @@ together with the tag contents, which the walk writes invalid. ``CTRL.ENABLE``
 becomes 0, so the request lanes stay closed after the walk until software sets
 it. From A3 to the end of the walk every core port refuses transfers, and the
 bridge answers every register access with ERROR, except a read of ``STATUS`` on
-the ECO 1 revisions (section 4.4). The fabric domain keeps running.
+the ECO 2 revisions (section 4.4). The fabric domain keeps running.
 
 5.4  Fabric reset alone
 -----------------------
 
 A fabric reset resets the bridge and abandons an access in flight. The core
-keeps running, and its registers keep their values. While the fabric domain is
-in reset ``ahb_hreadyout`` is low. An address phase taken with ``ahb_hready``
-high during the reset, or a data phase that the reset interrupted, is answered
-with ERROR when the bridge leaves reset. An address-phase tracker without reset
-follows the bus in every cycle with ``ahb_hready`` high to find that data phase.
-The system must therefore drive ``ahb_hready`` high for at least one clk_fabric
-cycle during each fabric reset, as an AHB-Lite interconnect does while no data
-phase is open. At power-up this gives the tracker its first value.
+keeps running, and its registers keep their values. An address-phase tracker
+without reset follows the bus at every edge with ``ahb_hready`` high, so the
+bridge knows in every cycle of the reset whether a data phase of this slave is
+open. Such a data phase follows an address phase, sampled at an edge with
+``ahb_hready`` high, in which ``ahb_hsel`` is 1 and ``ahb_htrans`` is NONSEQ or
+SEQ, and it ends at the next edge with ``ahb_hready`` high.
+
+On the ECO 2 revisions the port behaves as follows from the A3 edge, at which
+``close`` rises, to the R4 edge.
+
+* In every cycle in which no data phase of this slave is open,
+  ``ahb_hreadyout`` is 1 and the port answers OKAY. This covers IDLE and BUSY
+  transfers addressed to the block, transfers to other slaves, and no transfer.
+* An open data phase of this slave is held with ``ahb_hreadyout`` at 0 until
+  the release, and the bridge answers it with the two-cycle ERROR in the first
+  two cycles after R4. This covers an access that the reset abandoned and an
+  address phase taken with ``ahb_hready`` high at any edge from A3 to R4.
+* An ERROR whose first cycle (``ahb_hresp`` 1, ``ahb_hreadyout`` 0) was given in
+  the cycle before A3 is completed with its second cycle (both 1) in the cycle
+  after A3, because it performs no access.
+* ``ahb_hresp`` is 0 in every other cycle.
+
+The base revisions hold ``ahb_hreadyout`` and ``ahb_hresp`` at 0 from A3 to R4,
+and answer an open data phase with ERROR after R4 in the same way.
+
+An address phase taken at the R4 edge or earlier is answered with ERROR, and
+one taken at a later edge is served normally. Counted from the first
+clk_fabric edge at which ``rst_fabric_n`` is high, an access taken at the 4th
+edge or earlier ends ERROR, one taken at the 6th edge or later is served, and
+one taken at the 5th edge may end either way. A data phase held by a long fabric
+reset stalls the bus until two cycles after R4, so the fabric reset must be
+timed by hardware and never released by a master that is waiting on this block.
+
+At power-up ``state`` and ``resp_q`` take their reset values at A4 and the
+tracker takes its first value at the first edge with ``ahb_hready`` high. Until
+both have happened, ``ahb_hreadyout`` and ``ahb_hresp`` of the ECO 2 revisions
+are undefined. The tracker also holds a data phase that the master abandons when
+it is reset together with the block. The system must therefore drive
+``ahb_hready`` high for at least one clk_fabric cycle, with no transfer to the
+block in its address phase, during the power-up fabric reset and during every
+fabric reset that also resets the bus master or the interconnect. That
+``ahb_hready`` must come from the interconnect, as it does while no data phase
+is open, and not from ``ahb_hreadyout``, so a bus that returns the block's own
+``ahb_hreadyout`` as ``ahb_hready`` is not supported. A fabric reset of the
+block alone needs no such rule, because the tracker then follows the bus.
 
 The held address and data have no reset and load only when request and
 acknowledge are both low, so an access that the core is performing when the
@@ -723,7 +795,8 @@ outcome that one of the allowed orders gives.
      - Merged into one lookup. Every merged lane reports that lookup's outcome
        and slot, one miss record at most is emitted, and ``MERGES`` counts the
        lanes beyond the first. Requests with equal IDs that transfer at the same
-       edge on lanes with no other request outstanding are always merged.
+       edge are always merged when they are on lanes whose earlier requests
+       have all had their responses transferred at or before that edge.
    * - Equal IDs on different lanes that are not merged
      - Two lookups in a free order (section 2.2). If the first allocates, the
        second reports a hit on the same slot with pending = 1, unless the slot's
@@ -761,14 +834,15 @@ outcome that one of the allowed orders gives.
        ERROR and has no effect. Every access during the walk ends ERROR. An access
        whose address phase comes 4 or more clk_fabric cycles after ``fill_ready``
        rises is served normally, and an earlier one may end either way. On the
-       ECO 1 revisions a well-formed read of ``STATUS`` ends OKAY in every one
+       ECO 2 revisions a well-formed read of ``STATUS`` ends OKAY in every one
        of these cases (section 4.4).
    * - Register access and a fabric reset
      - The abandoned access gets no OKAY. If its data phase is still open when
        the bridge leaves reset, it is answered ERROR. The core performs it once or
-       not at all. The first access after the release is served normally,
-       possibly after wait states until the abandoned access's acknowledge has
-       fallen.
+       not at all. On the ECO 2 revisions an ERROR whose first cycle came before
+       A3 is completed instead (section 5.4). The first access after the release
+       is served normally, possibly after wait states until the abandoned
+       access's acknowledge has fallen.
    * - Write to ``INVAL_ID`` or ``INVAL_ALL`` while ``INVAL_BUSY`` is 1
      - ERROR, no effect. The running invalidation continues.
    * - ``CTRL.ENABLE`` cleared while requests flow
@@ -812,9 +886,11 @@ figures are measured as defined below.
    A hit on a way whose fill is outstanding counts as a hit, and a bypass as a
    non-hit.
 
-The workload run sends hashed IDs from a working set sized for 70% to 75% hits,
-with every lane valid in every cycle, every ``rsp_ready`` and ``miss_ready``
-high, and a fill-done returned for every miss record. The first minibatch warms
-the cache and is not measured. The gather engine model reads each slot as soon as
-its response and fill are in. Every slot of a minibatch is therefore read before
-the minibatch ends, which satisfies the rule of section 2.7.
+The workload run sends hashed IDs in minibatches of 400 requests a lane, drawn
+from a hot set of 1,000 IDs that the first minibatch loads and mixed with new IDs
+for 70% to 75% hits. Every lane is valid in every cycle, every ``rsp_ready`` and
+``miss_ready`` is high, and each fill-done is returned 2 to 10 cycles after its
+record. The first minibatch is not measured. The gather engine model reads each
+slot as soon as its response and fill are in. Every slot of a minibatch is
+therefore read before the minibatch ends, which satisfies the rule of
+section 2.7.

@@ -330,7 +330,9 @@ core busy level                       fabric       ``sync_2ff``
 ``reset_sync``, whose two synchronizer stages take the pin on assertion and on
 release, so no port changes between clock edges. A third flop, ``close``, takes
 every valid and ready output of the domain low from the cycle after the
-synchronized reset, and the domain's logic reset follows one cycle later. On
+synchronized reset, and the domain's logic reset follows one cycle later. The
+exception is the AHB-Lite port of the ECO 2 revisions, which stays ready while
+no data phase of the block is open (interface.rst, section 5.4). On
 release the logic leaves reset one cycle before the ports open. Every other flop
 has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous
 one. Every clock gate is enabled during reset, so that gated flops reset too.
@@ -383,7 +385,7 @@ A port path inside the partition needs about 150 ps: clock-to-Q of 60 to 70 ps,
 one buffer of about 30 ps, a short wire and about 30 ps of setup. The rest is
 margin against the clock tree's skew, and the top keeps 650 ps for its flop and
 the wire across the spine. In shift mode each side takes 30% of the 10 ns cycle.
-The partition closes hold with 12 ps of extra margin, because hold inside a
+The partition closes hold with 20 ps of extra margin, because hold inside a
 block reads 4 to 6 ps worse in flat timing than in the block alone.
 
 5.2  Budget split
@@ -438,9 +440,9 @@ delays (run tag_bank_signoff_1).
 
 Drops add across the levels, because a partition's grid hangs from the top's
 straps. Of the 3% per rail, the top takes 2% up to its connections to the
-partitions' M6 straps and the partition takes 1% below them. The drop is judged at the
-typical corner's 0.70 V, so these are 14 mV and 7 mV. Each macro is counted at 1.5 mW, 6 mW for the four macros of
-a partition and 6 mW for the miss list.
+partitions' M6 straps and the partition takes 1% below them. The drop is judged
+at SS, 0.63 V and 100 C, so these are 12.6 mV and 6.3 mV. Each macro is counted
+at 1.5 mW, 6 mW for the four macros of a partition and 6 mW for the miss list.
 
 5.5  Port budgets
 -----------------
@@ -755,49 +757,72 @@ die areas are the goals on ``die_area_um2`` for each level.
    ``hoorn_tag`` narrow die      243.486      160.650       39,116.0      1.52
    ============================  ===========  ============  ============  ==========
 
-6.9  Functional ECO 1
+6.9  Functional ECO 2
 ---------------------
 
-ECO 1 changes the answer to a read of ``STATUS`` during the walk (interface.rst,
-section 4.4) on the released layouts of both revisions. The RTL, scripts and
-databases of release 1.2 stay as they are, so that the base revisions still
-rebuild byte for byte, and the ECO revisions ``hoorn_tag_eco1`` and
-``hoorn_tag_narrow_eco1`` start from their final databases.
+ECO 2 makes two changes to the AHB-Lite bridge on the released layouts of both
+revisions. A read of ``STATUS`` during the walk ends OKAY (interface.rst,
+section 4.4), and during a fabric reset the port holds only an open data phase
+of its own and completes an ERROR response already begun (interface.rst,
+section 5.4). The RTL, scripts and databases of release 1.2 stay as they are,
+so that the base revisions still rebuild byte for byte, and the ECO revisions
+``hoorn_tag_eco2`` and ``hoorn_tag_narrow_eco2`` start from their final
+databases.
 
-The change is confined to the fabric side of ``ahb_bridge`` and adds no flop and
-no crossing (eco/eco1_rtl.patch). In every data-phase cycle before the access
-starts, and while the bridge waits for the acknowledge, a read of ``STATUS``
-with the synchronized busy level high goes to RESPOND instead of ERROR1, and the
-reply registers load ``32'h0000_0001`` and OKAY. The busy level comes from ``u_bridge.u_busy_sync``,
-which the bridge already has, and the reply registers already hold the
-response, so no register needs to be added.
+Both changes are confined to the fabric side of ``ahb_bridge`` and add no flop
+and no crossing. The change to ``STATUS`` is eco/eco1_rtl.patch. In every
+data-phase cycle before the access starts, and while the bridge waits for
+the acknowledge, a read of ``STATUS`` with the synchronized busy level high goes
+to RESPOND instead of ERROR1, and the reply registers load ``32'h0000_0001``
+and OKAY. The busy level comes from ``u_bridge.u_busy_sync``, which the bridge
+already has, and the reply registers already hold the response. The change to
+the port is eco/eco2_rtl.patch and acts only while ``close`` is high.
+``ahb_hreadyout`` is then 1 in the ERROR2 state or when the address-phase
+tracker holds no data phase, and ``ahb_hresp`` is 1 only in the ERROR2 state.
+With ``close`` low both ports are driven from ``ready_q`` and ``resp_q`` as
+before. The terms come from the state register and the tracker, so no register
+needs to be added.
 
-The ECO follows the steps below. ``make eco1`` runs them for both revisions.
+The ECO follows the steps below. ``make eco2`` runs them for both revisions.
 
-1. The patches in eco/ are applied to a copy of rtl/ and tb/. The top's own
-   synthesis script runs unchanged on the copy. On an unpatched copy it writes
-   the released netlist again, byte for byte.
-2. The patch changes the next state of 36 registers: the RESPOND and ERROR1
-   bits of the bridge's one-hot state register, ``resp_q``, ``error_q`` and the
-   32 bits of ``rdata_q`` (named ``ahb_hrdata[*]_reg`` after the port that
-   they drive). The IDLE bit is taken too, since its logic in the new netlist
-   differs for state codes that are not one-hot, which equivalence compares
-   from any start state. The 37 registers are listed in
-   flow/hoorn_tag_eco1/registers.txt. Every other register keeps its
-   next-state function, as the equivalence check of the edited netlist shows.
-   The new netlist cannot be compared with the old one gate for gate, because
-   ABC maps the whole top again: the cones of 5,321 of the 6,675 registers
-   differ in structure.
-3. flow/hoorn_tag_eco1/cones.py takes the fan-in cone of each changed register
-   from the new netlist, back to register outputs and ports, which are found in
-   the released database by name. The cones hold 179 gates.
-4. flow/hoorn_tag_eco1/functional_eco.tcl creates these gates and nets in the
-   revision's final database, connects each changed register's D pin to its
-   new cone and removes every gate that then drives nothing, level by level.
+1. The patches eco/eco1_*.patch and eco/eco2_*.patch are applied, in name
+   order, to a copy of rtl/ and tb/. The top's own synthesis script runs
+   unchanged on the copy. On an unpatched copy it writes the released netlist
+   again, byte for byte.
+2. The patches change the next state of 36 registers and the logic of two
+   output ports. The registers are the RESPOND and ERROR1 bits of the bridge's
+   one-hot state register, ``resp_q``, ``error_q`` and the 32 bits of
+   ``rdata_q`` (named ``ahb_hrdata[*]_reg`` after the port that they drive).
+   The IDLE bit is taken too, since its logic in the new netlist differs for
+   state codes that are not one-hot, which equivalence compares from any start
+   state. The ports are ``ahb_hreadyout`` and ``ahb_hresp``. The 37 registers
+   and the two ports are listed in flow/hoorn_tag_eco2/registers.txt. A Yosys
+   equivalence check of the bridge's RTL finds no other difference: the RTL
+   with both patches differs from the RTL with ECO 1's alone only at the two
+   ports, and that from the base RTL only at the state, ``resp_q``,
+   ``error_q`` and ``rdata_q`` registers. Sign-off's equivalence check then
+   proves each edited netlist against the new one. The two netlists cannot be
+   compared gate for gate, because ABC maps the whole top again, and the cones
+   of 3,878 of the 6,675 registers differ in structure even with buffers
+   left out (``cones.py diff``).
+3. flow/common/cones.py takes the fan-in cone of each changed register and
+   output port from the new netlist, back to register outputs and input ports,
+   which are found in the released database by name. An input port is joined
+   behind the port buffer that the flow put there. The cones hold 185
+   gates.
+4. flow/common/functional_eco.tcl creates these gates and nets in the
+   revision's final database, named ``eco2_cell_*`` and ``eco2_net_*``. It
+   connects each changed register's D pin to its new cone. Each changed output
+   port is reached through the port buffer that the flow put ahead of it, and
+   the input of that buffer is moved to the port's new cone. Every gate that
+   then drives nothing is removed, level by level, from the old nets on, and
+   the sweep stops at any flop, clock gate, macro or cell that is not a logic
+   gate.
 5. Each new gate is placed at the mean of the pins that it shares a net with,
    and the filler cells within 0.8 um of that place, in its row and the rows
    on either side, are removed. With every other cell locked, the legalizer
-   moves only the new gates, and filler cells then close the gaps.
+   moves only the new gates, and filler cells named ``ECO2_FILLER_*`` then
+   close the gaps.
 6. Every net whose pins changed is stripped of its wires and routed again, on
    an incremental global route. Every other wire is fixed for the detailed
    router, which takes up a kept net only where it has a guide. The kept
@@ -808,31 +833,23 @@ The ECO follows the steps below. ``make eco1`` runs them for both revisions.
    net and runs the step again with it free too, as the ECO rounds of the
    narrow top do.
 7. The final stage of the revisions (flow/common/final.tcl) writes the filled
-   database, the netlist, the DEF and the GDS. Sign-off extracts the wires.
+   database, the netlist, the DEF and the GDS.
+   flow/common/functional_eco_report.tcl then extracts the wires and reports
+   the timing for the correlation with sign-off, which extracts the wires
+   again.
 
 The cell layers change under the new gates and the refilled gaps, and the
-signal layers change along the nets routed again. The figures below were
-derived from the patch and each revision's released database before the
-layout run, by the same script in plan mode (``make hoorn_tag_eco1-plan`` and
-``make hoorn_tag_narrow_eco1-plan``), which edits the netlist and legalizes the
-new cells but routes nothing. They are the ECO configurations' goals, with no
-old cell moved. The nets that may be routed again are the nets whose pins
-change, the nets removed with the old gates and the neighbour nets.
-
-.. table:: ECO 1 figures derived from the patch
-
-   ====================================  ==========  ==========
-   Figure                                Wide        Narrow
-   ====================================  ==========  ==========
-   Registers rewired                     37          37
-   Cells added                           179         179
-   Cells removed                         86          86
-   Nets whose pins change                318         318
-   Nets removed                          86          86
-   Neighbour nets                        824         840
-   Nets that may be routed again         1,228       1,244
-   Cells moved                           0           0
-   ====================================  ==========  ==========
+signal layers change along the nets routed again. The ECO configurations'
+goals are derived from the patches and each revision's released database
+before the layout run, by the same script in plan mode (``make
+hoorn_tag_eco2-plan`` and ``make hoorn_tag_narrow_eco2-plan``), which edits the
+netlist and legalizes the new cells but routes nothing. scripts/eco_frozen.py
+then writes the removed gates into each configuration's ``[frozen]`` table
+and the cells removed and the nets that may be routed again into its goals.
+The nets that may be routed again are the nets whose pins change, the nets
+removed with the old gates and the neighbour nets. No old cell may move, and
+the cells added are the 185 gates of the cones. The plan has not yet run on
+the released databases.
 
 7  Power
 ========
@@ -961,7 +978,7 @@ The following weaknesses are known and not yet answered:
 - On the base revisions ``STATUS.INIT_BUSY`` cannot be read as 1, because every
   register access during the walk is answered with ERROR. Software learns that
   the walk has ended from the first read that ends OKAY (interface.rst, section
-  4.3). The ECO 1 revisions answer a read of ``STATUS`` during the walk
+  4.3). The ECO 2 revisions answer a read of ``STATUS`` during the walk
   (section 6.9).
 - The top bench alone catches 25 of 30 drawn partition mutants
   (runs/mutants_2.rst). The others change the partition only under a

@@ -21,7 +21,9 @@ changes were made, as doc/plan.rst section 7 lists:
 - M8 and M9 carry 1.92 um straps at a 6.0 um pair pitch, the densest mesh
   within the kit's 2.0 um maximum width and 1.0 um wide-wire spacing.
 - The bumps stand on a 35 um checkerboard, 20 for each rail, fed at 220 VDD
-  and 212 VSS points under their 16 um pads.
+  and 212 VSS points under their 16 um pads. This changed the bump pitch
+  from 50 um to 35 um (``bump_pitch``). On the first layout each rail had a
+  50 um grid of its own, with the VSS grid offset by half a pitch.
 
 Section 4 gives the drop that sign-off measured on this layout.
 

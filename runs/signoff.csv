@@ -77,7 +77,7 @@ tag_bank,excepted_endpoints,0
 tag_bank,exceptions,2
 tag_bank,hold_slack_ns,0.014791
 tag_bank,period_ns,1.111
-tag_bank,power_mw,30.9586
+tag_bank,power_mw,30.1467
 tag_bank,setup_slack_ns,0.016464
 tag_bank,synth_cells,16729
 tag_bank,timed_endpoints,17154

@@ -19,63 +19,68 @@ doc/images/tag_bank_route.png.
 
 ## Status
 
-Release 1.3, tagged `v1.3`, adds functional ECO 1 to both top revisions: during the walk
-after a core reset, a read of `STATUS` ends OKAY and returns `INIT_BUSY` 1
-(doc/interface.rst, section 4.4). The ECO is a patch in eco/ on a copy of the
-frozen RTL and a scripted stage on each revision's released final database
-(doc/plan.rst, section 6.9), so release 1.2's RTL and databases are unchanged.
-Its scripts change only in the stamp and net-lookup items under Open, which
-change no command, and no clean rebuild has been run since. The ECO figures below
-come from
-runs/hoorn_tag_eco1_layout_1.rst, and its bench from
-runs/hoorn_tag_eco1_bench_1.rst.
+The design to be delivered is two revisions, `hoorn_tag_eco2` (wide) and
+`hoorn_tag_narrow_eco2` (narrow). Each is functional ECO 2 on the released
+final database of its base revision, `hoorn_tag` or `hoorn_tag_narrow` of
+release 1.2. ECO 2 changes only the AHB-Lite bridge. During the walk after a
+core reset a read of `STATUS` ends OKAY and returns `INIT_BUSY` 1
+(doc/interface.rst, section 4.4). During a fabric reset `ahb_hreadyout` stays
+high while no data phase of the block is open, and an ERROR response already
+begun is completed (section 5.4). The changes are the patches eco/eco1_*.patch
+and eco/eco2_*.patch to the RTL and the bench, applied to a copy of the frozen
+sources, and a scripted stage on each base revision's final database
+(doc/plan.rst, section 6.9). Release 1.2's RTL and scripts are unchanged, and
+the base revisions are still built and signed off as the ECO's start
+databases, but no longer handed off.
 
-- `hoorn_tag_eco1` (wide revision with ECO 1) gives SIGNOFF PASS with
-  `--release`, 32 checks passed: setup +8.2 ps at SS, hold
-  +10.8 ps at FF, worst slew 315.9 ps, IR drop 1.39% VDD, 1.57% VSS, 0 router
-  violations. The ECO added 179 cells and removed 86, moved and resized
-  none, and routed again 420 nets (goals derived before the run: 179, 86,
-  0 and 1,228).
-- `hoorn_tag_narrow_eco1` (narrow revision with ECO 1) gives SIGNOFF PASS
-  with `--release`, 32 checks passed: setup +9.7 ps at SS,
-  hold +11.3 ps at FF, worst slew 311.9 ps, IR drop 1.85% VDD, 1.50% VSS, 0
-  router violations. The ECO added 179 cells and removed 86, moved and
-  resized none, and routed again 420 nets (goals 179, 86, 0 and
-  1,244).
-- Both ECO revisions pass their own checks: flat timing of both levels
-  (wide setup +3 ps, hold +31 ps at SS and +11 ps at FF; narrow setup
-  +10 ps, hold +30 ps at SS and +12 ps at FF; insertion at most 407.7 ps at
-  SS with skew at most 39.9 ps), scan shift through all 25 chains, the SLVT
-  share (3.05% wide, 3.40% narrow), the floorplan, scan and region targets, the ECO
-  correlation within 5 ps and the pin lists (350 pins unchanged, 96 east pins
-  moved 27.054 um).
-- `make handoff` wrote the 18 views of each ECO revision (556 s wide, 681 s
-  narrow), which replace the base revisions' views (doc/integration.rst,
-  section 9.1).
-- No clean `make signoff` of all five configurations has run yet. The ECO
-  stages and sign-off runs above ran in a build that held release 1.2's
-  databases of runs/make_signoff_9.rst.
+ECO 2 has not been laid out yet, so neither ECO 2 revision is signed off and
+no hand-off views of them exist. What has run is listed below.
 
-Release 1.2 (tag `v1.2`) is unchanged. Every figure of the base revisions
-below comes from one `make signoff` from a clean checkout at commit
-`e3fc5ce`, which built the partition and both top revisions from RTL and
-signed off all three: 23 of 23 steps passed in 17,451 s
-(runs/make_signoff_9.rst). Since release 1.1 the narrow
+- The ECO 2 bench (eco/eco2_bench.patch) fails on ECO 1's RTL at its first
+  idle fabric reset and passes on the patched RTL. Sign-off's function checks
+  of `hoorn_tag_eco2` pass: bench 16 of 16, coverage 100% of lines and
+  branches, mutants 100% and 90% in control logic
+  (runs/hoorn_tag_eco2_bench_1.rst).
+- The ECO's patched netlist and its cones are built (`make
+  hoorn_tag_eco2-cones`: 37 registers, 2 output ports, 185 gates), and the
+  ECO script's plan mode was run once on the wide top's global placement as
+  a test of the new port rewiring. The plan on the released final databases,
+  the ECO stage and its sign-off have not run.
+- Static IR drop is now judged at SS, 0.63 V, 100 C, as the locked limits
+  set it, with the 35 um bump grid of doc/integration.rst, section 7.
+  `tag_bank` passes at SS (runs/make_signoff_10.rst). The top revisions have
+  not been judged at SS.
+
+The ECO 1 revisions of release 1.3 (`hoorn_tag_eco1`, `hoorn_tag_narrow_eco1`)
+are superseded and are no longer built, signed off or handed off. ECO 1's own
+files (registers list, level setups, sign-off configurations and design file)
+are kept in eco/eco1/, outside the build and CI, and run at commit `6335b5f`,
+where they stood under flow/, signoff/ and designs/.
+
+Release 1.2 (tag `v1.2`) is unchanged, and its two top revisions are the
+ECO's start databases. Every figure of the base revisions below comes from
+one `make signoff` from a clean checkout at commit `e3fc5ce`, which built the
+partition and both top revisions from RTL and signed off all three, with the
+drop judged at TT: 23 of 23 steps passed in 17,451 s
+(runs/make_signoff_9.rst). The partition's figures of the drop and the power
+come from its sign-off at SS in runs/make_signoff_10.rst. Since release 1.1 the narrow
 revision's power grid keeps the top's supply stripes out of a 0.6 um band
 along the partitions' side edges, and its flow routes again, after the ECO,
 the nets that the router or the slew limit left behind
 (runs/hoorn_tag_narrow_pdn_1.rst). The RTL is frozen at commit `d604557`
 (runs/rtl_freeze.rst).
 
-- `tag_bank` gives SIGNOFF PASS with `--release`, 29 checks passed. Its own
+- `tag_bank` gives SIGNOFF PASS with `--release`, 29 checks passed, with the
+  drop judged at SS (runs/make_signoff_10.rst). Its own
   bench is its design bench, with a workload matched to one bank of the top's
   (runs/tag_bank_workload.rst).
-- `hoorn_tag` (wide revision) gives SIGNOFF PASS with `--release`, 31
+- `hoorn_tag` (wide base revision) gives SIGNOFF PASS with `--release`, 31
   checks passed.
-- `hoorn_tag_narrow` (narrow revision) gives SIGNOFF PASS with
+- `hoorn_tag_narrow` (narrow base revision) gives SIGNOFF PASS with
   `--release`, 32 checks passed. Its router left 0 violations; setup is
   +9.7 ps at SS, hold +25.9 ps at SS and +11.9 ps at FF, the worst slew
-  311.9 ps at SS (0 pins over 320 ps), IR drop 1.85% VDD and 1.50% VSS. Its
+  311.9 ps at SS (0 pins over 320 ps), IR drop 1.85% VDD and 1.50% VSS at TT
+  with the 35 um bump grid. Its
   own checks pass: scan shift through all 25 chains, the SLVT share (3.39%),
   the floorplan and scan targets with its regions, the pin lists and the
   ECO correlation (every worst path within 5 ps of sign-off). Flat timing
@@ -112,32 +117,28 @@ the nets that the router or the slew limit left behind
   check-pin-lists`: it passes, with 350 west, north and south pins
   unchanged and 96 east pins moved 27.054 um west in the same order and
   spacing.
-- `make handoff` writes the 18 hand-off views of each revision (GDS, LEF,
-  Liberty models and SPEF at SS, FF and TT, SDC by mode and corner, netlist,
-  pin list) from its final database and its release run's extraction;
-  doc/integration.rst gives what the integration owner needs of each.
 
 Open:
 
-- No clean `make signoff` of the five configurations with ECO 1 has run, so
-  the run time of one is estimated only: about 6 hours with the ECO stages
-  and their sign-off beside the base revisions' (four steps side by side).
+- ECO 2 is not laid out, and neither ECO 2 revision nor the base top
+  revisions have been signed off with the drop judged at SS. On the machine
+  of runs/make_signoff_10.rst the partition's routing and ECO stages took
+  2.5 and 2.0 times as long as in runs/make_signoff_9.rst, so the narrow base
+  revision alone, 187 minutes there, would take longer than the time that
+  run had. No clean `make signoff` of the five configurations with ECO 2 has
+  run, so its time is not known.
 - The narrow top's power grid leaves a stub of the cut M5 pair in
   `u_bank2`'s corner margin (x = 99.49 to 99.80 um, from y = 78.28 um),
   where the router left a spacing violation in two repair rounds out of
-  three; the third cleared it. No ECO 1 route met it.
+  three; the third cleared it.
 - The ECO's `repair_design` still estimates each net that it examines from
   placement; the routing repair after it finds the nets that then miss the
   slew limit on their extracted wires and routes them again.
 - The narrow top's worst setup path closes through the ECO's SLVT swap
   step.
-- ECO 1 moved 13 (wide) and 16 (narrow) kept signal nets beside its new
-  cells, all counted before the run as neighbours. On the wide revision the
-  router also wrote back seven `clk_core` trunk and branch nets with the same
-  shapes and without TAPER flags on a few vias.
-- One mutant of the ECO logic would survive if drawn (`state == LOAD` held
-  at 1 in `busy_reply`), since the outcome it changes is one that section 4.4
-  allows either way (doc/plan.rst, section 8.3).
+- One mutant of the `STATUS` logic would survive if drawn (`state == LOAD`
+  held at 1 in `busy_reply`), since the outcome it changes is one that
+  section 4.4 allows either way (doc/plan.rst, section 8.3).
 - The routing repair's stamp now covers `DRC_ROUNDS` and the ECO's covers
   `ECO_ROUNDS`, and the ECO finds a router-report net renamed with `_net`.
   These change the stamps of the ECO stages of all three levels and of the
@@ -147,10 +148,11 @@ Open:
   narrow top's was not checked (runs/rebuild_check_3.rst).
 
 The table below compares the specification's targets with the measured
-results. Unless it says otherwise, a figure comes from
+results of the partition and the base revisions, which are the ECO's start
+databases. Unless it says otherwise, a figure comes from
 runs/make_signoff_9.rst.
 
-| Target | Limit | Wide | Narrow | Source |
+| Target | Limit | Wide base | Narrow base | Source |
 |---|---|---|---|---|
 | Lookups per cycle, hashed IDs | at least 3.0 | 3.364 | same RTL | bench `+test=workload`, seed 1, in the sign-off run |
 | Hit rate of that workload | at least 70% | 73.1% | same RTL | bench `+test=workload` |
@@ -165,8 +167,8 @@ runs/make_signoff_9.rst.
 | Core insertion from the corner pin, every flop of both levels | 595 ps | 358.7 to 397.3 ps at SS (mean 378.5), 19,660 flops | 367.8 to 407.7 ps at SS (mean 381.2), 19,660 flops | same |
 | Core skew, every flop of both levels | 100 ps | 38.6 ps at SS | 39.9 ps at SS | same |
 | Slew at SS, top | 320 ps | 315.9 ps worst | 311.9 ps worst | `signoff run signoff/LEVEL.toml --release` |
-| Static IR drop, tag_bank | 1% | 0.67% | same partition | `signoff run signoff/tag_bank.toml --release` |
-| Static IR drop, top with partitions | 2% (3% in all) | 1.39% VDD, 1.57% VSS | 1.85% VDD, 1.50% VSS | `signoff run signoff/LEVEL.toml --release` |
+| Static IR drop, tag_bank, at SS 0.63 V | 1% | 0.65% VDD, 0.73% VSS, fed at its M6 pins (runs/make_signoff_10.rst) | same partition | `signoff run signoff/tag_bank.toml --release` |
+| Static IR drop, top with partitions, at SS 0.63 V, 35 um bump grid | 2% (3% in all) | not judged at SS; 1.39% VDD, 1.57% VSS at TT 0.70 V | not judged at SS; 1.85% VDD, 1.50% VSS at TT 0.70 V | `signoff run signoff/LEVEL.toml --release` |
 | DRC, LVS (kit deck and trace) | clean | 0 and clean, both levels | 0 router violations, deck 0, LVS clean | same |
 | Partition utilization at start | 52% | 52% sized, 62.0% final | same partition | runs/tag_bank_signoff_1.rst |
 | Partition aspect | at most 1.4:1 | 1.40:1 (core 95.1 x 68.0 um) | same partition | `make tag_bank-floorplan` |
@@ -177,24 +179,8 @@ runs/make_signoff_9.rst.
 | Coverage, lines and branches | 90% | 100%, both levels | same RTL | `signoff run --only coverage` |
 | Mutants caught, all / control | 85% / 70% | 100% / 90% top, 100% / 95% partition by its own bench | same RTL | `signoff run --release`, runs/mutants_2.rst |
 
-The ECO 1 revisions are held to the same targets. The rows below are the ones
-that the ECO can move; every other figure is the one of its base revision,
-since the ECO changes no port, pin, outline, macro, power grid or clock tree.
-The figures come from runs/hoorn_tag_eco1_layout_1.rst.
-
-| Target | Limit | Wide ECO 1 | Narrow ECO 1 | Source |
-|---|---|---|---|---|
-| Setup slack at SS, top | 0 ps | +8.2 ps | +9.7 ps | `signoff run signoff/LEVEL_eco1.toml --release` |
-| Hold slack, top | 0 ps | +10.8 ps (FF), +31.0 ps (SS) | +11.3 ps (FF), +31.4 ps (SS) | same |
-| Setup and hold, both levels flat | 0 ps | setup +3 ps, hold +31 ps (SS) and +11 ps (FF) | setup +10 ps, hold +30 ps (SS) and +12 ps (FF) | `make check-flat-timing-LEVEL_eco1` |
-| Core insertion and skew, every flop of both levels | 595 ps, 100 ps | 359.8 to 398.4 ps at SS, skew 38.6 ps (FF 222.7 to 257.9 ps, skew 35.3 ps), 19,660 flops | 367.9 to 407.7 ps at SS, skew 39.9 ps (FF 222.3 to 253.2 ps, skew 30.8 ps), 19,660 flops | same |
-| Slew at SS, top | 320 ps | 315.9 ps | 311.9 ps | `signoff run signoff/LEVEL_eco1.toml --release` |
-| Static IR drop, top with partitions | 2% (3% in all) | 1.39% VDD, 1.57% VSS | 1.85% VDD, 1.50% VSS | same |
-| DRC, LVS | clean | 0, clean | 0, clean | same |
-| SLVT share of cells | at most 25% | 3.05% | 3.40% | `make check-slvt-LEVEL_eco1 SLVT_STAGE=final` |
-| Cells moved, added, removed | 0, 179, 86 (plan) | 0, 179, 86 | 0, 179, 86 | `signoff run signoff/LEVEL_eco1.toml --release`, goals |
-| Nets routed again | 1,228 and 1,244 (plan) | 420 | 420 | same |
-| Coverage, mutants caught | 90%; 85% / 70% | 100%; 100% / 90% | same RTL | `signoff run --release`, runs/hoorn_tag_eco1_bench_1.rst |
+The ECO 2 revisions are held to the same targets. They have no figures of
+their own yet, since their layout has not run.
 
 Figures that rest on the register-file macro's typical-only timing and power
 views are estimates.
@@ -214,25 +200,24 @@ The test command that CI runs is
 
     bash .ci/run
 
-It runs `signoff` on both levels and both ECO 1 configurations for lock,
+It runs `signoff` on both levels and both ECO 2 configurations for lock,
 design, bench, mutants and coverage,
 takes `tag_bank` through global placement, runs the early sign-off of both
 levels, holds the placed partition to the floorplan targets and runs the
 project's own checks with their self-tests. `make signoff` rebuilds both levels
-and both top revisions to GDS from a clean checkout, runs ECO 1 on each
+and both top revisions to GDS from a clean checkout, runs ECO 2 on each
 revision's final database, and runs the whole sign-off of all five
 configurations, every own check and the pin-list comparisons, up to four
 steps side by side as their inputs allow. Each level's sign-off step runs
 `signoff --record` and then `signoff --release`. It runs outside CI: in
-runs/make_signoff_9.rst, before ECO 1, it took 17,451 s (4 h 51 min) with 8
-threads a stage on 15 cores: 39 minutes for the partition, then the two top
+runs/make_signoff_9.rst, which built the base revisions alone, it took
+17,451 s (4 h 51 min) with 8 threads a stage on 15 cores: 39 minutes for the partition, then the two top
 revisions side by side (87 minutes for the wide one to GDS, 187 for the
 narrow one, whose ECO and routing repair take 117 of them) and the sign-off
 runs, 17 minutes for the partition and 58 to 60 minutes for each top (record
-and release). ECO 1 adds 16 to 30 minutes a revision and two sign-off steps
-of about 80 minutes each (runs/hoorn_tag_eco1_layout_1.rst). `make handoff`
-then writes the hand-off views of all four revisions (560 and 610 s for the
-base revisions in runs/make_signoff_9.rst).
+and release). The ECO 2 stages and their sign-off steps come on top, and
+have not run. `make handoff` then writes the hand-off views of the two ECO 2
+revisions.
 
 The project's own checks stand in for the targets that `signoff` does not
 measure: flat timing with insertion and skew over every flop of both levels, a
@@ -258,10 +243,10 @@ The main make targets are listed below.
 | `make hoorn_tag_narrow-drc` | the narrow top's routing repair after the ECO: the nets of the last router report and those with a pin over the slew limit on the extracted wires, routed again on new global routes kept out of a corridor beside the partitions' spine-facing edges, their corner margins and their outer margins, up to three rounds (flow/common/drc.tcl); the final stage reads its database |
 | `make hoorn_tag_narrow-grt-table` | the narrow top judged on the global route of its tree stage: overflow, detours, regions, timing and the nets over 290 ps |
 | `make check-pin-lists`, `-selftest` | pin lists of both revisions from their final databases, compared |
-| `make handoff`, `handoff-LEVEL` | hand-off views of each revision from its final database |
-| `make eco1`, `hoorn_tag_eco1-sources`, `-synth`, `-cones` | ECO 1: the patched copy of the sources, its netlist, and the cones of the changed registers |
-| `make LEVEL_eco1-plan`, `-eco1`, `-final` | the ECO's figures before the run, the ECO stage on the revision's final database, and its final stage (`hoorn_tag_eco1`, `hoorn_tag_narrow_eco1`) |
-| `make check-*-LEVEL_eco1`, `check-pin-lists-eco1` | the own checks of the ECO revisions |
+| `make handoff`, `handoff-LEVEL` | hand-off views of each ECO 2 revision from its final database |
+| `make eco2`, `hoorn_tag_eco2-sources`, `-synth`, `-cones` | ECO 2: the patched copy of the sources, its netlist, and the cones of the changed registers and output ports |
+| `make LEVEL_eco2-plan`, `-eco2`, `-final` | the ECO's figures before the run, the ECO stage on the revision's final database, and its final stage (`hoorn_tag_eco2`, `hoorn_tag_narrow_eco2`) |
+| `make check-*-LEVEL_eco2`, `check-pin-lists-eco2` | the own checks of the ECO revisions |
 
 `build/` holds every result and is never committed. A stage reruns when the
 content of its inputs changes.
@@ -271,7 +256,7 @@ content of its inputs changes.
 | Path | Content |
 |---|---|
 | `rtl/` | RTL, one module per file; `rtl/models/` the register-file macro model |
-| `eco/` | ECO 1's patches to the RTL and the top bench, applied to a copy |
+| `eco/` | the patches of ECO 2 to the RTL and the top bench, applied to a copy; `eco/eco1/` the superseded ECO 1 revisions' own files, which run at commit `6335b5f` |
 | `tb/` | self-checking top and partition testbenches, reference model, and the port counter that matched the partition's workload to the top's |
 | `model/` | Murphi models of the protocol and the bank pipeline |
 | `constraints/` | SDC by level and mode |
