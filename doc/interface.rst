@@ -595,7 +595,8 @@ misaligned or not a word, or when a fabric reset abandons it (section 5.4).
      - the value the core read
    * - in progress when a core reset alone starts, with core busy seen first
      - ``INIT_BUSY`` 1, other fields 0
-   * - first address phase after a fabric reset alone that ends during the walk
+   * - first address phase taken after the R4 edge of a fabric reset alone
+       that ends during the walk
      - ``INIT_BUSY`` 1, other fields 0
 
 A testbench that cannot place the reset's A4 edge exactly accepts, for a read

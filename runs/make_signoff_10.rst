@@ -75,8 +75,38 @@ the four-state reset simulation.
 
 The wide top's stages ran from its floorplan: synthesis 51 s, floorplan
 130 s, bumps 1 s, global placement 451 s, placement 165 s, scan 173 s, tree
-805 s and global routing 487 s. Routing and the ECO were still running when
-this record was written, so the wide top has no sign-off at SS here.
+805 s, global routing 487 s and routing 2,752 s (1,254 s in
+runs/rebuild_check_1.rst). The ECO stage was still running when this record
+was written, so the wide top has no sign-off at SS here.
+
+To see the drop at SS before the final database, sign-off's ``power`` and
+``ir`` checks were run on the routed database (``route.odb``, before the ECO
+stage) through a configuration of the same content with only that database
+named, outside the repository. The ECO stage adds and resizes a few hundred
+cells, so these are estimates for the final database. A second run fed the
+same database from a 30 um bump grid, written by the bump script with that
+pitch.
+
+=====================  =====================  =====================
+Figure at SS           35 um bumps            30 um bumps
+=====================  =====================  =====================
+Power                  159.6 mW               159.6 mW
+Feed points VDD, VSS   220, 212               184, 264
+Drop VDD               10.5 mV, 1.67%         10.9 mV, 1.74%
+Drop VSS               11.9 mV, 1.88%         10.6 mV, 1.68%
+=====================  =====================  =====================
+
+The worst nodes of both rails are the partitions' supply pins (``u_bank3``
+and ``u_bank1`` at 10.5 and 11.9 mV), then the four miss-list macros (9.1 to
+10.1 mV). Against release 1.2's drop at TT (9.76 mV, 1.39% VDD and 11.0 mV,
+1.57% VSS) both rails read 1.2 times the percentage, about the factor
+(0.70/0.63)^2 that the same power at the lower supply gives. The narrow top
+drops 1.85% on VDD at TT at a miss-list macro, so at SS it would read about
+2.2%, over the top's 2% share, while its VSS would read about 1.8%. The
+smaller bump pitch moves the drop between the rails with the feed points that
+fall on each rail's M9 straps rather than lowering both, so the bump grid is
+not the remedy. The narrow top's grid around the miss list is to be changed in
+the layout run of ECO 2.
 
 3  Run time on this machine
 ===========================

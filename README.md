@@ -49,7 +49,11 @@ no hand-off views of them exist. What has run is listed below.
 - Static IR drop is now judged at SS, 0.63 V, 100 C, as the locked limits
   set it, with the 35 um bump grid of doc/integration.rst, section 7.
   `tag_bank` passes at SS (runs/make_signoff_10.rst). The top revisions have
-  not been judged at SS.
+  not been signed off at SS. On the wide top's routed database before its ECO
+  stage, sign-off's drop check at SS reads 1.67% on VDD and 1.88% on VSS
+  against the top's 2%. From its 1.85% at TT, the narrow top's VDD drop at SS
+  would be about 2.2%, a miss, which a 30 um bump grid does not cure (same
+  record).
 
 The ECO 1 revisions of release 1.3 (`hoorn_tag_eco1`, `hoorn_tag_narrow_eco1`)
 are superseded and are no longer built, signed off or handed off. ECO 1's own
@@ -120,6 +124,9 @@ the nets that the router or the slew limit left behind
 
 Open:
 
+- The narrow top's VDD drop at SS is expected at about 2.2% (at a miss-list
+  macro at TT), over the top's 2% share. Its grid is to change in the layout
+  run of ECO 2, which has not run.
 - ECO 2 is not laid out, and neither ECO 2 revision nor the base top
   revisions have been signed off with the drop judged at SS. On the machine
   of runs/make_signoff_10.rst the partition's routing and ECO stages took
