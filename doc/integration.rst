@@ -13,8 +13,10 @@ of release 1.2, ``hoorn_tag`` or ``hoorn_tag_narrow``, with functional ECO 2
 (section 9.1). The figures of the base revisions come from the sign-off runs
 and own checks of one ``make signoff`` from a clean checkout at commit
 ``e3fc5ce``, which built the partition and both base revisions
-(runs/make_signoff_9.rst). Both base revisions give SIGNOFF PASS with
-``--release``. The results of the ECO 2 revisions are given in section 9.1.
+(runs/make_signoff_9.rst). Both base revisions gave SIGNOFF PASS with
+``--release`` there, with the static drop judged at TT. With the drop judged at
+SS, as the limits now set it, no top revision has been signed off (section 7),
+and the ECO 2 revisions have not been laid out (section 9.1).
 
 
 1  Outline

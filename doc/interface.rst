@@ -14,8 +14,8 @@ The block is delivered as two revisions, ``hoorn_tag_eco2`` (wide) and
 ``hoorn_tag`` or ``hoorn_tag_narrow``, with functional ECO 2, which changes
 only the AHB-Lite bridge. The bridge answers a read of ``STATUS`` during the
 walk (section 4.4), and during a fabric reset it stalls the bus only for a data
-phase of its own (section 5.4). Everything else in this document holds for the base and the ECO 2 revisions
-alike.
+phase of its own (section 5.4). Everything else in this document holds for
+the base and the ECO 2 revisions alike.
 
 
 1  Ports

@@ -78,10 +78,12 @@ the nets that the router or the slew limit left behind
   drop judged at SS (runs/make_signoff_10.rst). Its own
   bench is its design bench, with a workload matched to one bank of the top's
   (runs/tag_bank_workload.rst).
-- `hoorn_tag` (wide base revision) gives SIGNOFF PASS with `--release`, 31
-  checks passed.
-- `hoorn_tag_narrow` (narrow base revision) gives SIGNOFF PASS with
-  `--release`, 32 checks passed. Its router left 0 violations; setup is
+- `hoorn_tag` (wide base revision) gave SIGNOFF PASS with `--release`, 31
+  checks passed, with the drop judged at TT. It has not been signed off with
+  the drop at SS.
+- `hoorn_tag_narrow` (narrow base revision) gave SIGNOFF PASS with
+  `--release`, 32 checks passed, with the drop judged at TT. It has not been
+  signed off with the drop at SS. Its router left 0 violations; setup is
   +9.7 ps at SS, hold +25.9 ps at SS and +11.9 ps at FF, the worst slew
   311.9 ps at SS (0 pins over 320 ps), IR drop 1.85% VDD and 1.50% VSS at TT
   with the 35 um bump grid. Its
