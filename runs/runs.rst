@@ -106,4 +106,5 @@ Dec 27     eco1 nar.  flat         +10        0          +12 FF    n/a       n/a
 Dec 27     eco1       bench        n/a        n/a        n/a       n/a       n/a    n/a                hoorn_tag_eco1_bench_1.rst
 Dec 27     tag_bank   signoff SS   +16.5      0          +14.8 FF  0         0      97.3 x 70.2 um     make_signoff_10.rst
 Dec 27     eco2       bench        n/a        n/a        n/a       n/a       n/a    n/a                hoorn_tag_eco2_bench_1.rst
+Dec 27     eco2       eco trial    n/a        n/a        n/a       n/a       0      270.5 x 160.7 um   hoorn_tag_eco2_trial_1.rst
 =========  =========  ===========  =========  =========  ========  ========  =====  =================  ===============================

@@ -42,10 +42,13 @@ no hand-off views of them exist. What has run is listed below.
   branches, mutants 100% and 90% in control logic
   (runs/hoorn_tag_eco2_bench_1.rst).
 - The ECO's patched netlist and its cones are built (`make
-  hoorn_tag_eco2-cones`: 37 registers, 2 output ports, 185 gates), and the
-  ECO script's plan mode was run once on the wide top's global placement as
-  a test of the new port rewiring. The plan on the released final databases,
-  the ECO stage and its sign-off have not run.
+  hoorn_tag_eco2-cones`: 37 registers, 2 output ports, 185 gates). The ECO
+  stage's script was tried once on the wide top's routed database, in place
+  of its final database, which was not built in time: 185 cells added, 89
+  removed, none moved, 326 nets routed again with 0 router violations, and
+  sign-off's equivalence and frozen checks pass on the result
+  (runs/hoorn_tag_eco2_trial_1.rst). The plan on the released final
+  databases, the ECO stages and their sign-off have not run.
 - Static IR drop is now judged at SS, 0.63 V, 100 C, as the locked limits
   set it, with the 35 um bump grid of doc/integration.rst, section 7.
   `tag_bank` passes at SS (runs/make_signoff_10.rst). The top revisions have
