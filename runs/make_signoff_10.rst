@@ -76,8 +76,11 @@ the four-state reset simulation.
 The wide top's stages ran from its floorplan: synthesis 51 s, floorplan
 130 s, bumps 1 s, global placement 451 s, placement 165 s, scan 173 s, tree
 805 s, global routing 487 s and routing 2,752 s (1,254 s in
-runs/rebuild_check_1.rst). The ECO stage was still running when this record
-was written, so the wide top has no sign-off at SS here.
+runs/rebuild_check_1.rst). The ECO stage's first round added 122 cells and
+changed 261 nets with 0 router violations, as in the builds of
+runs/rebuild_check_2.rst, in 36 minutes, and its second round was still
+running after 47 minutes when this record was written, so the wide top has no
+final database and no sign-off at SS here.
 
 To see the drop at SS before the final database, sign-off's ``power`` and
 ``ir`` checks were run on the routed database (``route.odb``, before the ECO
