@@ -55,8 +55,9 @@ no hand-off views of them exist. What has run is listed below.
   not been signed off at SS. On the wide top's routed database before its ECO
   stage, sign-off's drop check at SS reads 1.67% on VDD and 1.88% on VSS
   against the top's 2%. From its 1.85% at TT, the narrow top's VDD drop at SS
-  would be about 2.2%, a miss, which a 30 um bump grid does not cure (same
-  record).
+  would be about 2.2%, a miss. A 30 um bump grid, tried on the wide top,
+  lowered its worse rail by only 0.14 points, so the bump grid is not the
+  remedy (same record).
 
 The ECO 1 revisions of release 1.3 (`hoorn_tag_eco1`, `hoorn_tag_narrow_eco1`)
 are superseded and are no longer built, signed off or handed off. ECO 1's own
