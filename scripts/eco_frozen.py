@@ -24,11 +24,15 @@ def plan_figures(path):
     return figures
 
 
-def set_goal(text, figure, value):
+def set_goal(text, figure, value, after):
     pattern = re.compile(r'(\[\[goal\]\]\nfigure = "' + figure + r'"\nmax    = )\d+')
     if pattern.search(text):
         return pattern.sub(lambda match: match.group(1) + str(value), text)
-    return text.rstrip("\n") + f'\n\n[[goal]]\nfigure = "{figure}"\nmax    = {value}\n'
+    goal = f'\n[[goal]]\nfigure = "{figure}"\nmax    = {value}\n'
+    anchor = re.search(r'\[\[goal\]\]\nfigure = "' + after + r'"\nmax    = \d+\n', text)
+    if anchor is None:
+        return text.rstrip("\n") + "\n" + goal
+    return text[:anchor.end()] + goal + text[anchor.end():]
 
 
 def main(config, report_dir, prefix):
@@ -43,8 +47,8 @@ def main(config, report_dir, prefix):
                           text, count=1, flags=re.S)
     if count != 1:
         sys.exit(f"eco_frozen.py: no except list in {config}")
-    text = set_goal(text, "cells_removed", figures["Cells removed"])
-    text = set_goal(text, "nets_rerouted", figures["Nets that may be routed again"])
+    text = set_goal(text, "cells_removed", figures["Cells removed"], "cells_added")
+    text = set_goal(text, "nets_rerouted", figures["Nets that may be routed again"], "cells_removed")
 
     with open(config, "w") as target:
         target.write(text)
