@@ -239,7 +239,8 @@ Figure                          Wide                      Narrow
 Grid, columns by rows           8 by 5                    7 by 5
 First bump centre               x = 12.770, y = 10.325    x = 16.743, y = 10.325
 Bumps, VDD and VSS              40, 20 and 20             35, 18 and 17
-Static IR drop at SS (0.63 V)   not judged                not judged
+Static IR drop at SS (0.63 V)   1.67% VDD, 1.88% VSS      not judged
+                                (11.9 mV worst)
 Static IR drop at TT (0.70 V)   1.39% VDD, 1.57% VSS      1.85% VDD, 1.50% VSS (12.9 mV
                                 (11.0 mV worst)           worst)
 Power in the workload run       165.6 mW                  165.6 mW
@@ -250,8 +251,9 @@ bumps to the partitions' M6 straps and each partition 1% below them
 (plan.rst, section 5.4). The drop is judged at SS, 0.63 V and 100 C, where the
 top's 2% is 12.6 mV. Each drop figure holds at the corner that its row names and
 for the bumps above, on their 35 um grid with 16 um pads. A package with another
-bump grid gives other figures. No drop analysis of a top revision has been run
-at SS, so the table gives the top's figures at the typical corner only. The
+bump grid gives other figures. The wide figures at SS come from sign-off's
+power and drop checks alone on the wide base revision's final database, and
+the narrow revision has not been judged at SS (runs/make_signoff_10.rst). The
 partition's own drop at SS is 0.65% on VDD and 0.73% on VSS (4.6 mV worst),
 fed at its M6 pins (runs/make_signoff_10.rst). The drop is measured from the bumps,
 so any drop in the package and the bumps comes on top of it. Each register-file

@@ -76,19 +76,25 @@ the four-state reset simulation.
 The wide top's stages ran from its floorplan: synthesis 51 s, floorplan
 130 s, bumps 1 s, global placement 451 s, placement 165 s, scan 173 s, tree
 805 s, global routing 487 s and routing 2,752 s (1,254 s in
-runs/rebuild_check_1.rst). The ECO stage's first round added 122 cells and
-changed 261 nets with 0 router violations, as in the builds of
-runs/rebuild_check_2.rst, in 36 minutes, and its second round was still
-running after 47 minutes when this record was written, so the wide top has no
-final database and no sign-off at SS here.
+runs/rebuild_check_1.rst). The ECO stage took 6,516 s (3,090 s before). Its
+rounds added 122 cells and changed 261 nets, then 41 and 133, then none, as
+in the builds of runs/rebuild_check_2.rst, with 0 router violations. The
+final stage took 181 s, and the step's summary line was::
 
-To see the drop at SS before the final database, sign-off's ``power`` and
-``ir`` checks were run on the routed database (``route.odb``, before the ECO
+   make signoff: 0 of 9 steps failed, 9 ran, in 11825 s
+
+No whole sign-off run of the wide top was made, since it would not have ended
+within this run's time. Sign-off's ``power`` and ``ir`` checks alone were run
+on its final database (``--only power,ir``), and gave 159.6 mW and a drop at
+SS of 10.5 mV (1.67%) on VDD and 11.9 mV (1.88%) on VSS, both within the
+top's 2%.
+
+Before the final database was there, the same two checks were run on the
+routed database (``route.odb``, before the ECO
 stage) through a configuration of the same content with only that database
-named, outside the repository. The ECO stage adds and resizes a few hundred
-cells, so these are estimates for the final database. A second run fed the
-same database from a 30 um bump grid, written by the bump script with that
-pitch.
+named, outside the repository. They gave the same drop as the final
+database. A second run fed the routed database from a 30 um bump grid,
+written by the bump script with that pitch.
 
 =====================  =====================  =====================
 Figure at SS           35 um bumps            30 um bumps
@@ -120,5 +126,5 @@ routing and ECO stages, at 8 threads, 2.0 to 2.7 times. The narrow top's
 stages took 11,211 s in runs/make_signoff_9.rst, most of them in routing,
 ECO and routing repair, so here they would take about 7 hours after the
 partition's 1.6 hours, longer than this run had. The narrow top and both
-ECO 2 revisions were therefore not built, and none of the top
-configurations was signed off.
+ECO 2 revisions were therefore not built, and no whole sign-off run of a top
+configuration was made.

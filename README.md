@@ -52,9 +52,9 @@ no hand-off views of them exist. What has run is listed below.
 - Static IR drop is now judged at SS, 0.63 V, 100 C, as the locked limits
   set it, with the 35 um bump grid of doc/integration.rst, section 7.
   `tag_bank` passes at SS (runs/make_signoff_10.rst). The top revisions have
-  not been signed off at SS. On the wide top's routed database before its ECO
-  stage, sign-off's drop check at SS reads 1.67% on VDD and 1.88% on VSS
-  against the top's 2%. From its 1.85% at TT, the narrow top's VDD drop at SS
+  not been signed off at SS. On the wide base revision's final database,
+  rebuilt here, sign-off's power and drop checks alone read 1.67% on VDD and
+  1.88% on VSS at SS against the top's 2%. From its 1.85% at TT, the narrow top's VDD drop at SS
   would be about 2.2%, a miss. A 30 um bump grid, tried on the wide top,
   lowered its worse rail by only 0.14 points, so the bump grid is not the
   remedy (same record).
@@ -181,7 +181,7 @@ runs/make_signoff_9.rst.
 | Core skew, every flop of both levels | 100 ps | 38.6 ps at SS | 39.9 ps at SS | same |
 | Slew at SS, top | 320 ps | 315.9 ps worst | 311.9 ps worst | `signoff run signoff/LEVEL.toml --release` |
 | Static IR drop, tag_bank, at SS 0.63 V | 1% | 0.65% VDD, 0.73% VSS, fed at its M6 pins (runs/make_signoff_10.rst) | same partition | `signoff run signoff/tag_bank.toml --release` |
-| Static IR drop, top with partitions, at SS 0.63 V, 35 um bump grid | 2% (3% in all) | not judged at SS; 1.39% VDD, 1.57% VSS at TT 0.70 V | not judged at SS; 1.85% VDD, 1.50% VSS at TT 0.70 V | `signoff run signoff/LEVEL.toml --release` |
+| Static IR drop, top with partitions, at SS 0.63 V, 35 um bump grid | 2% (3% in all) | 1.67% VDD, 1.88% VSS at SS by the power and drop checks alone (runs/make_signoff_10.rst); 1.39% VDD, 1.57% VSS at TT 0.70 V | not judged at SS; 1.85% VDD, 1.50% VSS at TT 0.70 V | `signoff run signoff/LEVEL.toml --release` |
 | DRC, LVS (kit deck and trace) | clean | 0 and clean, both levels | 0 router violations, deck 0, LVS clean | same |
 | Partition utilization at start | 52% | 52% sized, 62.0% final | same partition | runs/tag_bank_signoff_1.rst |
 | Partition aspect | at most 1.4:1 | 1.40:1 (core 95.1 x 68.0 um) | same partition | `make tag_bank-floorplan` |
