@@ -1,6 +1,6 @@
-==================================================================
+====================================================================
 Partition and wide top from a clean build, drop judged at SS, Dec 27
-==================================================================
+====================================================================
 
 The locked limits of both levels now judge the static drop at SS
 (``[power] corner = "SS"``, 0.63 V, 100 C). The build folder of this machine
