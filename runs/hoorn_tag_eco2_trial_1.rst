@@ -53,3 +53,31 @@ Timing, routing, DRC, LVS and the drop were not checked on the trial
 database. The real ECO 2 run starts from each base revision's final
 database, whose figures will differ from these by the base ECO stage's
 cells.
+
+3  ECO 2 stage on the wide top's released database
+==================================================
+
+Once the wide top's final database was built (runs/make_signoff_10.rst),
+``make hoorn_tag_eco2-plan`` ran on it, scripts/eco_frozen.py wrote its 89
+removed gates and its goals into signoff/hoorn_tag_eco2.toml, and ``make
+hoorn_tag_eco2-final`` started, at 8 threads. The plan gave::
+
+   Registers and port buffers rewired         39
+   Cells added                               185
+   Cells removed                              89
+   Nets removed                               89
+   Nets changed                              326
+   Neighbour nets                            783
+   Nets that may be routed again            1198
+
+The stage's first attempt ended after 60 detailed-routing iterations with one
+violation, between a rerouted net and a kept one::
+
+   violation type: Lef58CutSpacingTable
+   	srcs: net:_00117_ net:scan_out[12]
+   	bbox = (93.5100, 4.0080) - (93.5280, 4.0320) on Layer V3
+
+It listed the two kept nets in reports/eco2_unlocked.txt and the stage
+started its second attempt with them free, as it is built to. That attempt
+was still running when this record was written, so the ECO 2 database of the
+wide revision, its final stage and its sign-off are not recorded here.
