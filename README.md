@@ -47,8 +47,12 @@ no hand-off views of them exist. What has run is listed below.
   of its final database, which was not built in time: 185 cells added, 89
   removed, none moved, 326 nets routed again with 0 router violations, and
   sign-off's equivalence and frozen checks pass on the result
-  (runs/hoorn_tag_eco2_trial_1.rst). The plan on the released final
-  databases, the ECO stages and their sign-off have not run.
+  (runs/hoorn_tag_eco2_trial_1.rst). The plan then ran on the wide top's
+  released final database (89 gates removed, 1,198 nets that may be routed
+  again, now in signoff/hoorn_tag_eco2.toml). The wide ECO 2 stage's first
+  attempt left one V3 cut-spacing violation against a kept scan net and its
+  second attempt had not ended. The narrow plan, both ECO 2 databases and
+  their sign-off have not run.
 - Static IR drop is now judged at SS, 0.63 V, 100 C, as the locked limits
   set it, with the 35 um bump grid of doc/integration.rst, section 7.
   `tag_bank` passes at SS (runs/make_signoff_10.rst). The top revisions have
