@@ -823,7 +823,11 @@ The ECO follows the steps below. ``make eco2`` runs them for both revisions.
    on either side, are removed. With every other cell locked, the legalizer
    moves only the new gates, and filler cells named ``ECO2_FILLER_*`` then
    close the gaps.
-6. Every net whose pins changed is stripped of its wires and routed again, on
+6. On the narrow revision only, the ECO also adds supply straps over the
+   miss-list macros (flow/hoorn_tag_narrow_eco2/grid.tcl, section 7). Each
+   signal net with an M5 wire or an M5 via enclosure within 0.1 um of a new
+   strap is stripped of its wires and routed again with the changed nets.
+7. Every net whose pins changed is stripped of its wires and routed again, on
    an incremental global route. Every other wire is fixed for the detailed
    router, which takes up a kept net only where it has a guide. The kept
    signal nets with a pin on a cell within 1 um of a new cell keep their
@@ -832,7 +836,7 @@ The ECO follows the steps below. ``make eco2`` runs them for both revisions.
    stop on a kept net's pin without an access point (DRT-1231), lists that
    net and runs the step again with it free too, as the ECO rounds of the
    narrow top do.
-7. The final stage of the revisions (flow/common/final.tcl) writes the filled
+8. The final stage of the revisions (flow/common/final.tcl) writes the filled
    database, the netlist, the DEF and the GDS.
    flow/common/functional_eco_report.tcl then extracts the wires and reports
    the timing for the correlation with sign-off, which extracts the wires
@@ -848,8 +852,10 @@ then writes the removed gates into each configuration's ``[frozen]`` table
 and the cells removed and the nets that may be routed again into its goals.
 The nets that may be routed again are the nets whose pins change, the nets
 removed with the old gates and the neighbour nets. No old cell may move, and
-the cells added are the 185 gates of the cones. The plan has not yet run on
-the released databases.
+the cells added are the 185 gates of the cones. On the narrow revision the
+signal nets moved off the new straps count among the nets whose pins change.
+The plan has run on the wide revision's released database and not yet on the
+narrow one's.
 
 7  Power
 ========
@@ -874,6 +880,16 @@ Each partition draws about 31 mW through its M6 straps, and the sign-off drop
 analysis reports its worst point at the centre of a partition's supply pins
 (u_bank0 at 50.7, 123.9 um on the first routed top). The M7 straps over a
 partition therefore stand four times as dense as over the spine.
+The miss-list macros take their supply from the M4 stripes of their own pins,
+which the spine's M5 straps cross. On the wide die two VDD and two VSS straps
+cross each macro's pins. On the narrow die the same 5.4 um pitch leaves one VDD
+strap over them, since the next one stands 4 nm east of the pins' end
+(x = 132.084 um against 132.080 um). The narrow ECO 2 revision therefore adds
+one VSS and one VDD M5 strap over each stack of two macros, 2.7 um east of the
+pair over the macros' middle, with a via to every M4 pin stripe and every M6
+strap of its net that it crosses (section 6.9). The narrow base revision keeps
+its released grid.
+
 M8 and M9 are for power only. The kit allows them at most 2.0 um wide, with
 1.0 um between wide wires, so 1.92 um straps at a 6.0 um pair pitch give the
 densest mesh within the rules.

@@ -4,8 +4,10 @@
 
 # The narrow revision's released layout with the bridge's answer to a read of
 # STATUS during the walk and its outputs during a fabric reset
-# (doc/interface.rst, sections 4.4 and 5.4). The patched RTL is the design,
-# and its synthesized netlist the reference for equivalence.
+# (doc/interface.rst, sections 4.4 and 5.4), and with one more VSS and VDD
+# M5 strap over each stack of miss-list macros (doc/plan.rst, section 7).
+# The patched RTL is the design, and its synthesized netlist the reference
+# for equivalence.
 include = ["signoff/hoorn_tag.limits.toml", "signoff/hoorn_tag_narrow.bumps.toml"]
 design  = "designs/hoorn_tag_eco2.json"
 
@@ -33,7 +35,7 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # the list is empty.
 except = [
 ]
-reason = "ECO 2 (plan.rst, section 6.9) connects the D pins of the 37 registers whose next state the patches change, and the inputs of the port buffers of ahb_hreadyout and ahb_hresp, to their cones from the patched netlist, and removes the gates of the old cones that then drive nothing. The new gates are placed only where filler cells stood or the removed gates were, with every other cell locked, and no clock-tree cell or sink changes"
+reason = "ECO 2 (plan.rst, section 6.9) connects the D pins of the 37 registers whose next state the patches change, and the inputs of the port buffers of ahb_hreadyout and ahb_hresp, to their cones from the patched netlist, and removes the gates of the old cones that then drive nothing. The new gates are placed only where filler cells stood or the removed gates were, with every other cell locked, and no clock-tree cell or sink changes. The ECO also adds one VSS and one VDD M5 strap over each stack of miss-list macros (flow/hoorn_tag_narrow_eco2/grid.tcl) and routes again the signal nets that had M5 wires there, which changes no kept item"
 
 # Figures derived before the run (plan.rst, section 6.9): no old cell moves,
 # and the cells added are the 185 gates of the new cones (cones.tcl). The

@@ -390,6 +390,24 @@ if {[llength $moved]} {
 }
 
 # ----------------------------------------------------------------------------
+# Supply straps that the revision adds
+# ----------------------------------------------------------------------------
+
+# A revision whose ECO also changes the power grid has a grid.tcl, whose
+# straps are drawn here. The signal nets that had wires where a new strap
+# now stands are routed again with the changed nets.
+set grid_nets {}
+set grid_straps {}
+if {[file exists flow/$level/grid.tcl]} {
+    source flow/$level/grid.tcl
+    set grid_straps [eco_grid_straps $block]
+    set grid_nets [eco_grid_crossing_nets $block $grid_straps]
+    write_list $report_dir/${prefix}_grid.txt \
+        [concat [lmap strap $grid_straps {format "strap %s %d %d %d %d" {*}$strap}] \
+                [lsort [lmap net $grid_nets {format "net %s" [$net getName]}]]]
+}
+
+# ----------------------------------------------------------------------------
 # Nets to route and their neighbours
 # ----------------------------------------------------------------------------
 
@@ -397,6 +415,11 @@ if {[llength $moved]} {
 # with a pin within reach of a new cell, which it may take up to give the
 # new cells' pins access. A kept clock net is never among them.
 set reroute [changed_nets]
+foreach net $grid_nets {
+    if {[lsearch -exact $reroute $net] < 0} {
+        lappend reroute $net
+    }
+}
 set stranded_file $report_dir/${prefix}_stranded.txt
 if {[file exists $stranded_file]} {
     set channel [open $stranded_file]
@@ -465,6 +488,10 @@ puts $channel [format "%-36s %8d" "Cells added" [llength $new_insts]]
 puts $channel [format "%-36s %8d" "Cells removed" [llength $removed]]
 puts $channel [format "%-36s %8d" "Nets removed" $destroyed_nets]
 puts $channel [format "%-36s %8d" "Nets changed" [llength $reroute]]
+if {[llength $grid_straps]} {
+    puts $channel [format "%-36s %8d" "Supply straps added" [llength $grid_straps]]
+    puts $channel [format "%-36s %8d" "Nets moved off the new straps" [llength $grid_nets]]
+}
 puts $channel [format "%-36s %8d" "Neighbour nets" [dict size $neighbours]]
 puts $channel [format "%-36s %8d" "Nets that may be routed again" \
                    [expr {[llength $reroute] + $destroyed_nets + [dict size $neighbours]}]]
@@ -579,6 +606,9 @@ puts $channel [format "%-36s %8d" "Cells removed" [llength $removed]]
 puts $channel [format "%-36s %8d" "Filler cells removed" [llength $cleared]]
 puts $channel [format "%-36s %8d" "Filler cells added" $added_fillers]
 puts $channel [format "%-36s %8d" "Old cells moved" [llength $moved]]
+if {[llength $grid_straps]} {
+    puts $channel [format "%-36s %8d" "Supply straps added" [llength $grid_straps]]
+}
 puts $channel [format "%-36s %8d" "Nets routed again" [llength $reroute]]
 puts $channel [format "%-36s %8d" "Router violations" $violations]
 close $channel

@@ -81,6 +81,7 @@ ECO2_BASE_hoorn_tag_narrow_eco2 := hoorn_tag_narrow
 ECO2_INPUTS = $(BUILD)/$(ECO2_BASE_$(1))/final.odb $(ECO2_CONES) $(COMMON) flow/common/checks.tcl \
               flow/common/corners.tcl flow/common/names.tcl flow/common/functional_eco.tcl \
               flow/$(1)/setup.tcl flow/$(ECO2_BASE_$(1))/setup.tcl flow/hoorn_tag/setup.tcl \
+              $(wildcard flow/$(1)/grid.tcl) \
               $(wildcard flow/$(ECO2_BASE_$(1))/router.tcl) $(wildcard constraints/hoorn_tag.*.sdc) \
               $(hoorn_tag_STAGE_INPUTS)
 ECO2_FINAL_INPUTS = $(BUILD)/$(1)/eco2.odb $(BUILD)/$(ECO2_BASE_$(1))/reports/scan_chains.txt \
