@@ -229,9 +229,9 @@ its y coordinate and its order.
 The supply pins are the M9 straps of the top's mesh, fed by flip-chip bumps on
 a 35 um grid with 16 um pads, VDD and VSS in a checkerboard. The grid is centred
 on the die, and the bump in its southwest corner is VDD. The bumps and the
-static drop of each revision are given below. ``flow/hoorn_tag/bumps.tcl``
-places the bumps, and ``signoff/hoorn_tag.bumps.toml`` holds the wide
-revision's feed points.
+static drop of each revision at SS (0.63 V) are given below. ``flow/hoorn_tag/bumps.tcl``
+places the bumps, and ``signoff/hoorn_tag.bumps.toml`` and
+``signoff/hoorn_tag_narrow.bumps.toml`` hold the revisions' feed points.
 
 ==============================  ========================  =======================================
 Figure                          Wide                      Narrow
@@ -239,25 +239,32 @@ Figure                          Wide                      Narrow
 Grid, columns by rows           8 by 5                    7 by 5
 First bump centre               x = 12.770, y = 10.325    x = 16.743, y = 10.325
 Bumps, VDD and VSS              40, 20 and 20             35, 18 and 17
-Static IR drop at SS (0.63 V)   1.67% VDD, 1.88% VSS      not judged
-                                (11.9 mV worst)
-Static IR drop at TT (0.70 V)   1.39% VDD, 1.57% VSS      1.85% VDD, 1.50% VSS (12.9 mV
-                                (11.0 mV worst)           worst)
-Power in the workload run       165.6 mW                  165.6 mW
+Drop at SS, ECO 2 revision      1.67% VDD, 1.88% VSS      1.68% VDD, 1.80% VSS (11.4 mV worst),
+                                (11.9 mV worst)           on the base revision's routed
+                                                          database with the ECO's straps
+Drop at SS, base revision       1.67% VDD, 1.88% VSS      2.26% VDD (14.3 mV, over the 2%),
+                                (11.9 mV worst)           1.80% VSS, on its routed database
+Power in the workload run, SS   159.6 mW                  159.5 mW (routed database)
 ==============================  ========================  =======================================
 
 Of the 3% drop allowed on each rail, the top takes 2% of the supply from its
 bumps to the partitions' M6 straps and each partition 1% below them
 (plan.rst, section 5.4). The drop is judged at SS, 0.63 V and 100 C, where the
-top's 2% is 12.6 mV. Each drop figure holds at the corner that its row names and
-for the bumps above, on their 35 um grid with 16 um pads. A package with another
-bump grid gives other figures. The wide figures at SS come from sign-off's
-power and drop checks alone on the wide base revision's final database, and
-the narrow revision has not been judged at SS (runs/make_signoff_10.rst). The
-partition's own drop at SS is 0.65% on VDD and 0.73% on VSS (4.6 mV worst),
-fed at its M6 pins (runs/make_signoff_10.rst). The drop is measured from the bumps,
-so any drop in the package and the bumps comes on top of it. Each register-file
-macro is counted at 1.5 mW.
+top's 2% is 12.6 mV. Each drop figure holds for the bumps above, on their
+35 um grid with 16 um pads. A package with another bump grid gives other
+figures. The wide figures come from the sign-off runs of both wide revisions
+(runs/hoorn_tag_eco2_layout_1.rst). The narrow figures come from sign-off's
+power and drop checks alone on the narrow base revision's routed database,
+before its ECO and routing repair, as it stands and with the ECO's straps drawn
+in (same record); no narrow final database has been judged at SS. The
+narrow base revision keeps its released grid, which crosses each miss-list
+macro's supply pins with one VDD strap, and misses the top's 2% on VDD at
+those macros. The narrow ECO 2 revision adds a VSS and a VDD strap over each
+stack of macros (plan.rst, section 7). The partition's own drop at SS is 0.65%
+on VDD and 0.73% on VSS (4.6 mV worst), fed at its M6 pins
+(runs/make_signoff_10.rst). The drop is measured from the bumps, so any drop
+in the package and the bumps comes on top of it. Each register-file macro is
+counted at 1.5 mW.
 
 
 8  Scan
@@ -287,14 +294,21 @@ off, but not handed off. Their sign-off results are given below.
 =============================  ===========================  =======================================
 Figure                         Wide base                    Narrow base
 =============================  ===========================  =======================================
-Sign-off                       PASS with ``--release``,     PASS with ``--release``,
-                               31 checks                    32 checks
+Sign-off                       PASS with ``--release``,     PASS with ``--release``, 32 checks,
+                               31 checks, drop at SS        drop at TT; not signed off at SS,
+                                                            where its VDD drop misses 2%
+                                                            (section 7)
 Setup slack at SS              +8.4 ps                      +9.7 ps
 Hold slack at FF               +10.8 ps                     +11.9 ps
 Slew at SS                     315.9 ps worst               311.9 ps worst
 Flat timing, both levels       setup +3 ps, hold +11 ps     setup +10 ps, hold +12 ps
 Placed cells of the top        36,908                       36,677
 =============================  ===========================  =======================================
+
+The wide base revision's sign-off, slacks and slew come from its sign-off at
+SS (runs/hoorn_tag_eco2_layout_1.rst), its flat timing and cell count from
+release 1.2's build of the same scripts (runs/make_signoff_9.rst). The narrow
+figures come from release 1.2.
 
 9.1  ECO 2 revisions
 --------------------
@@ -309,16 +323,33 @@ ERROR response already begun is completed (section 3). Every other register
 access behaves as on the base revisions.
 
 The ECO adds the 185 gates of the new cones and removes the old gates that
-then drive nothing, in the bridge's logic, with no cell moved or resized. It
-keeps every port, pin, outline, bump, clock-tree cell, timing budget and
-constraint, so sections 1 to 8 hold for the ECO revisions, and
-``check-pin-lists-eco2`` compares their pin lists. The figures of sections 2
-and 7 were measured on the base revisions. Test patterns must be generated
-again, since the capture responses of the bridge's state and reply registers
-change.
+then drive nothing, in the bridge's logic, with no cell moved or resized. On
+the narrow revision it also adds a VSS and a VDD M5 strap over each stack of
+miss-list macros (section 7). It keeps every port, pin, outline, bump,
+clock-tree cell, timing budget and constraint, so sections 1 to 8 hold for the
+ECO revisions, and ``check-pin-lists-eco2`` compares their pin lists. The
+figures of section 2 were measured on the base revisions. Test patterns must be
+generated again, since the capture responses of the bridge's state and reply
+registers change.
 
-ECO 2 has not been laid out yet, so no sign-off figures of the ECO 2 revisions
-exist, and no hand-off views of them have been written.
+=============================  ===========================  =======================================
+Figure                         ``hoorn_tag_eco2``           ``hoorn_tag_narrow_eco2``
+=============================  ===========================  =======================================
+Sign-off                       PASS with ``--release``,     not laid out
+                               32 checks, drop at SS
+Setup slack at SS              +8.1 ps
+Hold slack at FF               +10.8 ps
+Flat timing, both levels       setup +3 ps, hold +11 ps
+Slew at SS                     315.9 ps worst
+Static drop at SS              1.67% VDD, 1.88% VSS
+Cells added, removed, moved    185, 89, 0
+Nets routed again              435
+=============================  ===========================  =======================================
+
+The wide figures come from runs/hoorn_tag_eco2_layout_1.rst. The narrow base
+revision's final database, from which its ECO starts, had not been rebuilt on
+the machine of that record in time, so the narrow ECO 2 revision has not been
+laid out or signed off, and no hand-off views of it exist.
 
 The register-file macro ``fakeregfile_128x64`` has a timing and power view at
 the typical corner only, which is read at every corner. The slacks above, the

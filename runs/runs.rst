@@ -107,4 +107,11 @@ Dec 27     eco1       bench        n/a        n/a        n/a       n/a       n/a
 Dec 27     tag_bank   signoff SS   +16.5      0          +14.8 FF  0         0      97.3 x 70.2 um     make_signoff_10.rst
 Dec 27     eco2       bench        n/a        n/a        n/a       n/a       n/a    n/a                hoorn_tag_eco2_bench_1.rst
 Dec 27     eco2       eco trial    n/a        n/a        n/a       n/a       0      270.5 x 160.7 um   hoorn_tag_eco2_trial_1.rst
+Dec 27     narrow     grt          -7.3       -26.7      +4.0 FF   0         n/a    243.5 x 160.7 um   hoorn_tag_eco2_layout_1.rst
+Dec 27     narrow     route        -58.0      -146.3     +1.6 FF   0         3      243.5 x 160.7 um   hoorn_tag_eco2_layout_1.rst
+Dec 27     narrow     ir trial     n/a        n/a        n/a       n/a       n/a    243.5 x 160.7 um   hoorn_tag_eco2_layout_1.rst
+Dec 27     eco2       eco2         +7.3       0          +10.8 FF  n/a       0      270.5 x 160.7 um   hoorn_tag_eco2_layout_1.rst
+Dec 27     hoorn_tag  signoff SS   +8.4       0          +10.8 FF  0         0      270.5 x 160.7 um   hoorn_tag_eco2_layout_1.rst
+Dec 27     eco2       signoff SS   +8.1       0          +10.8 FF  0         0      270.5 x 160.7 um   hoorn_tag_eco2_layout_1.rst
+Dec 27     eco2 nar.  eco trial    n/a        n/a        n/a       n/a       6      243.5 x 160.7 um   hoorn_tag_eco2_layout_1.rst
 =========  =========  ===========  =========  =========  ========  ========  =====  =================  ===============================

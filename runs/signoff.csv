@@ -11,7 +11,7 @@ hoorn_tag,exceptions,14
 hoorn_tag,hold_slack_ns,0.010778
 hoorn_tag,max_delays_ns,1.111
 hoorn_tag,period_ns,1.111
-hoorn_tag,power_mw,165.552
+hoorn_tag,power_mw,159.584
 hoorn_tag,setup_slack_ns,0.008358
 hoorn_tag,synth_cells,34629
 hoorn_tag,timed_endpoints,34815
@@ -33,6 +33,23 @@ hoorn_tag_eco1,setup_slack_ns,0.008217
 hoorn_tag_eco1,synth_cells,34620
 hoorn_tag_eco1,timed_endpoints,34815
 hoorn_tag_eco1,wire_length_um,348143
+hoorn_tag_eco2,bench_hit_pct,73.09
+hoorn_tag_eco2,bench_hot_bank_lookups_per_cycle,0.996
+hoorn_tag_eco2,bench_lookups_per_cycle,3.364
+hoorn_tag_eco2,bench_unloaded_latency_cycles,9
+hoorn_tag_eco2,cell_area_um2,5545.55
+hoorn_tag_eco2,core_area_um2,41651.9
+hoorn_tag_eco2,die_area_um2,43462.3
+hoorn_tag_eco2,excepted_endpoints,554
+hoorn_tag_eco2,exceptions,14
+hoorn_tag_eco2,hold_slack_ns,0.010778
+hoorn_tag_eco2,max_delays_ns,1.111
+hoorn_tag_eco2,period_ns,1.111
+hoorn_tag_eco2,power_mw,159.585
+hoorn_tag_eco2,setup_slack_ns,0.008074
+hoorn_tag_eco2,synth_cells,34576
+hoorn_tag_eco2,timed_endpoints,34815
+hoorn_tag_eco2,wire_length_um,348178
 hoorn_tag_narrow,bench_hit_pct,73.09
 hoorn_tag_narrow,bench_hot_bank_lookups_per_cycle,0.996
 hoorn_tag_narrow,bench_lookups_per_cycle,3.364

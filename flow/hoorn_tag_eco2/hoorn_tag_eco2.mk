@@ -73,8 +73,9 @@ hoorn_tag_eco2-cones: hoorn_tag_eco2-synth
 # pin without an access point lists that net in reports/eco2_stranded.txt,
 # and one that leaves a violation against a kept net that it could not move
 # lists that net in reports/eco2_unlocked.txt. The stage then runs again
-# with those nets free too, at most ECO2_ATTEMPTS times.
-ECO2_ATTEMPTS := 3
+# with those nets free too, at most ECO2_ATTEMPTS times, and stops as soon
+# as an attempt lists no new net.
+ECO2_ATTEMPTS := 6
 ECO2_BASE_hoorn_tag_eco2        := hoorn_tag
 ECO2_BASE_hoorn_tag_narrow_eco2 := hoorn_tag_narrow
 

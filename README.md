@@ -29,39 +29,44 @@ high while no data phase of the block is open, and an ERROR response already
 begun is completed (section 5.4). The changes are the patches eco/eco1_*.patch
 and eco/eco2_*.patch to the RTL and the bench, applied to a copy of the frozen
 sources, and a scripted stage on each base revision's final database
-(doc/plan.rst, section 6.9). Release 1.2's RTL and scripts are unchanged, and
-the base revisions are still built and signed off as the ECO's start
-databases, but no longer handed off.
+(doc/plan.rst, section 6.9). On the narrow revision the same stage also adds a
+VSS and a VDD M5 strap over each stack of miss-list macros
+(flow/hoorn_tag_narrow_eco2/grid.tcl, doc/plan.rst, section 7), since the
+released narrow grid leaves one VDD strap over each macro's supply pins and its
+static drop at SS misses the top's 2% there. Release 1.2's RTL and scripts are
+unchanged, and the base revisions are still built and signed off as the ECO's
+start databases, but no longer handed off. The static drop is judged at SS,
+0.63 V, 100 C, as the locked limits set it, with the 35 um bump grid of
+doc/integration.rst, section 7.
 
-ECO 2 has not been laid out yet, so neither ECO 2 revision is signed off and
-no hand-off views of them exist. What has run is listed below.
-
+- `hoorn_tag_eco2` (wide) gives SIGNOFF PASS with `--release`, 32 checks
+  passed, with the drop judged at SS (runs/hoorn_tag_eco2_layout_1.rst). Its
+  ECO stage added the 185 gates of the cones, removed 89, moved no old cell and
+  routed 326 nets again with 0 router violations, in its second attempt (the
+  first left one V3 cut-spacing violation against a kept scan net, which the
+  second freed). Setup is +8.1 ps at SS, hold +10.8 ps at FF, the drop 1.67%
+  on VDD and 1.88% on VSS, and sign-off's frozen and equivalence checks pass
+  against the base revision and the patched netlist. Its own checks pass: the
+  SLVT share (3.05%), the floorplan and scan targets, scan shift through all
+  25 chains, the ECO correlation (every worst path within 0.8 ps of sign-off)
+  and flat timing of both levels: setup +3 ps, hold +31 ps at SS and +11 ps at
+  FF, insertion 359.8 to 398.4 ps at SS with 38.6 ps of skew over 19,660
+  flops.
+  `make handoff-hoorn_tag_eco2` writes its 18 hand-off views from the final
+  database and the release run's extraction.
+- `hoorn_tag_narrow_eco2` (narrow) has not been laid out: the narrow base
+  revision's final database, from which its ECO starts, was being rebuilt on
+  this record's machine and was not there in time. Its strap change was tried
+  on the rebuilt narrow base revision's routed database, where sign-off's power
+  and drop checks read 2.26% on VDD (14.3 mV, at the miss-list macro
+  `u_even_high`) as released and 1.68% (at a partition pin) with the straps,
+  and 1.80% on VSS either way (same record). The narrow plan, ECO stage,
+  sign-off, own checks, pin-list comparison and hand-off views have not run.
 - The ECO 2 bench (eco/eco2_bench.patch) fails on ECO 1's RTL at its first
   idle fabric reset and passes on the patched RTL. Sign-off's function checks
   of `hoorn_tag_eco2` pass: bench 16 of 16, coverage 100% of lines and
   branches, mutants 100% and 90% in control logic
   (runs/hoorn_tag_eco2_bench_1.rst).
-- The ECO's patched netlist and its cones are built (`make
-  hoorn_tag_eco2-cones`: 37 registers, 2 output ports, 185 gates). The ECO
-  stage's script was tried once on the wide top's routed database, in place
-  of its final database, which was not built in time: 185 cells added, 89
-  removed, none moved, 326 nets routed again with 0 router violations, and
-  sign-off's equivalence and frozen checks pass on the result
-  (runs/hoorn_tag_eco2_trial_1.rst). The plan then ran on the wide top's
-  released final database (89 gates removed, 1,198 nets that may be routed
-  again, now in signoff/hoorn_tag_eco2.toml). The wide ECO 2 stage's first
-  attempt left one V3 cut-spacing violation against a kept scan net and its
-  second attempt had not ended. The narrow plan, both ECO 2 databases and
-  their sign-off have not run.
-- Static IR drop is now judged at SS, 0.63 V, 100 C, as the locked limits
-  set it, with the 35 um bump grid of doc/integration.rst, section 7.
-  `tag_bank` passes at SS (runs/make_signoff_10.rst). The top revisions have
-  not been signed off at SS. On the wide base revision's final database,
-  rebuilt here, sign-off's power and drop checks alone read 1.67% on VDD and
-  1.88% on VSS at SS against the top's 2%. From its 1.85% at TT, the narrow top's VDD drop at SS
-  would be about 2.2%, a miss. A 30 um bump grid, tried on the wide top,
-  lowered its worse rail by only 0.14 points, so the bump grid is not the
-  remedy (same record).
 
 The ECO 1 revisions of release 1.3 (`hoorn_tag_eco1`, `hoorn_tag_narrow_eco1`)
 are superseded and are no longer built, signed off or handed off. ECO 1's own
@@ -70,42 +75,43 @@ are kept in eco/eco1/, outside the build and CI, and run at commit `6335b5f`,
 where they stood under flow/, signoff/ and designs/.
 
 Release 1.2 (tag `v1.2`) is unchanged, and its two top revisions are the
-ECO's start databases. Every figure of the base revisions below comes from
-one `make signoff` from a clean checkout at commit `e3fc5ce`, which built the
-partition and both top revisions from RTL and signed off all three, with the
-drop judged at TT: 23 of 23 steps passed in 17,451 s
-(runs/make_signoff_9.rst). The partition's figures of the drop and the power
-come from its sign-off at SS in runs/make_signoff_10.rst. Since release 1.1 the narrow
-revision's power grid keeps the top's supply stripes out of a 0.6 um band
-along the partitions' side edges, and its flow routes again, after the ECO,
-the nets that the router or the slew limit left behind
-(runs/hoorn_tag_narrow_pdn_1.rst). The RTL is frozen at commit `d604557`
-(runs/rtl_freeze.rst).
+ECO's start databases. The base revisions' figures below come from one `make
+signoff` from a clean checkout at commit `e3fc5ce`, which built the partition
+and both top revisions from RTL and signed off all three, with the drop judged
+at TT: 23 of 23 steps passed in 17,451 s (runs/make_signoff_9.rst). The
+partition and the wide top were built again from RTL on another machine and
+signed off with the drop at SS (runs/make_signoff_10.rst,
+runs/hoorn_tag_eco2_layout_1.rst), and their figures at SS are the ones given.
+Since release 1.1 the narrow revision's power grid keeps the top's supply
+stripes out of a 0.6 um band along the partitions' side edges, and its flow
+routes again, after the ECO, the nets that the router or the slew limit left
+behind (runs/hoorn_tag_narrow_pdn_1.rst). The RTL is frozen at commit
+`d604557` (runs/rtl_freeze.rst).
 
 - `tag_bank` gives SIGNOFF PASS with `--release`, 29 checks passed, with the
   drop judged at SS (runs/make_signoff_10.rst). Its own
   bench is its design bench, with a workload matched to one bank of the top's
   (runs/tag_bank_workload.rst).
-- `hoorn_tag` (wide base revision) gave SIGNOFF PASS with `--release`, 31
-  checks passed, with the drop judged at TT. It has not been signed off with
-  the drop at SS.
+- `hoorn_tag` (wide base revision) gives SIGNOFF PASS with `--release`, 31
+  checks passed, with the drop judged at SS: 1.67% on VDD and 1.88% on VSS
+  (runs/hoorn_tag_eco2_layout_1.rst).
 - `hoorn_tag_narrow` (narrow base revision) gave SIGNOFF PASS with
-  `--release`, 32 checks passed, with the drop judged at TT. It has not been
-  signed off with the drop at SS. Its router left 0 violations; setup is
-  +9.7 ps at SS, hold +25.9 ps at SS and +11.9 ps at FF, the worst slew
-  311.9 ps at SS (0 pins over 320 ps), IR drop 1.85% VDD and 1.50% VSS at TT
-  with the 35 um bump grid. Its
+  `--release`, 32 checks passed, with the drop judged at TT. It is not signed
+  off with the drop at SS: its frozen grid reads 2.26% on VDD at SS on its
+  routed database, over the top's 2%, and signoff/pending lists the miss. Its
+  router left 0 violations; setup is +9.7 ps at SS, hold +25.9 ps at SS and
+  +11.9 ps at FF, the worst slew 311.9 ps at SS (0 pins over 320 ps). Its
   own checks pass: scan shift through all 25 chains, the SLVT share (3.39%),
   the floorplan and scan targets with its regions, the pin lists and the
   ECO correlation (every worst path within 5 ps of sign-off). Flat timing
   of both levels: setup +10 ps, hold +23 ps at SS and +12 ps at FF,
   insertion 367.8 to 407.7 ps at SS with 39.9 ps of skew over 19,660 flops.
-- Every database of the partition and the wide top equals, byte for byte,
-  the one of release 1.0, but for the partition's `scan.odb`, which differs
-  in 3 bytes (one net's record) while its `cts.odb` and every later
-  database are the same files; the two clean builds since release 1.0 give
-  the same `scan.odb` (runs/make_signoff_9.rst). Every narrow database
-  equals the development build's of runs/hoorn_tag_narrow_pdn_1.rst.
+- In runs/make_signoff_9.rst every database of the partition and the wide top
+  equalled, byte for byte, the one of release 1.0, but for the partition's
+  `scan.odb`, which differs in 3 bytes (one net's record) while its `cts.odb`
+  and every later database are the same files. The builds of
+  runs/make_signoff_10.rst were not compared with those, since no earlier
+  database was on that machine.
 - The narrow revision is placed by unit and region (plan.rst, section 6.7):
   global placement fences the intake, the miss-stream and fill-done ports and
   the AHB-Lite bridge and registers in their channels, whose last 40 um before
@@ -127,23 +133,29 @@ the nets that the router or the slew limit left behind
   +3.6 ps). The routing repair after the ECO then routed again the one net
   with a router violation and the seven with a pin over the slew limit, in
   three rounds (runs/hoorn_tag_narrow_pdn_1.rst).
-- The pin lists of the two revisions' final databases are compared by `make
-  check-pin-lists`: it passes, with 350 west, north and south pins
+- The pin lists of the two base revisions' final databases are compared by
+  `make check-pin-lists`: it passes, with 350 west, north and south pins
   unchanged and 96 east pins moved 27.054 um west in the same order and
   spacing.
 
 Open:
 
-- The narrow top's VDD drop at SS is expected at about 2.2% (at a miss-list
-  macro at TT), over the top's 2% share. Its grid is to change in the layout
-  run of ECO 2, which has not run.
-- ECO 2 is not laid out, and neither ECO 2 revision nor the base top
-  revisions have been signed off with the drop judged at SS. On the machine
-  of runs/make_signoff_10.rst the partition's routing and ECO stages took
-  2.5 and 2.0 times as long as in runs/make_signoff_9.rst, so the narrow base
-  revision alone, 187 minutes there, would take longer than the time that
-  run had. No clean `make signoff` of the five configurations with ECO 2 has
-  run, so its time is not known.
+- `hoorn_tag_narrow_eco2` is not laid out, not signed off and has no
+  hand-off views; `check-pin-lists-eco2` has not run. Its ECO, with the
+  straps, needs the narrow base revision's final database. On the machine of
+  runs/hoorn_tag_eco2_layout_1.rst the narrow base stages took 2.1 times as
+  long as in runs/make_signoff_9.rst up to routing (8,654 s against 4,149 s),
+  and the narrow ECO 2 stage and its sign-off come after them.
+- `hoorn_tag_narrow` misses the top's 2% on VDD at SS (2.26% on its routed
+  database; signoff/pending). Its scripts are frozen; the narrow ECO 2
+  revision carries the remedy. Its final database has not been judged at SS.
+- No clean `make signoff` of the five configurations with ECO 2 has run, so
+  its time is not known.
+- The wide ECO 2 stage started before the supply-strap step was added to
+  flow/common/functional_eco.tcl; its second attempt ran the new script, in
+  which the step draws nothing on the wide revision. Its stamp holds the old
+  script's hash, so make runs the stage again; that run has not been made, so
+  it is not shown that it gives the same database.
 - The narrow top's power grid leaves a stub of the cut M5 pair in
   `u_bank2`'s corner margin (x = 99.49 to 99.80 um, from y = 78.28 um),
   where the router left a spacing violation in two repair rounds out of
@@ -156,6 +168,13 @@ Open:
 - One mutant of the `STATUS` logic would survive if drawn (`state == LOAD`
   held at 1 in `busy_reply`), since the outcome it changes is one that
   section 4.4 allows either way (doc/plan.rst, section 8.3).
+- Bench weaknesses of ECO 2: the monitor takes A3 and R4 from the pin; the
+  power-up values are not checked; no case resets the master with the block
+  (review row E14), none puts a reset in each cycle of a write, and none
+  holds a core reset during a fabric reset.
+- The ECO stage deletes the plan's `eco2_before_*` reports when it starts,
+  so the plan's figures live only in the configuration and the run records.
+- `INVAL_ALL` does not clear a parity failure.
 - The routing repair's stamp now covers `DRC_ROUNDS` and the ECO's covers
   `ECO_ROUNDS`, and the ECO finds a router-report net renamed with `_net`.
   These change the stamps of the ECO stages of all three levels and of the
@@ -166,10 +185,11 @@ Open:
 
 The table below compares the specification's targets with the measured
 results of the partition and the base revisions, which are the ECO's start
-databases. Unless it says otherwise, a figure comes from
-runs/make_signoff_9.rst.
+databases, and of the wide ECO 2 revision. Unless it says otherwise, a base
+revision's figure comes from runs/make_signoff_9.rst and the ECO 2 figures
+from runs/hoorn_tag_eco2_layout_1.rst.
 
-| Target | Limit | Wide base | Narrow base | Source |
+| Target | Limit | Wide base, and wide ECO 2 where it differs | Narrow base | Source |
 |---|---|---|---|---|
 | Lookups per cycle, hashed IDs | at least 3.0 | 3.364 | same RTL | bench `+test=workload`, seed 1, in the sign-off run |
 | Hit rate of that workload | at least 70% | 73.1% | same RTL | bench `+test=workload` |
@@ -178,14 +198,14 @@ runs/make_signoff_9.rst.
 | Hold slack, tag_bank | 0 ps | +14.8 ps (FF) | same partition | same |
 | Partition insertion from its pin, SS | 200 +/- 20 ps | 186.7 to 212.1 ps (FF 115.0 to 134.8 ps) | same partition | `make tag_bank-eco`, extracted, runs/make_signoff_3.rst (same database) |
 | Partition skew | 40 ps | 25.4 ps | same partition | same |
-| Setup slack at SS, top | 0 ps | +8.4 ps | +9.7 ps | `signoff run signoff/LEVEL.toml --release` |
-| Hold slack, top | 0 ps | +10.8 ps (FF) | +11.9 ps (FF), +25.9 ps (SS) | same |
-| Setup and hold, both levels flat | 0 ps | +3 ps, hold +31 ps (SS) and +11 ps (FF) | +10 ps, hold +23 ps (SS) and +12 ps (FF) | `make check-flat-timing`, `check-flat-timing-hoorn_tag_narrow` |
-| Core insertion from the corner pin, every flop of both levels | 595 ps | 358.7 to 397.3 ps at SS (mean 378.5), 19,660 flops | 367.8 to 407.7 ps at SS (mean 381.2), 19,660 flops | same |
+| Setup slack at SS, top | 0 ps | +8.4 ps; ECO 2 +8.1 ps | +9.7 ps | `signoff run signoff/LEVEL.toml --release` |
+| Hold slack, top | 0 ps | +10.8 ps (FF); ECO 2 +10.8 ps (FF) | +11.9 ps (FF), +25.9 ps (SS) | same |
+| Setup and hold, both levels flat | 0 ps | +3 ps, hold +31 ps (SS) and +11 ps (FF); ECO 2 the same | +10 ps, hold +23 ps (SS) and +12 ps (FF) | `make check-flat-timing`, `check-flat-timing-LEVEL` |
+| Core insertion from the corner pin, every flop of both levels | 595 ps | 358.7 to 397.3 ps at SS (mean 378.5), 19,660 flops; ECO 2 359.8 to 398.4 ps (mean 379.6) | 367.8 to 407.7 ps at SS (mean 381.2), 19,660 flops | same |
 | Core skew, every flop of both levels | 100 ps | 38.6 ps at SS | 39.9 ps at SS | same |
 | Slew at SS, top | 320 ps | 315.9 ps worst | 311.9 ps worst | `signoff run signoff/LEVEL.toml --release` |
 | Static IR drop, tag_bank, at SS 0.63 V | 1% | 0.65% VDD, 0.73% VSS, fed at its M6 pins (runs/make_signoff_10.rst) | same partition | `signoff run signoff/tag_bank.toml --release` |
-| Static IR drop, top with partitions, at SS 0.63 V, 35 um bump grid | 2% (3% in all) | 1.67% VDD, 1.88% VSS at SS by the power and drop checks alone (runs/make_signoff_10.rst); 1.39% VDD, 1.57% VSS at TT 0.70 V | not judged at SS; 1.85% VDD, 1.50% VSS at TT 0.70 V | `signoff run signoff/LEVEL.toml --release` |
+| Static IR drop, top with partitions, at SS 0.63 V, 35 um bump grid | 2% (3% in all) | 1.67% VDD, 1.88% VSS (runs/hoorn_tag_eco2_layout_1.rst); ECO 2: the same | **2.26% VDD, a miss**, 1.80% VSS on its routed database (signoff/pending); with the ECO 2 straps on the same database 1.68% VDD, 1.80% VSS; the ECO 2 revision is not laid out | `signoff run signoff/LEVEL.toml --release` |
 | DRC, LVS (kit deck and trace) | clean | 0 and clean, both levels | 0 router violations, deck 0, LVS clean | same |
 | Partition utilization at start | 52% | 52% sized, 62.0% final | same partition | runs/tag_bank_signoff_1.rst |
 | Partition aspect | at most 1.4:1 | 1.40:1 (core 95.1 x 68.0 um) | same partition | `make tag_bank-floorplan` |
@@ -196,8 +216,8 @@ runs/make_signoff_9.rst.
 | Coverage, lines and branches | 90% | 100%, both levels | same RTL | `signoff run --only coverage` |
 | Mutants caught, all / control | 85% / 70% | 100% / 90% top, 100% / 95% partition by its own bench | same RTL | `signoff run --release`, runs/mutants_2.rst |
 
-The ECO 2 revisions are held to the same targets. They have no figures of
-their own yet, since their layout has not run.
+The ECO 2 revisions are held to the same targets. The narrow ECO 2 revision
+has no figures of its own yet, since its layout has not run.
 
 Figures that rest on the register-file macro's typical-only timing and power
 views are estimates.
