@@ -15,8 +15,10 @@ and own checks of one ``make signoff`` from a clean checkout at commit
 ``e3fc5ce``, which built the partition and both base revisions
 (runs/make_signoff_9.rst). Both base revisions gave SIGNOFF PASS with
 ``--release`` there, with the static drop judged at TT. With the drop judged at
-SS, as the limits now set it, no top revision has been signed off (section 7),
-and the ECO 2 revisions have not been laid out (section 9.1).
+SS, as the limits now set it, the wide base revision and ``hoorn_tag_eco2``
+give SIGNOFF PASS with ``--release``, the narrow base revision misses the top's
+share of the drop on VDD (section 7), and ``hoorn_tag_narrow_eco2`` has not been
+laid out (section 9.1).
 
 
 1  Outline

@@ -252,8 +252,10 @@ runs/make_signoff_9.rst, which built the base revisions alone, it took
 revisions side by side (87 minutes for the wide one to GDS, 187 for the
 narrow one, whose ECO and routing repair take 117 of them) and the sign-off
 runs, 17 minutes for the partition and 58 to 60 minutes for each top (record
-and release). The ECO 2 stages and their sign-off steps come on top, and
-have not run. `make handoff` then writes the hand-off views of the two ECO 2
+and release). The ECO 2 stages and their sign-off steps come on top: on the
+slower machine of runs/hoorn_tag_eco2_layout_1.rst the wide ECO 2 stage took
+3,672 s in two attempts and its final stage 455 s; the narrow ones have not
+run. `make handoff` then writes the hand-off views of the two ECO 2
 revisions.
 
 The project's own checks stand in for the targets that `signoff` does not
