@@ -51,12 +51,12 @@ doc/integration.rst, section 7.
   25 chains, the ECO correlation (every worst path within 0.8 ps of sign-off)
   and flat timing of both levels: setup +3 ps, hold +31 ps at SS and +11 ps at
   FF, insertion 359.8 to 398.4 ps at SS with 38.6 ps of skew over 19,660
-  flops.
-  `make handoff-hoorn_tag_eco2` writes its 18 hand-off views from the final
-  database and the release run's extraction.
+  flops. `make handoff-hoorn_tag_eco2` writes its 18 hand-off views from the
+  final database and the release run's extraction.
 - `hoorn_tag_narrow_eco2` (narrow) has not been laid out: the narrow base
-  revision's final database, from which its ECO starts, was being rebuilt on
-  this record's machine and was not there in time. Its strap change was tried
+  revision's final database, from which its ECO starts, was still being
+  rebuilt on the machine of runs/hoorn_tag_eco2_layout_1.rst when that record
+  was written. Its strap change was tried
   on the rebuilt narrow base revision's routed database, where sign-off's power
   and drop checks read 2.26% on VDD (14.3 mV, at the miss-list macro
   `u_even_high`) as released and 1.68% (at a partition pin) with the straps,
