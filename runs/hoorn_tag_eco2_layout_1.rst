@@ -33,9 +33,11 @@ detailed routing in the second) and the final stage 455 s. The first attempt
 ran flow/common/functional_eco.tcl of ``80e7059``. The second ran the script
 with the supply-strap step of the narrow revision (plan.rst, section 6.9,
 step 6), which draws nothing on the wide revision since it has no grid.tcl.
-The stage's stamp holds the hash of the script that the stage started with,
-so make runs the wide ECO 2 stage again at a later commit; that run has not
-been made. The stage's summary::
+The stage's stamp held the hash of the script that the stage started with,
+so ``make hoorn_tag_eco2-final`` ran the stage again at commit ``1fe755f``:
+its two attempts took 2,816 s and wrote the same ``eco2.odb``, byte for byte
+(sha256 ``f1ab7c11...``, as in the hand-off manifest), and the final stage
+was then up to date. The stage's summary::
 
    Registers and port buffers rewired         39
    Cells added                               185

@@ -151,11 +151,6 @@ Open:
   revision carries the remedy. Its final database has not been judged at SS.
 - No clean `make signoff` of the five configurations with ECO 2 has run, so
   its time is not known.
-- The wide ECO 2 stage started before the supply-strap step was added to
-  flow/common/functional_eco.tcl; its second attempt ran the new script, in
-  which the step draws nothing on the wide revision. Its stamp holds the old
-  script's hash, so make runs the stage again; that run has not been made, so
-  it is not shown that it gives the same database.
 - The narrow top's power grid leaves a stub of the cut M5 pair in
   `u_bank2`'s corner margin (x = 99.49 to 99.80 um, from y = 78.28 um),
   where the router left a spacing violation in two repair rounds out of
