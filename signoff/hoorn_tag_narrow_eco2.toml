@@ -31,9 +31,96 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # reports/eco2_before_removed.txt lists them, written in by
 # scripts/eco_frozen.py. The 37 registers and two port buffers that the ECO
 # rewires keep their places and clocks, so no kept item changes for them.
-# The plan stage needs the released final database and has not run yet, so
-# the list is empty.
 except = [
+          "_55988_",
+          "_56040_",
+          "_56041_",
+          "_56042_",
+          "_56061_",
+          "_56062_",
+          "_56063_",
+          "_56065_",
+          "_56066_",
+          "_56067_",
+          "_56356_",
+          "_56357_",
+          "_56358_",
+          "_56401_",
+          "_56402_",
+          "_56403_",
+          "_56404_",
+          "_56427_",
+          "_56428_",
+          "_56429_",
+          "_56430_",
+          "_56431_",
+          "_56432_",
+          "_56433_",
+          "_60179_",
+          "_60183_",
+          "_60184_",
+          "_60185_",
+          "_60186_",
+          "_60187_",
+          "_60188_",
+          "_60189_",
+          "_60190_",
+          "_60191_",
+          "_60192_",
+          "_60193_",
+          "_60194_",
+          "_60196_",
+          "_60197_",
+          "_60198_",
+          "_60199_",
+          "_60200_",
+          "_60201_",
+          "_60203_",
+          "_60204_",
+          "_60205_",
+          "_60206_",
+          "_60207_",
+          "_60208_",
+          "_60209_",
+          "_60210_",
+          "_60211_",
+          "_60212_",
+          "_60213_",
+          "_60214_",
+          "_60215_",
+          "_60216_",
+          "_60218_",
+          "_60219_",
+          "_60220_",
+          "_60221_",
+          "_60222_",
+          "_60223_",
+          "_60225_",
+          "_60226_",
+          "_60227_",
+          "_60228_",
+          "_60229_",
+          "_60230_",
+          "_60231_",
+          "_60232_",
+          "_60233_",
+          "_60234_",
+          "_60235_",
+          "_60236_",
+          "_60237_",
+          "_60238_",
+          "_60239_",
+          "_60240_",
+          "_60241_",
+          "_60242_",
+          "_60243_",
+          "_60244_",
+          "_60245_",
+          "_60246_",
+          "_60247_",
+          "_60248_",
+          "place3967",
+          "place3968"
 ]
 reason = "ECO 2 (plan.rst, section 6.9) connects the D pins of the 37 registers whose next state the patches change, and the inputs of the port buffers of ahb_hreadyout and ahb_hresp, to their cones from the patched netlist, and removes the gates of the old cones that then drive nothing. The new gates are placed only where filler cells stood or the removed gates were, with every other cell locked, and no clock-tree cell or sink changes. The ECO also adds one VSS and one VDD M5 strap over each stack of miss-list macros (flow/hoorn_tag_narrow_eco2/grid.tcl) and routes again the signal nets that had M5 wires there, which changes no kept item"
 
@@ -50,6 +137,14 @@ max    = 0
 [[goal]]
 figure = "cells_added"
 max    = 185
+
+[[goal]]
+figure = "cells_removed"
+max    = 89
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1221
 
 # Narrow die 243.486 x 160.650 um
 [[goal]]
