@@ -241,12 +241,11 @@ Figure                          Wide                      Narrow
 Grid, columns by rows           8 by 5                    7 by 5
 First bump centre               x = 12.770, y = 10.325    x = 16.743, y = 10.325
 Bumps, VDD and VSS              40, 20 and 20             35, 18 and 17
-Drop at SS, ECO 2 revision      1.67% VDD, 1.88% VSS      1.68% VDD, 1.80% VSS (11.4 mV worst),
-                                (11.9 mV worst)           on the base revision's routed
-                                                          database with the ECO's straps
+Drop at SS, ECO 2 revision      1.67% VDD, 1.88% VSS      1.68% VDD, 1.81% VSS
+                                (11.9 mV worst)           (11.4 mV worst)
 Drop at SS, base revision       1.67% VDD, 1.88% VSS      2.26% VDD (14.3 mV, over the 2%),
-                                (11.9 mV worst)           1.80% VSS, on its routed database
-Power in the workload run, SS   159.6 mW                  159.5 mW (routed database)
+                                (11.9 mV worst)           1.81% VSS
+Power in the workload run, SS   159.6 mW                  159.5 mW
 ==============================  ========================  =======================================
 
 Of the 3% drop allowed on each rail, the top takes 2% of the supply from its
@@ -254,19 +253,17 @@ bumps to the partitions' M6 straps and each partition 1% below them
 (plan.rst, section 5.4). The drop is judged at SS, 0.63 V and 100 C, where the
 top's 2% is 12.6 mV. Each drop figure holds for the bumps above, on their
 35 um grid with 16 um pads. A package with another bump grid gives other
-figures. The wide figures come from the sign-off runs of both wide revisions
-(runs/hoorn_tag_eco2_layout_1.rst). The narrow figures come from sign-off's
-power and drop checks alone on the narrow base revision's routed database,
-before its ECO and routing repair, as it stands and with the ECO's straps drawn
-in (same record); no narrow final database has been judged at SS. The
-narrow base revision keeps its released grid, which crosses each miss-list
-macro's supply pins with one VDD strap, and misses the top's 2% on VDD at
-those macros. The narrow ECO 2 revision adds a VSS and a VDD strap over each
-stack of macros (plan.rst, section 7). The partition's own drop at SS is 0.65%
-on VDD and 0.73% on VSS (4.6 mV worst), fed at its M6 pins
-(runs/make_signoff_10.rst). The drop is measured from the bumps, so any drop
-in the package and the bumps comes on top of it. Each register-file macro is
-counted at 1.5 mW.
+figures. The figures come from the sign-off runs of each revision's final
+database (runs/hoorn_tag_eco2_layout_1.rst for the wide revisions,
+runs/hoorn_tag_narrow_eco2_layout_1.rst for the narrow ones). The narrow base
+revision keeps its released grid, which crosses each miss-list macro's supply
+pins with one VDD strap, and misses the top's 2% on VDD at those macros. The
+narrow ECO 2 revision adds a VSS and a VDD strap over each stack of macros
+(plan.rst, section 7), and its worst VDD node is then a partition pin. The
+partition's own drop at SS is 0.65% on VDD and 0.73% on VSS (4.6 mV worst),
+fed at its M6 pins (runs/make_signoff_10.rst). The drop is measured from the
+bumps, so any drop in the package and the bumps comes on top of it. Each
+register-file macro is counted at 1.5 mW.
 
 
 8  Scan
@@ -290,16 +287,16 @@ pins move west by that strip, with the pins in the same order and spacing.
 West, north and south pins keep their coordinates. Both revisions contain the
 same synthesized netlist, the same four partitions and the same ports, and both
 are delivered with ECO 2 (section 9.1). The base revisions, ``hoorn_tag`` and
-``hoorn_tag_narrow``, are the ECO's start databases. They are built and signed
-off, but not handed off. Their sign-off results are given below.
+``hoorn_tag_narrow``, are the ECO's start databases. They are built and run
+through sign-off, but not handed off. Their sign-off results are given below.
 
 =============================  ===========================  =======================================
 Figure                         Wide base                    Narrow base
 =============================  ===========================  =======================================
-Sign-off                       PASS with ``--release``,     PASS with ``--release``, 32 checks,
-                               31 checks, drop at SS        drop at TT; not signed off at SS,
-                                                            where its VDD drop misses 2%
-                                                            (section 7)
+Sign-off                       PASS with ``--release``,     not signed off at SS: 31 checks pass
+                               31 checks, drop at SS        and the VDD drop misses 2% (section 7);
+                                                            PASS with ``--release``, 32 checks,
+                                                            with the drop at TT
 Setup slack at SS              +8.4 ps                      +9.7 ps
 Hold slack at FF               +10.8 ps                     +11.9 ps
 Slew at SS                     315.9 ps worst               311.9 ps worst
@@ -307,10 +304,11 @@ Flat timing, both levels       setup +3 ps, hold +11 ps     setup +10 ps, hold +
 Placed cells of the top        36,908                       36,677
 =============================  ===========================  =======================================
 
-The wide base revision's sign-off, slacks and slew come from its sign-off at
-SS (runs/hoorn_tag_eco2_layout_1.rst), its flat timing and cell count from
-release 1.2's build of the same scripts (runs/make_signoff_9.rst). The narrow
-figures come from release 1.2.
+The base revisions' sign-off at SS, slacks, slew and the narrow one's flat
+timing come from runs/hoorn_tag_eco2_layout_1.rst (wide) and
+runs/hoorn_tag_narrow_eco2_layout_1.rst (narrow); the wide flat timing, the
+cell counts and the narrow sign-off with the drop at TT from release 1.2's
+build of the same scripts (runs/make_signoff_9.rst).
 
 9.1  ECO 2 revisions
 --------------------
@@ -337,21 +335,21 @@ registers change.
 =============================  ===========================  =======================================
 Figure                         ``hoorn_tag_eco2``           ``hoorn_tag_narrow_eco2``
 =============================  ===========================  =======================================
-Sign-off                       PASS with ``--release``,     not laid out
-                               32 checks, drop at SS
-Setup slack at SS              +8.1 ps
-Hold slack at FF               +10.8 ps
-Flat timing, both levels       setup +3 ps, hold +11 ps
-Slew at SS                     315.9 ps worst
-Static drop at SS              1.67% VDD, 1.88% VSS
-Cells added, removed, moved    185, 89, 0
-Nets routed again              435
+Sign-off                       PASS with ``--release``,     PASS with ``--release``,
+                               32 checks, drop at SS        32 checks, drop at SS
+Setup slack at SS              +8.1 ps                      +9.7 ps
+Hold slack at FF               +10.8 ps                     +12.0 ps
+Flat timing, both levels       setup +3 ps, hold +11 ps     setup +10 ps, hold +12 ps
+Slew at SS                     315.9 ps worst               311.9 ps worst
+Static drop at SS              1.67% VDD, 1.88% VSS         1.68% VDD, 1.81% VSS
+Cells added, removed, moved    185, 89, 0                   185, 89, 0
+Supply straps added            none                         4 (section 7)
+Nets routed again              435                          444
 =============================  ===========================  =======================================
 
-The wide figures come from runs/hoorn_tag_eco2_layout_1.rst. The narrow base
-revision's final database, from which its ECO starts, had not been rebuilt on
-the machine of that record in time, so the narrow ECO 2 revision has not been
-laid out or signed off, and no hand-off views of it exist.
+The wide figures come from runs/hoorn_tag_eco2_layout_1.rst and the narrow
+ones from runs/hoorn_tag_narrow_eco2_layout_1.rst. The nets routed again are
+those that sign-off's frozen check counts against the base revision.
 
 The register-file macro ``fakeregfile_128x64`` has a timing and power view at
 the typical corner only, which is read at every corner. The slacks above, the

@@ -854,8 +854,9 @@ The nets that may be routed again are the nets whose pins change, the nets
 removed with the old gates and the neighbour nets. No old cell may move, and
 the cells added are the 185 gates of the cones. On the narrow revision the
 signal nets moved off the new straps count among the nets whose pins change.
-The plan has run on the wide revision's released database and not yet on the
-narrow one's.
+The plan has run on both revisions' released databases: 1,198 nets that may
+be routed again on the wide revision (runs/hoorn_tag_eco2_trial_1.rst) and
+1,221 on the narrow one (runs/hoorn_tag_narrow_eco2_layout_1.rst).
 
 7  Power
 ========

@@ -114,4 +114,11 @@ Dec 27     eco2       eco2         +7.3       0          +10.8 FF  n/a       0  
 Dec 27     hoorn_tag  signoff SS   +8.4       0          +10.8 FF  0         0      270.5 x 160.7 um   hoorn_tag_eco2_layout_1.rst
 Dec 27     eco2       signoff SS   +8.1       0          +10.8 FF  0         0      270.5 x 160.7 um   hoorn_tag_eco2_layout_1.rst
 Dec 27     eco2 nar.  eco trial    n/a        n/a        n/a       n/a       6      243.5 x 160.7 um   hoorn_tag_eco2_layout_1.rst
+Dec 28     narrow     eco swap     +4.4       0          +12.1 FF  n/a       1      243.5 x 160.7 um   hoorn_tag_narrow_eco2_layout_1.rst
+Dec 28     narrow     drc round 3  +9.7       0          +11.7 FF  n/a       0      243.5 x 160.7 um   hoorn_tag_narrow_eco2_layout_1.rst
+Dec 28     narrow     signoff SS   +9.7       0          +11.9 FF  0         0      243.5 x 160.7 um   hoorn_tag_narrow_eco2_layout_1.rst
+Dec 28     narrow     flat         +10        0          +12 FF    n/a       n/a    243.5 x 160.7 um   hoorn_tag_narrow_eco2_layout_1.rst
+Dec 28     eco2 nar.  eco2         +9.7       0          +11.8 FF  n/a       0      243.5 x 160.7 um   hoorn_tag_narrow_eco2_layout_1.rst
+Dec 28     eco2 nar.  signoff SS   +9.7       0          +12.0 FF  0         0      243.5 x 160.7 um   hoorn_tag_narrow_eco2_layout_1.rst
+Dec 28     eco2 nar.  flat         +10        0          +12 FF    n/a       n/a    243.5 x 160.7 um   hoorn_tag_narrow_eco2_layout_1.rst
 =========  =========  ===========  =========  =========  ========  ========  =====  =================  ===============================

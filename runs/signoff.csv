@@ -62,7 +62,7 @@ hoorn_tag_narrow,exceptions,14
 hoorn_tag_narrow,hold_slack_ns,0.011948
 hoorn_tag_narrow,max_delays_ns,1.111
 hoorn_tag_narrow,period_ns,1.111
-hoorn_tag_narrow,power_mw,165.397
+hoorn_tag_narrow,power_mw,159.491
 hoorn_tag_narrow,setup_slack_ns,0.009661
 hoorn_tag_narrow,synth_cells,34629
 hoorn_tag_narrow,timed_endpoints,34815
@@ -84,6 +84,23 @@ hoorn_tag_narrow_eco1,setup_slack_ns,0.009661
 hoorn_tag_narrow_eco1,synth_cells,34620
 hoorn_tag_narrow_eco1,timed_endpoints,34815
 hoorn_tag_narrow_eco1,wire_length_um,318330
+hoorn_tag_narrow_eco2,bench_hit_pct,73.09
+hoorn_tag_narrow_eco2,bench_hot_bank_lookups_per_cycle,0.996
+hoorn_tag_narrow_eco2,bench_lookups_per_cycle,3.364
+hoorn_tag_narrow_eco2,bench_unloaded_latency_cycles,9
+hoorn_tag_narrow_eco2,cell_area_um2,5526.61
+hoorn_tag_narrow_eco2,core_area_um2,37422.6
+hoorn_tag_narrow_eco2,die_area_um2,39116
+hoorn_tag_narrow_eco2,excepted_endpoints,554
+hoorn_tag_narrow_eco2,exceptions,14
+hoorn_tag_narrow_eco2,hold_slack_ns,0.012034
+hoorn_tag_narrow_eco2,max_delays_ns,1.111
+hoorn_tag_narrow_eco2,period_ns,1.111
+hoorn_tag_narrow_eco2,power_mw,159.493
+hoorn_tag_narrow_eco2,setup_slack_ns,0.009662
+hoorn_tag_narrow_eco2,synth_cells,34576
+hoorn_tag_narrow_eco2,timed_endpoints,34815
+hoorn_tag_narrow_eco2,wire_length_um,318317
 tag_bank,bench_bank_fills_per_cycle,0.199
 tag_bank,bench_bank_hit_pct,63.93
 tag_bank,bench_bank_lookups_per_cycle,0.552

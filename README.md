@@ -15,7 +15,10 @@ The picture shows the routed wide top (270.5 x 160.7 um) after detailed
 routing, before the ECO stage (runs/make_signoff_3.rst; the rebuild of
 runs/make_signoff_4.rst gave the same database): the four partitions at the corners, drawn as their abstracts, and the spine and
 channels of top logic between them. The routed partition is pictured in
-doc/images/tag_bank_route.png.
+doc/images/tag_bank_route.png, and the narrow ECO 2 revision's final layout,
+with the supply straps that its ECO adds over the miss-list macros, in
+doc/images/hoorn_tag_narrow_eco2_final.png
+(runs/hoorn_tag_narrow_eco2_layout_1.rst).
 
 ## Status
 
@@ -34,10 +37,10 @@ VSS and a VDD M5 strap over each stack of miss-list macros
 (flow/hoorn_tag_narrow_eco2/grid.tcl, doc/plan.rst, section 7), since the
 released narrow grid leaves one VDD strap over each macro's supply pins and its
 static drop at SS misses the top's 2% there. Release 1.2's RTL and scripts are
-unchanged, and the base revisions are still built and signed off as the ECO's
-start databases, but no longer handed off. The static drop is judged at SS,
-0.63 V, 100 C, as the locked limits set it, with the 35 um bump grid of
-doc/integration.rst, section 7.
+unchanged, and the base revisions are still built and run through sign-off
+as the ECO's start databases, but no longer handed off. The static drop is
+judged at SS, 0.63 V, 100 C, as the locked limits set it, with the 35 um bump
+grid of doc/integration.rst, section 7.
 
 - `hoorn_tag_eco2` (wide) gives SIGNOFF PASS with `--release`, 32 checks
   passed, with the drop judged at SS (runs/hoorn_tag_eco2_layout_1.rst). Its
@@ -53,20 +56,29 @@ doc/integration.rst, section 7.
   FF, insertion 359.8 to 398.4 ps at SS with 38.6 ps of skew over 19,660
   flops. `make handoff-hoorn_tag_eco2` writes its 18 hand-off views from the
   final database and the release run's extraction.
-- `hoorn_tag_narrow_eco2` (narrow) has not been laid out: the narrow base
-  revision's final database, from which its ECO starts, was still being
-  rebuilt on the machine of runs/hoorn_tag_eco2_layout_1.rst when that record
-  was written. Its strap change was tried
-  on the rebuilt narrow base revision's routed database, where sign-off's power
-  and drop checks read 2.26% on VDD (14.3 mV, at the miss-list macro
-  `u_even_high`) as released and 1.68% (at a partition pin) with the straps,
-  and 1.80% on VSS either way (same record). The narrow plan, ECO stage,
-  sign-off, own checks, pin-list comparison and hand-off views have not run.
+- `hoorn_tag_narrow_eco2` (narrow) gives SIGNOFF PASS with `--release`, 32
+  checks passed, with the drop judged at SS
+  (runs/hoorn_tag_narrow_eco2_layout_1.rst). Its ECO stage added the 185
+  gates, removed 89, moved no old cell, drew the four supply straps, moved 9
+  signal nets off them and routed 335 nets again with 0 router violations, in
+  its second attempt (the first left 2 M2 shorts beside a kept read-data net
+  of the miss list, which the second freed). Setup is +9.7 ps at SS, hold
+  +12.0 ps at FF, the drop 1.68% on VDD and 1.81% on VSS, and sign-off's
+  frozen and equivalence checks pass against the narrow base revision and the
+  patched netlist. Its own checks pass: the SLVT share (3.39%), the floorplan
+  and scan targets with its regions, scan shift through all 25 chains, the
+  ECO correlation (every worst path within 1.2 ps of sign-off) and flat timing
+  of both levels: setup +10 ps, hold +27 ps at SS and +12 ps at FF, insertion
+  367.8 to 407.6 ps at SS with 39.9 ps of skew over 19,660 flops. `make
+  check-pin-lists-eco2` passes on the two ECO 2 revisions' final databases.
+  `make handoff-hoorn_tag_narrow_eco2` writes its 18 hand-off views from the
+  final database and the release run's extraction.
 - The ECO 2 bench (eco/eco2_bench.patch) fails on ECO 1's RTL at its first
   idle fabric reset and passes on the patched RTL. Sign-off's function checks
-  of `hoorn_tag_eco2` pass: bench 16 of 16, coverage 100% of lines and
+  of both ECO 2 revisions pass: bench 16 of 16, coverage 100% of lines and
   branches, mutants 100% and 90% in control logic
-  (runs/hoorn_tag_eco2_bench_1.rst).
+  (runs/hoorn_tag_eco2_bench_1.rst, and for the narrow revision
+  runs/hoorn_tag_narrow_eco2_layout_1.rst).
 
 The ECO 1 revisions of release 1.3 (`hoorn_tag_eco1`, `hoorn_tag_narrow_eco1`)
 are superseded and are no longer built, signed off or handed off. ECO 1's own
@@ -95,17 +107,21 @@ behind (runs/hoorn_tag_narrow_pdn_1.rst). The RTL is frozen at commit
 - `hoorn_tag` (wide base revision) gives SIGNOFF PASS with `--release`, 31
   checks passed, with the drop judged at SS: 1.67% on VDD and 1.88% on VSS
   (runs/hoorn_tag_eco2_layout_1.rst).
-- `hoorn_tag_narrow` (narrow base revision) gave SIGNOFF PASS with
-  `--release`, 32 checks passed, with the drop judged at TT. It is not signed
-  off with the drop at SS: its frozen grid reads 2.26% on VDD at SS on its
-  routed database, over the top's 2%, and signoff/pending lists the miss. Its
-  router left 0 violations; setup is +9.7 ps at SS, hold +25.9 ps at SS and
-  +11.9 ps at FF, the worst slew 311.9 ps at SS (0 pins over 320 ps). Its
-  own checks pass: scan shift through all 25 chains, the SLVT share (3.39%),
-  the floorplan and scan targets with its regions, the pin lists and the
-  ECO correlation (every worst path within 5 ps of sign-off). Flat timing
-  of both levels: setup +10 ps, hold +23 ps at SS and +12 ps at FF,
-  insertion 367.8 to 407.7 ps at SS with 39.9 ps of skew over 19,660 flops.
+- `hoorn_tag_narrow` (narrow base revision) is not signed off with the drop
+  judged at SS. On its final database, rebuilt on the machine of
+  runs/hoorn_tag_narrow_eco2_layout_1.rst, the release run gives SIGNOFF FAIL
+  with 31 checks passed and one failed, the drop on VDD: 2.26% (14.3 mV at a
+  miss-list macro), over the top's 2%, which signoff/pending lists; VSS reads
+  1.81%. With the drop judged at TT it gave SIGNOFF PASS with `--release`, 32
+  checks passed (runs/make_signoff_9.rst). Its router left 0 violations;
+  setup is +9.7 ps at SS, hold +25.9 ps at SS and +11.9 ps at FF, the worst
+  slew 311.9 ps at SS (0 pins over 320 ps). Its own checks pass on the
+  rebuilt database: scan shift through all 25 chains, the SLVT share (3.39%),
+  the floorplan and scan targets with its regions, the pin lists, the ECO
+  correlation (every worst path within 1.0 ps of sign-off) and flat timing of
+  both levels: setup +10 ps, hold +23 ps at SS and +12 ps at FF, insertion
+  367.8 to 407.7 ps at SS with 39.9 ps of skew over 19,660 flops, as in
+  release 1.2.
 - In runs/make_signoff_9.rst every database of the partition and the wide top
   equalled, byte for byte, the one of release 1.0, but for the partition's
   `scan.odb`, which differs in 3 bytes (one net's record) while its `cts.odb`
@@ -140,17 +156,14 @@ behind (runs/hoorn_tag_narrow_pdn_1.rst). The RTL is frozen at commit
 
 Open:
 
-- `hoorn_tag_narrow_eco2` is not laid out, not signed off and has no
-  hand-off views; `check-pin-lists-eco2` has not run. Its ECO, with the
-  straps, needs the narrow base revision's final database. On the machine of
-  runs/hoorn_tag_eco2_layout_1.rst the narrow base stages took 2.1 times as
-  long as in runs/make_signoff_9.rst up to routing (8,654 s against 4,149 s),
-  and the narrow ECO 2 stage and its sign-off come after them.
-- `hoorn_tag_narrow` misses the top's 2% on VDD at SS (2.26% on its routed
-  database; signoff/pending). Its scripts are frozen; the narrow ECO 2
-  revision carries the remedy. Its final database has not been judged at SS.
+- `hoorn_tag_narrow` misses the top's 2% on VDD at SS (2.26% on its final
+  database; signoff/pending), so its release run fails. Its scripts are
+  frozen; the narrow ECO 2 revision carries the remedy and meets 2%.
 - No clean `make signoff` of the five configurations with ECO 2 has run, so
-  its time is not known.
+  its time is not known. The configurations were signed off in separate runs
+  of one build folder: the partition in runs/make_signoff_10.rst, the wide
+  revisions in runs/hoorn_tag_eco2_layout_1.rst and the narrow ones in
+  runs/hoorn_tag_narrow_eco2_layout_1.rst.
 - The narrow top's power grid leaves a stub of the cut M5 pair in
   `u_bank2`'s corner margin (x = 99.49 to 99.80 um, from y = 78.28 um),
   where the router left a spacing violation in two repair rounds out of
@@ -180,11 +193,12 @@ Open:
 
 The table below compares the specification's targets with the measured
 results of the partition and the base revisions, which are the ECO's start
-databases, and of the wide ECO 2 revision. Unless it says otherwise, a base
-revision's figure comes from runs/make_signoff_9.rst and the ECO 2 figures
-from runs/hoorn_tag_eco2_layout_1.rst.
+databases, and of both ECO 2 revisions. Unless it says otherwise, a base
+revision's figure comes from runs/make_signoff_9.rst, the wide ECO 2 figures
+from runs/hoorn_tag_eco2_layout_1.rst and the narrow ECO 2 figures from
+runs/hoorn_tag_narrow_eco2_layout_1.rst.
 
-| Target | Limit | Wide base, and wide ECO 2 where it differs | Narrow base | Source |
+| Target | Limit | Wide base, and wide ECO 2 where it differs | Narrow base, and narrow ECO 2 where it differs | Source |
 |---|---|---|---|---|
 | Lookups per cycle, hashed IDs | at least 3.0 | 3.364 | same RTL | bench `+test=workload`, seed 1, in the sign-off run |
 | Hit rate of that workload | at least 70% | 73.1% | same RTL | bench `+test=workload` |
@@ -193,26 +207,25 @@ from runs/hoorn_tag_eco2_layout_1.rst.
 | Hold slack, tag_bank | 0 ps | +14.8 ps (FF) | same partition | same |
 | Partition insertion from its pin, SS | 200 +/- 20 ps | 186.7 to 212.1 ps (FF 115.0 to 134.8 ps) | same partition | `make tag_bank-eco`, extracted, runs/make_signoff_3.rst (same database) |
 | Partition skew | 40 ps | 25.4 ps | same partition | same |
-| Setup slack at SS, top | 0 ps | +8.4 ps; ECO 2 +8.1 ps | +9.7 ps | `signoff run signoff/LEVEL.toml --release` |
-| Hold slack, top | 0 ps | +10.8 ps (FF); ECO 2 +10.8 ps (FF) | +11.9 ps (FF), +25.9 ps (SS) | same |
-| Setup and hold, both levels flat | 0 ps | +3 ps, hold +31 ps (SS) and +11 ps (FF); ECO 2 the same | +10 ps, hold +23 ps (SS) and +12 ps (FF) | `make check-flat-timing`, `check-flat-timing-LEVEL` |
-| Core insertion from the corner pin, every flop of both levels | 595 ps | 358.7 to 397.3 ps at SS (mean 378.5), 19,660 flops; ECO 2 359.8 to 398.4 ps (mean 379.6) | 367.8 to 407.7 ps at SS (mean 381.2), 19,660 flops | same |
-| Core skew, every flop of both levels | 100 ps | 38.6 ps at SS | 39.9 ps at SS | same |
-| Slew at SS, top | 320 ps | 315.9 ps worst | 311.9 ps worst | `signoff run signoff/LEVEL.toml --release` |
+| Setup slack at SS, top | 0 ps | +8.4 ps; ECO 2 +8.1 ps | +9.7 ps; ECO 2 the same | `signoff run signoff/LEVEL.toml --release` |
+| Hold slack, top | 0 ps | +10.8 ps (FF); ECO 2 +10.8 ps (FF) | +11.9 ps (FF), +25.9 ps (SS); ECO 2 +12.0 ps (FF), +30.5 ps (SS) | same |
+| Setup and hold, both levels flat | 0 ps | +3 ps, hold +31 ps (SS) and +11 ps (FF); ECO 2 the same | +10 ps, hold +23 ps (SS) and +12 ps (FF); ECO 2 hold +27 ps (SS) | `make check-flat-timing`, `check-flat-timing-LEVEL` |
+| Core insertion from the corner pin, every flop of both levels | 595 ps | 358.7 to 397.3 ps at SS (mean 378.5), 19,660 flops; ECO 2 359.8 to 398.4 ps (mean 379.6) | 367.8 to 407.7 ps at SS (mean 381.2), 19,660 flops; ECO 2 367.8 to 407.6 ps (mean 381.2) | same |
+| Core skew, every flop of both levels | 100 ps | 38.6 ps at SS | 39.9 ps at SS; ECO 2 the same | same |
+| Slew at SS, top | 320 ps | 315.9 ps worst | 311.9 ps worst; ECO 2 the same | `signoff run signoff/LEVEL.toml --release` |
 | Static IR drop, tag_bank, at SS 0.63 V | 1% | 0.65% VDD, 0.73% VSS, fed at its M6 pins (runs/make_signoff_10.rst) | same partition | `signoff run signoff/tag_bank.toml --release` |
-| Static IR drop, top with partitions, at SS 0.63 V, 35 um bump grid | 2% (3% in all) | 1.67% VDD, 1.88% VSS (runs/hoorn_tag_eco2_layout_1.rst); ECO 2: the same | **2.26% VDD, a miss**, 1.80% VSS on its routed database (signoff/pending); with the ECO 2 straps on the same database 1.68% VDD, 1.80% VSS; the ECO 2 revision is not laid out | `signoff run signoff/LEVEL.toml --release` |
-| DRC, LVS (kit deck and trace) | clean | 0 and clean, both levels | 0 router violations, deck 0, LVS clean | same |
+| Static IR drop, top with partitions, at SS 0.63 V, 35 um bump grid | 2% (3% in all) | 1.67% VDD, 1.88% VSS (runs/hoorn_tag_eco2_layout_1.rst); ECO 2: the same | **2.26% VDD, a miss**, 1.81% VSS on its final database (runs/hoorn_tag_narrow_eco2_layout_1.rst, signoff/pending); ECO 2: 1.68% VDD, 1.81% VSS | `signoff run signoff/LEVEL.toml --release` |
+| DRC, LVS (kit deck and trace) | clean | 0 and clean, both levels | 0 router violations, deck 0, LVS clean; ECO 2 the same | same |
 | Partition utilization at start | 52% | 52% sized, 62.0% final | same partition | runs/tag_bank_signoff_1.rst |
 | Partition aspect | at most 1.4:1 | 1.40:1 (core 95.1 x 68.0 um) | same partition | `make tag_bank-floorplan` |
 | Top aspect | about 1.6:1 | 1.68:1 | 1.52:1 | `make hoorn_tag-floorplan`, `make hoorn_tag_narrow-floorplan` |
 | Die area, narrow | at most 39,117 um2 | n/a | 39,116.0 um2 | `make hoorn_tag_narrow-floorplan` |
 | Channels | at most 15 um (9 um narrow) | 8.90 um west and east, 8.93 um south | 8.90 um west and east, 8.93 um south | `make check-floorplan-LEVEL` on the final databases |
-| SLVT share of cells | at most 25% | 1.8% partition, 3.05% top | 3.39% top | `make check-slvt-LEVEL` |
+| SLVT share of cells | at most 25% | 1.8% partition, 3.05% top | 3.39% top; ECO 2 the same | `make check-slvt-LEVEL` |
 | Coverage, lines and branches | 90% | 100%, both levels | same RTL | `signoff run --only coverage` |
 | Mutants caught, all / control | 85% / 70% | 100% / 90% top, 100% / 95% partition by its own bench | same RTL | `signoff run --release`, runs/mutants_2.rst |
 
-The ECO 2 revisions are held to the same targets. The narrow ECO 2 revision
-has no figures of its own yet, since its layout has not run.
+The ECO 2 revisions are held to the same targets.
 
 Figures that rest on the register-file macro's typical-only timing and power
 views are estimates.
@@ -249,8 +262,9 @@ narrow one, whose ECO and routing repair take 117 of them) and the sign-off
 runs, 17 minutes for the partition and 58 to 60 minutes for each top (record
 and release). The ECO 2 stages and their sign-off steps come on top: on the
 slower machine of runs/hoorn_tag_eco2_layout_1.rst the wide ECO 2 stage took
-3,672 s in two attempts and its final stage 455 s; the narrow ones have not
-run. `make handoff` then writes the hand-off views of the two ECO 2
+3,672 s in two attempts and its final stage 455 s, and on the same machine
+the narrow ECO 2 stage 2,282 s in two attempts and its final stage 329 s
+(runs/hoorn_tag_narrow_eco2_layout_1.rst). `make handoff` then writes the hand-off views of the two ECO 2
 revisions.
 
 The project's own checks stand in for the targets that `signoff` does not
