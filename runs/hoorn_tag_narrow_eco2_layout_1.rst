@@ -197,9 +197,11 @@ Check                                             Result
 ``make handoff-hoorn_tag_narrow_eco2`` then wrote the revision's 18 hand-off
 views (GDS, LEF, netlist, pin list, SPEF and Liberty for three corners, SDC
 for two modes and three corners) from its final database (sha256
-``1bff4672...``) and the release run's extraction, in 925 s at 4 threads;
-build/handoff/hoorn_tag_narrow_eco2/MANIFEST.txt lists them with their
-sha256.
+``1bff4672...``) and the release run's extraction, in 925 s at 4 threads,
+with the documents of this record not yet committed. It ran again at commit
+``e09e39e`` (1,029 s at 4 threads), so that the manifest names a commit without
+local changes; build/handoff/hoorn_tag_narrow_eco2/MANIFEST.txt lists the
+views with their sha256.
 
 ``make handoff-hoorn_tag_eco2`` also ran again at ``4c88fc5`` (859 s at 4
 threads), so that the wide revision's manifest names a commit without local
