@@ -93,7 +93,10 @@ and both top revisions from RTL and signed off all three, with the drop judged
 at TT: 23 of 23 steps passed in 17,451 s (runs/make_signoff_9.rst). The
 partition and the wide top were built again from RTL on another machine and
 signed off with the drop at SS (runs/make_signoff_10.rst,
-runs/hoorn_tag_eco2_layout_1.rst), and their figures at SS are the ones given.
+runs/hoorn_tag_eco2_layout_1.rst), and the narrow top was built again on that
+machine from its floorplan on the same netlist and judged at SS
+(runs/hoorn_tag_eco2_layout_1.rst, runs/hoorn_tag_narrow_eco2_layout_1.rst);
+their figures at SS are the ones given.
 Since release 1.1 the narrow revision's power grid keeps the top's supply
 stripes out of a 0.6 um band along the partitions' side edges, and its flow
 routes again, after the ECO, the nets that the router or the slew limit left
